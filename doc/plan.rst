@@ -1,0 +1,365 @@
+Snowfinch-MCE design plan
+=========================
+
+Snowfinch-MCE is one slice of a coherent receiver's frequency-domain equalizer. Every
+``clk`` cycle it takes two frequency bins of both polarizations from the overlap-save
+FFT, and returns two combined bins to the IFFT 390 cycles later. From pilot blocks it
+estimates the 2x2 Jones matrix of each of its 64 bins, smooths the estimate over pilot
+periods, tracks the noise covariance and computes whitened MMSE weights, which the
+combiner applies to every later block. The slice is the flat hard macro
+``snowfinch_mce`` in ASAP7, closed at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
+
+The ports, packets and registers are specified in the Snowfinch-MCE interface
+specification (``doc/interface.rst``). This document covers the units, their pipelines
+and memories, the arithmetic, the floorplan and the clocking.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   fft_* --> port registers --+--> delay ring (3 x 128x64, 384 cycles) --> combiner --> output registers --> ifft_*
+                              |                                              ^
+                              +--> pilot capture (64x64) --> LS estimator    | weight banks (3 x 64x64)
+                                         |                       |           |
+                                   refresh control        smoothing (64x256) |
+                                                                 |           |
+                                                        update engines (N) --+-- weight writer
+                                                           register file
+
+   cfg_* --> packet decoder --> configuration registers ==crossing==> core shadow registers
+                         status <==crossing== core status
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memory
+     - clock gate
+   * - reset synchronizers
+     - ``mce_reset_sync``
+     -
+     -
+   * - port registers, block windows
+     - ``mce_block_tracker``
+     -
+     -
+   * - delay ring and side queue
+     - ``mce_delay_ring``
+     - 3 x ``fakeregfile_128x64``
+     -
+   * - combiner and output registers
+     - ``mce_combiner``
+     -
+     - pipeline, when no window is in flight
+   * - weight banks
+     - ``mce_weight_banks``
+     - 3 x ``fakeregfile_64x64``
+     -
+   * - pilot capture and lock
+     - ``mce_pilot_capture``
+     - 1 x ``fakeregfile_64x64``
+     -
+   * - refresh control and bank swap
+     - ``mce_refresh_control``
+     -
+     -
+   * - LS estimator
+     - ``mce_ls_estimator``
+     -
+     - during a refresh
+   * - smoothing and noise covariance
+     - ``mce_smoothing``
+     - 1 x ``fakeram7_64x256``
+     - during a refresh
+   * - update engines
+     - ``mce_engine`` (N copies), ``mce_reciprocal``
+     -
+     - during a refresh
+   * - register file
+     - ``mce_regfile``
+     -
+     - each write port
+   * - weight writer
+     - ``mce_weight_writer``
+     -
+     -
+   * - configuration decoder and registers
+     - ``mce_cfg_decoder``
+     -
+     - register writes
+   * - configuration crossing, configuration side
+     - ``mce_cfg_crossing``
+     -
+     -
+   * - core configuration, shadow and status
+     - ``mce_core_config``
+     -
+     - shadow registers
+   * - SRAM, clock gate and synchronizer wrappers
+     - ``mce_sram_rf64x64``, ``mce_sram_rf128x64``, ``mce_sram_sp64x256``,
+       ``mce_clock_gate``, ``mce_sync``
+     -
+     -
+
+Every flip-flop has a synchronous reset or none. The reset synchronizers are the only
+flops with asynchronous assertion. The sizing parameter ``ENGINES`` (N) is 2.
+
+Number formats
+--------------
+
+All arithmetic is on two's-complement integers. The helper operations below are used
+throughout, and the reference model implements exactly these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - definition
+   * - ``rne(x, s)``
+     - x / 2^s rounded to the nearest integer, ties to the even integer. For s <= 0 it is
+       x * 2^-s exactly.
+   * - ``sat(x, n)``
+     - x clamped to the signed n-bit range [-2^(n-1), 2^(n-1)-1]
+   * - ``usat(x, n)``
+     - x clamped to [0, 2^n - 1]
+   * - ``bitlen(v)``
+     - for v >= 0, the number of bits of v (bitlen(0) = 0)
+   * - ``mag(x)``
+     - x for x >= 0, otherwise -x-1 (the bitwise complement)
+   * - ``norm(list, n)``
+     - the shift e = max(0, bitlen(max of mag over the list) - (n-1)), so that every
+       x / 2^e fits n signed bits before rounding
+
+A complex value is a pair (re, im) and every rounding or saturation applies to each part
+separately. conj(a) negates the imaginary part.
+
+Word layouts
+------------
+
+Data word (port, delay ring and pilot SRAM), 64 bits. Lane ``b{B}_{P}{C}`` occupies bits
+[8k+7:8k] with k = 4B + 2P + C, P = 0 for x and 1 for y, C = 0 for I and 1 for Q.
+
+Weight row, 192 bits over the three weight macros (bits [63:0] in macro 0, [127:64] in
+macro 1, [191:128] in macro 2). Bin 0 of the pair (bin 2p) occupies [79:0] and bin 1
+(bin 2p+1) occupies [159:80]. Bits [191:160] are never written and never read. Within the
+80 bits of one bin, w11, w12, w21 and w22 follow from the least significant end, each 20 bits
+with the real part in the lower 10 bits. The row address is 32 x bank + pair.
+
+Smoothing word, 256 bits at address = bin (0 to 63):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - [127:0]
+     - smoothed H, entries h11, h12, h21, h22 from bit 0, each 32 bits (re in the lower 16)
+     - signed Q8.8, in input LSB
+   * - [143:128]
+     - r11
+     - unsigned 16 bits, LSB^2
+   * - [159:144]
+     - r22
+     - unsigned 16 bits
+   * - [175:160]
+     - Re r12
+     - signed 16 bits
+   * - [191:176]
+     - Im r12
+     - signed 16 bits
+   * - [255:192]
+     - last raw H, entries h11, h12, h21, h22 from bit 192, each 16 bits (re in the lower 8)
+     - signed 8 bits, input LSB
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - contents
+   * - port registers
+     - 1
+     - every west input registered next to its pin
+   * - delay ring
+     - 384
+     - three ``fakeregfile_128x64``. The word sampled at edge n is written at edge n+1 into
+       macro (n+1) mod 3, address ((n+1) div 3) mod 128, and read 383 edges later. The read
+       of each cycle goes to the macro that the write of that cycle does not use.
+   * - combiner
+     - 4
+     - weight row read, 8x10 products, sums, rounding and saturation
+   * - output registers
+     - 1
+     - every west output driven by a flop next to its pin
+
+A bin sampled at edge n therefore appears on ``ifft_*`` from edge n + 390, two cycles inside
+the limit of 392. Every cycle is written into the ring, valid or not. Block windows travel
+beside the ring as events in a 16-entry side queue (stamp of the opening cycle mod 512 and
+the pilot flag). A window opens at most once every 32 cycles, so at most 12 events are in
+flight and the queue never fills.
+
+Combiner. For each bin and each output polarization i, with received y = (y_x, y_y) and
+the weight row of the live bank::
+
+   acc_i = w_i1 * y_x + w_i2 * y_y                      (complex, 20-bit parts)
+   out_i = sat(rne(acc_i, 13 - scale), 8)
+
+where scale is the output scale field (0 to 7). With bypass set, out = y. Until the first
+bank swap after a core reset the output words are zero, with correct flags. Outside a
+window the output word and flags are zero.
+
+Update path
+-----------
+
+A refresh runs once per accepted pilot pair. It starts at the edge after the one that
+samples the last bin of the Y pilot block (edge t0 + 1, where t0 is that sampling edge),
+so every pilot word has been written before it is read and a broken pair can be cancelled
+before any state changes. The refresh writes all 64 bins into the bank that is not live.
+
+LS estimator. For bin b of pair p = b div 2 the estimator reads the X row p and the Y row p
+of the pilot SRAM. With the pilot symbol bits (s_i, s_q) of that bin and block
+(sign +1 for bit 0, -1 for bit 1) and the received lane value r = (r_i, r_q)::
+
+   ls(r, s) = ( sat(rne(r_i*s_i + r_q*s_q, 1), 8),  sat(rne(r_q*s_i - r_i*s_q, 1), 8) )
+   raw11 = ls(X block, x lane, X symbol)      raw21 = ls(X block, y lane, X symbol)
+   raw12 = ls(Y block, x lane, Y symbol)      raw22 = ls(Y block, y lane, Y symbol)
+
+This is r * conj(p) / |p|^2 for the symbol p = s_i + j s_q, so H maps a transmitted symbol
+with components of +-1 onto the received lanes.
+
+Smoothing and noise covariance. Each bin's word is read, updated and written back (two
+SRAM cycles per bin). With the pair count c since the last core reset or restart
+(c = 1 for the first accepted pair), the raw estimate h (8-bit parts), the stored raw estimate
+h_old, the stored smoothed value H_s (Q8.8) and the stored R, and the k in use::
+
+   c = 1:  H_s = h * 256,   R = 0,                    raw = h
+   c = 2:  H_s = h * 256,   R = S,                    raw = h
+   c >= 3: H_s = H_s + rne(h*256 - H_s, k)  (each part, then sat 16)
+           R   = R + rne(S - R, k)          (r11, r22 by usat 16; r12 parts by sat 16)
+           raw = h
+
+with e = h - h_old (9-bit parts) and the sample covariance over both columns j::
+
+   S11 = usat(|e_1j|^2 summed over j, 16)    S22 = usat(|e_2j|^2 summed over j, 16)
+   S12 = sat(e_1j * conj(e_2j) summed over j, 16)   (each part)
+
+The noise floor is not stored. It is added to the diagonal when the engines read R, so R
+after the first pair is the floor alone.
+
+Update engines. Each engine takes one bin every 8 cycles. Its inputs are H_s, R and the
+floor f of the refresh (f = 0 is used as 1). The engine computes the weights in six steps,
+all exactly as written::
+
+   E1  h_ij = sat(rne(H_s_ij, 4), 12)                              (Q8.4, 12-bit parts)
+       a = min(r11 + f, 65535)      d = min(r22 + f, 65535)
+       q = a*d - (Re r12)^2 - (Im r12)^2
+       if q > 0:  b = r12, D = q      else:  b = 0, D = a*d
+
+   E2  C = H^H adj(R), with adj(R) = [[d, -b], [-conj(b), a]]:
+       C11 = conj(h11)*d - conj(h21)*conj(b)     C12 = -conj(h11)*b + conj(h21)*a
+       C21 = conj(h12)*d - conj(h22)*conj(b)     C22 = -conj(h12)*b + conj(h22)*a
+       eC = norm(all eight parts of C, 12)
+       Cq = sat(rne(C, eC), 12)
+
+   E3  P11 = Cq11*h11 + Cq12*h21    P12 = Cq11*h12 + Cq12*h22    P22 = Cq21*h12 + Cq22*h22
+       delta = min(2^31 - 1, max(1, rne(256*D, eC)))
+       t = max(0, Re P11 + Re P22)
+       b11 = Re P11 + delta     b22 = Re P22 + delta     b12 = P12
+       eB = norm([b11, b22, Re b12, Im b12], 12)
+       Bn = sat(rne(B, eB), 12)  for b11, b22, Re b12, Im b12
+
+   E4  N = adj(Bn) Cq, with adj(Bn) = [[b22, -b12], [-conj(b12), b11]]:
+       N11 = b22*Cq11 - b12*Cq21            N12 = b22*Cq12 - b12*Cq22
+       N21 = -conj(b12)*Cq11 + b11*Cq21     N22 = -conj(b12)*Cq12 + b11*Cq22
+       eN = norm(all eight parts of N, 12)
+       Nq = sat(rne(N, eN), 12)
+
+   E5  dH = h11*h22 - h12*h21                                      (complex, exact)
+       g = rne((Re dH)^2 + (Im dH)^2, 8 + eC)
+       sigma = g + t + delta
+       e1 = max(0, bitlen(delta) - 16)    d16 = delta >> e1          (truncating)
+       e2 = max(0, bitlen(sigma) - 16)    s16 = sigma >> e2
+       p = d16 * s16                       l = bitlen(p)
+       m = floor(p * 2^(16 - l))           (m in [2^15, 2^16))
+       eP = e1 + e2 + l - 16
+       r = min(65535, floor(2^31 / m))     (the 16-bit reciprocal)
+
+   E6  sh = 14 + eP - eN - eB
+       W_ij = sat(rne(Nq_ij * r, sh), 10)                            (each part)
+
+The steps follow W = (H^H R^-1 H + I)^-1 H^H R^-1 = adj(B) C / det(B), with
+C = H^H adj(R) and B = C H + det(R) I. The determinant of B is formed as
+det(R) (|det H|^2 + tr(C H) + det(R)), here delta (g + t + delta) in the scaled units of E3,
+where delta stands for det(R), g for |det H|^2 and t for tr(C H). Every term is non-negative, so
+det(B) can neither vanish nor change sign, whatever rounding does to b12. Where the floor
+leaves R not positive definite (an effect of integer smoothing), r12 is dropped for that
+bin's refresh. The weights are scaled by 2^13 against input LSB, so for H = 64 I in input
+LSB and the default floor W is close to 128 I, and an output scale of 6 returns a symbol
+with components of +-1 at 64 LSB.
+
+Register file. ``mce_regfile`` holds 32 entries of one complex 12-bit value (24 bits) with
+eight registered read ports and four write ports. Any port reaches any entry. A read in
+the cycle of a write to the same entry returns the old value, and two writes to one entry
+in one cycle leave the value of the higher-numbered port. Engine e owns write ports 2e and
+2e+1 and read ports 4e to 4e+3 in every cycle, and uses entries 16e to 16e+15 (two sets of
+eight, alternating by bin, for C and Nq). The per-cycle use is in the engine schedule
+below.
+
+.. include:: engine_schedule.rst
+
+Weight writer. An engine's W for bin b is written into row 32 x (not live bank) + b div 2,
+through the bit mask of its half of the row. Engine 0 writes bins 2p and engine 1 bins
+2p+1, in disjoint cycles, so the shared write port of each weight macro never sees two
+writes in one cycle.
+
+Refresh length and bank swap. The refresh is complete at edge t0 + L with L = 300, a fixed
+count. Every weight write of the refresh has happened by then. The combiner takes the new
+bank at the first window whose opening cycle n satisfies n + 384 >= t0 + L, that is, the first
+window that leaves the ring at or after completion. With the pilot blocks back to back the X
+window opened at t0 - 63 and leaves the ring at t0 + 321, so the pilot pair and every later
+block use the new weights, and the block before the pair does not.
+
+Refresh budget (N = 2). 64 bins at 4 cycles a bin is 256 cycles of engine issue, starting
+a few cycles after t0. With the estimator, smoothing and engine depths the last write lands
+by t0 + L, and L = 300 leaves 20 cycles against the limit of 320.
+
+Configuration and clocking
+--------------------------
+
+The configuration domain (``cfg_clk``, 250 MHz) decodes packets, keeps the configuration
+registers and sends them to the core as one held word with a toggle handshake. The core
+keeps the received word in shadow registers and applies each field at a defined point in the
+stream (see the interface specification). Status returns the same way. The crossing in each
+direction is a qualified crossing: a two-flop synchronizer on the request (or acknowledge)
+toggle, and data registers that are loaded only while the held word is stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 941 ps (func), 10 ns (shift)
+     - everything but the configuration decoder and registers
+   * - ``cfg_clk``
+     - 4.0 ns (func), 10 ns (shift)
+     - configuration decoder, registers, configuration side of both crossings
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mce_clock_gate``. Their test enable is
+``test_mode | scan_en``, and every enable includes its domain's reset, so a reset reaches
+gated registers. Each synchronized reset lasts at least two cycles of its clock. In
+``test_mode`` the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through.
+
+Scan is full scan in eight chains, stitched by location after placement. A chain stays in
+one clock domain or has a lockup latch where it changes, and no chain ends on a
+synchronizer's first stage.
