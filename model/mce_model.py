@@ -219,6 +219,17 @@ def reciprocal(m):
 
 def engine(hs, r11, r22, r12, floor, intermediates=False):
     """Weights (2x2 complex, 10-bit parts) of one bin, steps E1 to E6."""
+    key = (tuple(parts(hs)), r11, r22, r12, floor)
+    if key not in _engine_results:
+        _engine_results[key] = _engine(hs, r11, r22, r12, floor)
+    weights, stages = _engine_results[key]
+    return (weights, stages) if intermediates else weights
+
+
+_engine_results = {}
+
+
+def _engine(hs, r11, r22, r12, floor):
     f = floor if floor else 1
 
     # E1
@@ -285,8 +296,6 @@ def engine(hs, r11, r22, r12, floor, intermediates=False):
     sh = 14 + e_p - e_n - e_b
     weights = mapm(lambda x: (sat(rne(x[0] * r, sh), 10), sat(rne(x[1] * r, sh), 10)), nq)
 
-    if not intermediates:
-        return weights
     return weights, {
         'h': h, 'a': a, 'd': d, 'q': q, 'b': b, 'D': det_r,
         'C': c_full, 'eC': e_c, 'Cq': cq,
