@@ -98,14 +98,15 @@ class Case:
     def line(self, valid, block_start, pilot, word):
         self.stim.append((self.rst_n, self.cfg_rst_n, valid, block_start, pilot, word))
 
-    def idle(self, count, noisy=False):
+    def idle(self, count):
         for _ in range(count):
-            self.line(0, 0, 0, self.rng.getrandbits(64) if noisy else 0)
+            self.line(0, 0, 0, self.rng.getrandbits(64))
 
     def start(self):
         self.rst_n = 0
         self.cfg_rst_n = 0
-        self.idle(8)
+        for _ in range(8):
+            self.line(0, 0, 0, 0)
         self.rst_n = 1
         self.cfg_rst_n = 1
         self.idle(22)

@@ -2,9 +2,10 @@
 import random
 import sys
 
-from mce_model import (combine, engine, lanes_word, ls_estimate, norm, reciprocal, rne, sat,
+from mce_model import (LATENCY, combine, engine, lanes_word, ls_estimate, norm, reciprocal, rne, sat,
                        smoothing_update, smoothing_word, unpack_smoothing_word, usat, weight_row,
                        word_lanes)
+from mce_slice import simulate
 
 failures = []
 
@@ -153,6 +154,23 @@ check('smoothing word round trip', unpack_smoothing_word(smoothing_word(new_hs, 
       == (new_hs, new_r, new_raw))
 check('weight row', weight_row(diagonal(-1), diagonal(1)) ==
       (0x3FF | (0x3FF << 60) | (1 << 80) | (1 << 140)))
+
+# slice: a back-to-back pair is combined with its own weights, the block before it is not
+stim = [(0, 0, 0, 0, 0, 0)] * 8 + [(1, 1, 0, 0, 0, 0)] * 400
+for block in range(4):
+    for offset in range(32):
+        word = lanes_word([(block * 7 + offset + k) % 100 - 50 for k in range(8)])
+        stim.append((1, 1, 1, int(offset == 0), int(block in (1, 2)), word))
+stim += [(1, 1, 0, 0, 0, 0)] * 500
+ops = [(20, 'W', 0x01, 20), (40, 'R', 0x01)]
+outputs, reads, core, config = simulate(stim, ops)
+edges = sorted(outputs)
+check('slice latency', edges[0] == 408 + LATENCY and len(edges) == 128, edges[:1])
+check('slice zero before the swap', all(outputs[edge][2] == 0 for edge in edges[:32]))
+check('slice pair uses new weights', any(outputs[edge][2] != 0 for edge in edges[32:64]))
+check('slice flags', [outputs[edge][:2] for edge in edges[::32]] == [(1, 0), (1, 1), (1, 1), (1, 0)])
+check('slice swap at the X window', [event[2] for event in core.events if event[1] == 'swap'] == [2])
+check('slice read', reads == [(1, 20, 0xFFFFFFFF)], reads)
 
 if failures:
     print(f'{len(failures)} model checks failed')
