@@ -34,8 +34,9 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
    * - DR-3
      - A rank-1 channel with R = 4I makes det(B) zero or negative once b12 is rounded.
      - high
-     - Floor always on the diagonal, det(B) formed as delta (g + t + delta) with no
-       cancelling terms, normalized before the 16-bit reciprocal.
+     - Floor always on the diagonal, and the denominator formed as
+       abs(det H)^2 + tr(C H) + det(R), whose terms are never negative, normalized before the
+       16-bit reciprocal.
      - bench ``arith_limits``, model checks of the reciprocal ends and the rank-1 case
    * - DR-4
      - Close pilot pairs overwrite the pilot rows of a running refresh, and a second refresh
@@ -83,7 +84,8 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
    * - DR-11
      - At N = 3 the write ports split by engine cannot take the intermediates of a bin.
      - medium
-     - H and R go straight into engine registers, det(R), B and det(B) stay inside the engine,
+     - H and R go straight into engine registers, det(R), det(H) and the denominator stay
+       inside the engine,
        only Cq and Nq use the register file (8 writes per bin).
      - engine schedule in the plan, bench ``workload`` (refresh length)
    * - DR-12
@@ -133,3 +135,12 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
      - A window always lasts 32 cycles and a block start inside it is ignored
        (``early_block_start``), so at most 12 windows are in the ring.
      - bench ``stream_errors``
+   * - DR-19
+     - Every H entry 64 and R = 4I: with B rounded to 12 bits, b11 = b22 = b12 and
+       adj(Bn) Cq is exactly zero, so the weights are zero where MMSE gives 32. Channels near
+       rank 1 were off by 10 to 50%.
+     - high
+     - The engine divides det(R) out of adj(B) C and det(B), and evaluates
+       (conj(det H) adj(H) + C) / (abs(det H)^2 + tr(C H) + det(R)). No B is formed.
+     - model checks (rank-1 weights 32, random channels against floating-point MMSE), bench
+       ``arith_limits``

@@ -256,7 +256,7 @@ The noise floor is not stored. It is added to the diagonal when the engines read
 after the first pair is the floor alone.
 
 Update engines. Each engine takes one bin every 8 cycles. Its inputs are H_s, R and the
-floor f of the refresh (f = 0 is used as 1). The engine computes the weights in six steps,
+floor f of the refresh (f = 0 is used as 1). The engine computes the weights in five steps,
 all exactly as written::
 
    E1  h_ij = sat(rne(H_s_ij, 4), 12)                              (Q8.4, 12-bit parts)
@@ -270,44 +270,42 @@ all exactly as written::
        eC = norm(all eight parts of C, 12)
        Cq = sat(rne(C, eC), 12)
 
-   E3  P11 = Cq11*h11 + Cq12*h21    P12 = Cq11*h12 + Cq12*h22    P22 = Cq21*h12 + Cq22*h22
-       delta = min(2^31 - 1, max(1, rne(256*D, eC)))
-       t = max(0, Re P11 + Re P22)
-       b11 = Re P11 + delta     b22 = Re P22 + delta     b12 = P12
-       eB = norm([b11, b22, Re b12, Im b12], 12)
-       Bn = sat(rne(B, eB), 12)  for b11, b22, Re b12, Im b12
-
-   E4  N = adj(Bn) Cq, with adj(Bn) = [[b22, -b12], [-conj(b12), b11]]:
-       N11 = b22*Cq11 - b12*Cq21            N12 = b22*Cq12 - b12*Cq22
-       N21 = -conj(b12)*Cq11 + b11*Cq21     N22 = -conj(b12)*Cq12 + b11*Cq22
+   E3  dH = h11*h22 - h12*h21                                      (complex, exact)
+       eD = norm([Re dH, Im dH], 12)
+       dq = sat(rne(dH, eD), 12)
+       N = conj(dq) * adj(H) * 2^eD + Cq * 2^(8 + eC), with adj(H) = [[h22, -h12], [-h21, h11]]
        eN = norm(all eight parts of N, 12)
        Nq = sat(rne(N, eN), 12)
 
-   E5  dH = h11*h22 - h12*h21                                      (complex, exact)
-       g = rne((Re dH)^2 + (Im dH)^2, 8 + eC)
-       sigma = g + t + delta
-       e1 = max(0, bitlen(delta) - 16)    d16 = delta >> e1          (truncating)
-       e2 = max(0, bitlen(sigma) - 16)    s16 = sigma >> e2
-       p = d16 * s16                       l = bitlen(p)
-       m = floor(p * 2^(16 - l))           (m in [2^15, 2^16))
-       eP = e1 + e2 + l - 16
-       r = min(65535, floor(2^31 / m))     (the 16-bit reciprocal)
+   E4  t = max(0, Re(Cq11*h11 + Cq12*h21 + Cq21*h12 + Cq22*h22))
+       sigma = rne((Re dq)^2 + (Im dq)^2, 4 - 2*eD) + t * 2^(eC + 4) + 4096 * D
+       l = bitlen(sigma)
+       m = floor(sigma * 2^(16 - l))         (m in [2^15, 2^16), truncating)
+       r = min(65535, floor(2^31 / m))       (the 16-bit reciprocal)
 
-   E6  sh = 14 + eP - eN - eB
+   E5  sh = 2 + l - eN
        W_ij = sat(rne(Nq_ij * r, sh), 10)                            (each part)
 
-The steps follow W = (H^H R^-1 H + I)^-1 H^H R^-1 = adj(B) C / det(B), with
-C = H^H adj(R) and B = C H + det(R) I. The determinant of B is formed as
-det(R) (|det H|^2 + tr(C H) + det(R)), here delta (g + t + delta) in the scaled units of E3,
-where delta stands for det(R), g for |det H|^2 and t for tr(C H). Every term is non-negative, so
-det(B) can neither vanish nor change sign, whatever rounding does to b12. Where the floor
-leaves R not positive definite (an effect of integer smoothing), r12 is dropped for that
-bin's refresh. The weights are scaled by 2^13 against input LSB, so for H = 64 I in input
-LSB and the default floor W is close to 128 I, and an output scale of 6 returns a symbol
-with components of +-1 at 64 LSB.
+The steps compute W = (H^H R^-1 H + I)^-1 H^H R^-1 = adj(B) C / det(B), with
+C = H^H adj(R) and B = C H + det(R) I. For a 2x2 matrix adj(B) C and det(B) share the factor
+det(R), and dividing it out gives
+
+   W = (conj(det H) adj(H) + C) / (|det H|^2 + tr(C H) + det(R))
+
+which the engine evaluates. Every term of the denominator is non-negative and det(R) is at
+least one, so the reciprocal never sees zero or a negative value, whatever rounding does.
+The numerator has no cancelling terms either. Forming adj(B) C from a 12-bit B instead
+cancels to zero for a rank-1 channel, because the part of B that carries the noise is below
+its last bit. The integers above carry 4096 times the true numerator and denominator (H in
+Q8.4 and R in LSB^2). Where the floor leaves R not positive definite (an effect of integer
+smoothing), r12 is dropped for that bin's refresh. The weights are scaled by 2^13 against
+input LSB, so for H = 64 I in input LSB and the default floor W is 128 I, and an output scale
+of 6 returns a symbol with components of +-1 at 64 LSB.
 
 Register file. ``mce_regfile`` holds 32 entries of one complex 12-bit value (24 bits) with
-eight registered read ports and four write ports. Any port reaches any entry. A read in
+eight registered read ports and four write ports. Any port reaches any entry. It holds Cq
+and Nq of the bins in flight (8 writes per bin), and the engines read Cq back for N and t and
+Nq for W (12 reads per bin). A read in
 the cycle of a write to the same entry returns the old value, and two writes to one entry
 in one cycle leave the value of the higher-numbered port. Engine e owns write ports 2e and
 2e+1 and read ports 4e to 4e+3 in every cycle, and uses entries 16e to 16e+15 (two sets of

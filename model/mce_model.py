@@ -218,7 +218,7 @@ def reciprocal(m):
 
 
 def engine(hs, r11, r22, r12, floor, intermediates=False):
-    """Weights (2x2 complex, 10-bit parts) of one bin, steps E1 to E6."""
+    """Weights (2x2 complex, 10-bit parts) of one bin, steps E1 to E5."""
     key = (tuple(parts(hs)), r11, r22, r12, floor)
     if key not in _engine_results:
         _engine_results[key] = _engine(hs, r11, r22, r12, floor)
@@ -256,54 +256,34 @@ def _engine(hs, r11, r22, r12, floor):
     cq = mapm(lambda x: csat(crne(x, e_c), 12), c_full)
 
     # E3
-    p11 = cadd(cmul(cq[0][0], h11), cmul(cq[0][1], h21))
-    p12 = cadd(cmul(cq[0][0], h12), cmul(cq[0][1], h22))
-    p22 = cadd(cmul(cq[1][0], h12), cmul(cq[1][1], h22))
-    delta = min((1 << 31) - 1, max(1, rne(256 * det_r, e_c)))
-    t = max(0, p11[0] + p22[0])
-    b11 = p11[0] + delta
-    b22 = p22[0] + delta
-    b12 = p12
-    e_b = norm([b11, b22, b12[0], b12[1]], 12)
-    bn11 = sat(rne(b11, e_b), 12)
-    bn22 = sat(rne(b22, e_b), 12)
-    bn12 = csat(crne(b12, e_b), 12)
-
-    # E4
-    n11 = csub(cscale(cq[0][0], bn22), cmul(bn12, cq[1][0]))
-    n12 = csub(cscale(cq[0][1], bn22), cmul(bn12, cq[1][1]))
-    n21 = cadd(cneg(cmul(conj(bn12), cq[0][0])), cscale(cq[1][0], bn11))
-    n22 = cadd(cneg(cmul(conj(bn12), cq[0][1])), cscale(cq[1][1], bn11))
-    n_full = [[n11, n12], [n21, n22]]
+    det_h = csub(cmul(h11, h22), cmul(h12, h21))
+    e_d = norm(list(det_h), 12)
+    dq = csat(crne(det_h, e_d), 12)
+    adj_h = [[h22, cneg(h12)], [cneg(h21), h11]]
+    n_full = [[cadd(cscale(cmul(conj(dq), adj_h[i][j]), 1 << e_d), cscale(cq[i][j], 1 << (8 + e_c)))
+               for j in range(2)] for i in range(2)]
     e_n = norm(parts(n_full), 12)
     nq = mapm(lambda x: csat(crne(x, e_n), 12), n_full)
 
-    # E5
-    det_h = csub(cmul(h11, h22), cmul(h12, h21))
-    g = rne(cnorm2(det_h), 8 + e_c)
-    sigma = g + t + delta
-    e1 = max(0, bitlen(delta) - 16)
-    d16 = delta >> e1
-    e2 = max(0, bitlen(sigma) - 16)
-    s16 = sigma >> e2
-    product = d16 * s16
-    length = bitlen(product)
-    m = product >> (length - 16) if length >= 16 else product << (16 - length)
-    e_p = e1 + e2 + length - 16
+    # E4
+    trace = (cmul(cq[0][0], h11)[0] + cmul(cq[0][1], h21)[0]
+             + cmul(cq[1][0], h12)[0] + cmul(cq[1][1], h22)[0])
+    t = max(0, trace)
+    g = rne(cnorm2(dq), 4 - 2 * e_d)
+    sigma = g + t * (1 << (e_c + 4)) + 4096 * det_r
+    length = bitlen(sigma)
+    m = sigma >> (length - 16) if length >= 16 else sigma << (16 - length)
     r = reciprocal(m)
 
-    # E6
-    sh = 14 + e_p - e_n - e_b
+    # E5
+    sh = 2 + length - e_n
     weights = mapm(lambda x: (sat(rne(x[0] * r, sh), 10), sat(rne(x[1] * r, sh), 10)), nq)
 
     return weights, {
         'h': h, 'a': a, 'd': d, 'q': q, 'b': b, 'D': det_r,
         'C': c_full, 'eC': e_c, 'Cq': cq,
-        'P11': p11, 'P12': p12, 'P22': p22,
-        'delta': delta, 't': t, 'B': (b11, b22, b12), 'eB': e_b, 'Bn': (bn11, bn22, bn12),
-        'N': n_full, 'eN': e_n, 'Nq': nq,
-        'dH': det_h, 'g': g, 'sigma': sigma, 'e1': e1, 'e2': e2, 'd16': d16, 's16': s16,
-        'p': product, 'l': length, 'm': m, 'eP': e_p, 'r': r, 'sh': sh, 'W': weights,
+        'dH': det_h, 'eD': e_d, 'dq': dq, 'N': n_full, 'eN': e_n, 'Nq': nq,
+        't': t, 'g': g, 'sigma': sigma, 'l': length, 'm': m, 'r': r, 'sh': sh, 'W': weights,
     }
 
 

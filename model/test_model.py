@@ -77,7 +77,7 @@ check('first pair R zero', state[1] == (0, 0, (0, 0)) and state[0] == hs)
 state = smoothing_update(*state, raw, 2, 5)
 check('second pair R zero', state[1] == (0, 0, (0, 0)) and state[0] == hs)
 weights, stages = engine(state[0], *state[1], 4, intermediates=True)
-check('rank-1 det(B) positive', stages['delta'] > 0 and stages['sigma'] > 0
+check('rank-1 denominator positive', stages['sigma'] > 0
       and (1 << 15) <= stages['m'] < (1 << 16), stages)
 check('rank-1 weights in range', all(-512 <= x <= 511 for row in weights for w in row for x in w))
 
@@ -111,11 +111,12 @@ for trial in range(3000):
         scale = max(abs(reference[i][j]) for i in range(2) for j in range(2))
         errors.append(error / max(scale, 16))
 
-# quantization of C and B leaves a tail of large errors for strongly unequal r11 and r22
+# one exponent for all of C leaves a tail of larger errors for strongly unequal r11 and r22
 errors.sort()
 median = errors[len(errors) // 2]
 tail = errors[len(errors) * 99 // 100]
-check('random channels near MMSE', median < 0.01 and tail < 0.05, (median, tail))
+print(f"random channels against MMSE: median {median:.4f}, 99th percentile {tail:.4f}")
+check("random channels near MMSE", median < 0.01 and tail < 0.05, (median, tail))
 
 # LS estimate of a known channel and pattern
 channel = [[(50, -10), (7, 3)], [(-4, 9), (45, 20)]]
