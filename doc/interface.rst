@@ -164,7 +164,7 @@ unlocked is an X window. It locks capture and its 32 words are written to the pi
 If the next window is a pilot window it is the Y window, and its words are written too. The
 refresh then starts at the edge after the last Y sampling edge t0. If the next window is not
 a pilot window, the X capture is discarded as above. The lock is released at the bank swap of
-the refresh.
+the refresh, and a pilot window that opens in the cycle of the swap is still inside the lock.
 
 The polarization of a pilot window is not signalled. A core reset in the middle of an X
 window leaves its Y window to be taken as an X window, which is then discarded by the data
@@ -172,7 +172,8 @@ window after it, and the slice recovers at the next pair.
 
 Weights. Refresh r completes at t0 + 300. The first window whose opening edge n satisfies
 n + 384 >= t0 + 300 uses bank r, as does every later window up to the next swap. Until the
-first swap after a core reset the combined lanes are zero (flags as usual). The refresh count
+first swap after a core reset the combined lanes are zero (flags as usual), also with
+``bypass`` set. The refresh count
 (register ``REFRESH_COUNT``) increments at each swap.
 
 Configuration packets

@@ -214,7 +214,8 @@ the weight row of the live bank::
    out_i = sat(rne(acc_i, 13 - scale), 8)
 
 where scale is the output scale field (0 to 7). With bypass set, out = y. Until the first
-bank swap after a core reset the output words are zero, with correct flags. Outside a
+bank swap after a core reset the output words are zero, with correct flags, whether bypass is
+set or not. Outside a
 window the output word and flags are zero.
 
 Update path
