@@ -8,7 +8,6 @@ module mce_combiner (
   input  logic [4:0]   out_win_offset,
   input  logic         out_win_pilot,
   input  logic         live_bank,
-  input  logic         swap,
   input  logic         weights_valid,
   input  logic [2:0]   shadow_scale,
   input  logic         shadow_bypass,
@@ -33,7 +32,7 @@ module mce_combiner (
     if (core_reset) begin
       window_weighted <= 1'b0;
     end else if (out_win_open) begin
-      window_weighted <= weights_valid | swap;
+      window_weighted <= weights_valid;
     end
   end
 
@@ -46,7 +45,7 @@ module mce_combiner (
 
   // weight row of the pair, one cycle behind the ring read
   assign weight_read_enable = out_win_active;
-  assign weight_read_address = {live_bank ^ swap, out_win_offset};
+  assign weight_read_address = {live_bank, out_win_offset};
 
   // flags beside the pipeline
   logic [5:1] stage_valid;
