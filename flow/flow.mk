@@ -1,0 +1,79 @@
+# synthesis through OpenROAD-flow-scripts, then the floorplan and placement scripts in flow/
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+export FLOW_BUILD
+
+flow_threads := 8
+synth_dir := $(FLOW_BUILD)/flow/results/asap7/snowfinch_mce/base
+pnr_dir := $(FLOW_BUILD)/pnr
+flow_logs := $(pnr_dir)/logs
+
+SYNTH_ODB := $(synth_dir)/1_synth.odb
+FLOORPLAN_ODB := $(pnr_dir)/2_2_pdn.odb
+GLOBAL_PLACE_ODB := $(pnr_dir)/3_1_global_place.odb
+PLACE_ODB := $(pnr_dir)/3_3_place.odb
+
+# the database that CI's early sign-off run reads
+PLACED_ODB := $(GLOBAL_PLACE_ODB)
+
+ifneq ($(wildcard design.json),)
+  flow_rtl := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+else
+  flow_rtl := $(wildcard rtl/*.sv)
+endif
+
+# the platform's own list, plus DFFHQx4, which has no scan twin
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)/flow) NUM_CORES=$(flow_threads) DONT_USE_CELLS='$(flow_dont_use)'
+openroad := openroad -no_init -exit -threads $(flow_threads)
+run_stage = set -o pipefail; mkdir -p $(flow_logs); $(openroad) $(1) 2>&1 | tee $(flow_logs)/$(2).log
+
+.PHONY: synth floorplan place flow-ci floorplan-check floorplan-check-swapped
+
+synth: $(SYNTH_ODB)
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACE_ODB) $(pnr_dir)/reports/place_summary.txt floorplan-check
+
+# synthesis
+$(SYNTH_ODB): $(flow_rtl) $(wildcard design.json) flow/config.mk flow/synth_keep.tcl constraints/func.sdc flow/report_synth.tcl
+	$(orfs) clean_synth
+	$(orfs) synth
+	$(call run_stage,flow/report_synth.tcl,1_report_synth)
+
+# floorplan, macros, pins, taps and grid
+$(pnr_dir)/2_1_floorplan.odb: $(SYNTH_ODB) flow/setup.tcl flow/floorplan.tcl
+	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(FLOORPLAN_ODB): $(pnr_dir)/2_1_floorplan.odb flow/pdn.tcl
+	$(call run_stage,flow/pdn.tcl,2_2_pdn)
+
+# placement
+$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) flow/global_place.tcl constraints/func.sdc
+	$(call run_stage,flow/global_place.tcl,3_1_global_place)
+
+$(pnr_dir)/3_2_repair.odb: $(GLOBAL_PLACE_ODB) flow/repair_place.tcl
+	$(call run_stage,flow/repair_place.tcl,3_2_repair)
+
+$(PLACE_ODB): $(pnr_dir)/3_2_repair.odb flow/detail_place.tcl
+	$(call run_stage,flow/detail_place.tcl,3_3_detail_place)
+
+$(pnr_dir)/reports/place_summary.txt: $(PLACE_ODB) flow/report_place.tcl flow/place_image.tcl
+	export FLOW_IMAGE=$(abspath runs/place.png) QT_QPA_PLATFORM=offscreen; $(call run_stage,flow/report_place.tcl,3_4_report_place)
+
+# floorplan and scan targets held against a placed database
+floorplan-check: $(PLACE_ODB)
+	CHECK_ODB=$(PLACE_ODB) $(openroad) scripts/floorplan_check.tcl
+
+# the check must reject a database whose first two west pins trade places
+floorplan-check-swapped: $(PLACE_ODB)
+	CHECK_ODB=$(PLACE_ODB) CHECK_BAD_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/swap_west_pins.tcl
+	! CHECK_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/floorplan_check.tcl
+
+# continuous integration: through global placement, constraints and floorplan rules checked
+flow-ci: $(GLOBAL_PLACE_ODB)
+	export FLOW_MODE=func; $(call run_stage,flow/ci_checks.tcl,ci_checks_func)
+	export FLOW_MODE=shift; $(call run_stage,flow/ci_checks.tcl,ci_checks_shift)
+	CHECK_ODB=$(GLOBAL_PLACE_ODB) $(openroad) scripts/floorplan_check.tcl

@@ -1,0 +1,15 @@
+source flow/setup.tcl
+
+load_stage $pnr_dir/3_1_global_place.odb
+estimate_parasitics -placement
+
+# electrical rules first, then setup on the slow corner
+repair_design
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup -repair_tns 100 -max_passes 4
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+global_connect
+write_db $pnr_dir/3_2_repair.odb
