@@ -1,4 +1,3 @@
-
 set odb_path build/pnr/3_3_place.odb
 if {[info exists ::env(CHECK_ODB)]} {
   set odb_path $::env(CHECK_ODB)
