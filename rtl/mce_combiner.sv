@@ -93,7 +93,7 @@ module mce_combiner (
   // each weight is kept with its negation, and each sample as radix-4 booth selects
   logic [15:0][10:0]     weight_values;
   logic [15:0][10:0]     weight_negated;
-  logic [7:0][3:0][3:0]  sample_digits;
+  logic [7:0][15:0]      sample_digits;
   logic [2:0]            scale_stage2;
   logic [2:0]            scale_stage3;
 
@@ -109,35 +109,32 @@ module mce_combiner (
   end
 
   // per digit: plus one, plus two, minus one, minus two
-  function automatic logic [3:0][3:0] booth_digits(input logic [7:0] sample);
+  function automatic logic [15:0] booth_digits(input logic [7:0] sample);
     logic [8:0] extended;
     logic [2:0] code;
     extended = {sample, 1'b0};
     for (int digit = 0; digit < 4; digit++) begin
       code = extended[2*digit +: 3];
-      booth_digits[digit][0] = (code == 3'b001) | (code == 3'b010);
-      booth_digits[digit][1] = (code == 3'b011);
-      booth_digits[digit][2] = (code == 3'b101) | (code == 3'b110);
-      booth_digits[digit][3] = (code == 3'b100);
+      booth_digits[4*digit +: 4] = {code == 3'b100, (code == 3'b101) | (code == 3'b110), code == 3'b011, (code == 3'b001) | (code == 3'b010)};
     end
   endfunction
 
   // four booth rows, two carry-save levels and one carry-propagate add
-  function automatic logic [17:0] multiply(input logic [10:0] plus, input logic [10:0] minus, input logic [3:0][3:0] digits);
-    logic [3:0][17:0] rows;
-    logic [11:0]      row;
-    logic [17:0]      sum_first;
-    logic [17:0]      carry_first;
-    logic [17:0]      sum_second;
-    logic [17:0]      carry_second;
+  function automatic logic [17:0] multiply(input logic [10:0] plus, input logic [10:0] minus, input logic [15:0] digits);
+    logic [71:0] rows;
+    logic [11:0] row;
+    logic [17:0] sum_first;
+    logic [17:0] carry_first;
+    logic [17:0] sum_second;
+    logic [17:0] carry_second;
     for (int digit = 0; digit < 4; digit++) begin
-      row = ({12{digits[digit][0]}} & 12'($signed(plus))) | ({12{digits[digit][1]}} & {plus, 1'b0}) | ({12{digits[digit][2]}} & 12'($signed(minus))) | ({12{digits[digit][3]}} & {minus, 1'b0});
-      rows[digit] = 18'($signed(row)) << (2 * digit);
+      row = ({12{digits[4*digit]}} & 12'($signed(plus))) | ({12{digits[4*digit + 1]}} & {plus, 1'b0}) | ({12{digits[4*digit + 2]}} & 12'($signed(minus))) | ({12{digits[4*digit + 3]}} & {minus, 1'b0});
+      rows[18*digit +: 18] = 18'($signed(row)) << (2 * digit);
     end
-    sum_first = rows[0] ^ rows[1] ^ rows[2];
-    carry_first = {(rows[0][16:0] & rows[1][16:0]) | (rows[0][16:0] & rows[2][16:0]) | (rows[1][16:0] & rows[2][16:0]), 1'b0};
-    sum_second = sum_first ^ carry_first ^ rows[3];
-    carry_second = {(sum_first[16:0] & carry_first[16:0]) | (sum_first[16:0] & rows[3][16:0]) | (carry_first[16:0] & rows[3][16:0]), 1'b0};
+    sum_first = rows[17:0] ^ rows[35:18] ^ rows[53:36];
+    carry_first = {(rows[16:0] & rows[34:18]) | (rows[16:0] & rows[52:36]) | (rows[34:18] & rows[52:36]), 1'b0};
+    sum_second = sum_first ^ carry_first ^ rows[71:54];
+    carry_second = {(sum_first[16:0] & carry_first[16:0]) | (sum_first[16:0] & rows[70:54]) | (carry_first[16:0] & rows[70:54]), 1'b0};
     return sum_second + carry_second;
   endfunction
 
