@@ -354,8 +354,9 @@ Resets
      - ``cfg_ready`` and ``cfg_rsp_valid`` low
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer.
-``fft_*`` is sampled from the third rising ``clk`` edge after ``rst_n`` rises, and
-``cfg_ready`` rises at the third rising ``cfg_clk`` edge after ``cfg_rst_n`` rises. Each
+Counting the first rising edge that sees the reset pin high as the first, ``fft_*`` is
+sampled from the third rising ``clk`` edge, and ``cfg_ready`` is high from the third
+rising ``cfg_clk`` edge, so the fourth is the first that can accept a word. Each
 reset may be applied while the other domain runs.
 
 Where requests meet
