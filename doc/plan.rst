@@ -362,3 +362,90 @@ gated registers. Each synchronized reset lasts at least two cycles of its clock.
 Scan is full scan in eight chains, stitched by location after placement. A chain stays in
 one clock domain or has a lockup latch where it changes, and no chain ends on a
 synchronizer's first stage.
+
+Verification
+------------
+
+The top-level testbench ``snowfinch_mce_tb`` is written from the interface specification
+and this plan, without the RTL. It instantiates ``snowfinch_mce`` as ``dut`` and runs one
+case per run, named by ``+test=<run>``. Each case is three files in ``tests/cases/<run>/``,
+written by the reference model's case generator (``model/gen_cases.py``): the stimulus, with
+one line per ``clk`` cycle holding both resets, the input flags and the input word; the
+configuration operations; and the expected output cycles with the latency. ``clk`` runs at
+the period given by ``+period_ns`` (941 ps by default), and ``cfg_clk`` at 4.0 ns with the
+phase given by ``+cfg_phase_ps``. ``test_mode``, ``scan_en`` and ``scan_in`` are held low.
+
+Stimulus line n is applied at the falling edge before ``clk`` edge n, so that edge n samples
+it. The resets follow the same timeline. Configuration operations run in order on
+``cfg_clk``, each from the first ``cfg_clk`` edge after its ``clk`` cycle has passed and the
+previous operation has finished. The case generator simulates the crossing under five
+timing sets (clock phase, synchronizer depth, running-flag hold) and stops if the expected
+output differs between them, so every configuration change lands at least 200 cycles from the
+point where it takes effect. Read bits that differ between the timing sets are masked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - output samples
+     - Every cycle with ``ifft_valid`` high matches the next expected line in block start,
+       pilot flag and 64-bit word. Every ``ifft_*`` output is low while ``ifft_valid`` is
+       low, and every expected line is used.
+   * - latency
+     - Each window's ``ifft_block_start`` comes exactly 390 edges after its opening edge.
+   * - window shape
+     - ``ifft_valid`` is high for 32 consecutive cycles from each ``ifft_block_start`` and at
+       no other time.
+   * - reads
+     - The response AND the mask equals the expected value AND the mask.
+   * - configuration handshake
+     - ``cfg_ready`` and ``cfg_rsp_valid`` are low while ``cfg_rst_n`` is low, ``cfg_ready``
+       is low while ``cfg_rsp_valid`` is high, and ``cfg_rsp_valid`` is high only for an
+       outstanding read.
+   * - scan
+     - ``scan_out`` stays zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - ``workload``
+     - configuration, a sustained gapless stream over three pilot periods, then two probe
+       pilot pairs
+   * - ``reset_core``
+     - core reset alone in mid-traffic, a block at the first sampling edge after release,
+       and configuration written while the core is held in reset
+   * - ``reset_cfg``
+     - configuration reset alone in mid-traffic, then a read of every register from the
+       first edge that accepts it
+   * - ``cfg_packets``
+     - every register written and read back, unmapped and read-only addresses, malformed
+       headers, back-pressured responses and ``clear_status``
+   * - ``restart_k``
+     - restart, a k write and a second restart, and a restart followed by an output scale
+       write
+   * - ``cfg_timing`` (0 ps and 1,700 ps)
+     - writes during a refresh and mid-block, with the same expected output at both
+       ``cfg_clk`` phases
+   * - ``stream_errors``
+     - a gap in a block, an early block start, valid outside a block, a pilot pair inside
+       the lock and an unpaired pilot block, with ``STATUS`` reads
+   * - ``arith_limits``
+     - full-scale inputs, saturating outputs, a rank-1 channel and the det(R) <= 0 case
+   * - ``short_reset``
+     - a two-cycle core reset with the crossing idle, after which the core gets its
+       configuration back
+   * - ``early_pilot``
+     - an X pilot block 5 cycles after a core reset, before any configuration word, which
+       passes as data
+
+The workload run prints three figures. ``bins_per_cycle`` is twice the number of output
+cycles ahead of the first probe pair, divided by the cycles from the first to the last of
+them. ``latency_cycles`` is the largest latency measured. ``weight_live_cycles`` comes from
+the probe pairs, whose X and Y windows are apart, so that the X window leaves the ring at
+offset o = n + 384 - t0 from the last Y sampling edge t0. The first probe has o = 299 and
+must use the old bank, and the second has o = 300 and the new one. Every output word of
+both X windows differs between the two banks and is checked bit-exactly, so the refresh is
+shown from the ports to complete by t0 + 300 and not by t0 + 299.
