@@ -12,7 +12,8 @@ module mce_delay_ring (
   output logic [15:0] out_win_number
 );
 
-  // ring positions, the read one step ahead of the write
+  // The read at each edge takes the word that the next edge overwrites, which was written
+  // 383 edges earlier. Read and write of one edge therefore never use the same macro.
   logic [2:0] write_macro;
   logic [6:0] write_address;
   logic [2:0] read_macro;
@@ -42,7 +43,7 @@ module mce_delay_ring (
   logic       queue_due;
   logic       out_due;
 
-  // an entry is due 382 edges after it opened, and the ring word follows two edges later
+  // an entry falls due 382 edges after its window opened, two edges before the macro read of offset 0
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stamp_counter <= 9'd0;
