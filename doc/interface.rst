@@ -164,7 +164,7 @@ unlocked is an X window. It locks capture and its 32 words are written to the pi
 If the next window is a pilot window it is the Y window, and its words are written too. The
 refresh then starts at the edge after the last Y sampling edge t0. If the next window is not
 a pilot window, the X capture is discarded as above. The lock is released at the bank swap of
-the refresh, and a pilot window that opens in the cycle of the swap is still inside the lock.
+the refresh, so a pilot window that opens at the edge of the swap is accepted as an X window.
 
 The polarization of a pilot window is not signalled. A core reset in the middle of an X
 window leaves its Y window to be taken as an X window, which is then discarded by the data

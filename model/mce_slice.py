@@ -269,8 +269,9 @@ class Core:
                 continue
             for _, registers, commands in self.arrivals.get(n, []):
                 self.receive(n, registers, commands)
-            self.input_edge(n)
+            # a swap releases the lock for a pilot window opening on the same edge
             self.ring_output_edge(n)
+            self.input_edge(n)
             self.record(n)
         return self
 
