@@ -1,0 +1,737 @@
+module mce_engine #(
+  parameter logic INDEX = 1'b0
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         test_enable,
+  input  logic         feed_take,
+  input  logic [4:0]   feed_pair,
+  input  logic [127:0] feed_hs,
+  input  logic [15:0]  feed_r11,
+  input  logic [15:0]  feed_r22,
+  input  logic [15:0]  feed_r12_re,
+  input  logic [15:0]  feed_r12_im,
+  input  logic [15:0]  feed_floor,
+  output logic         write_enable_0,
+  output logic [4:0]   write_address_0,
+  output logic [23:0]  write_data_0,
+  output logic         write_enable_1,
+  output logic [4:0]   write_address_1,
+  output logic [23:0]  write_data_1,
+  output logic [4:0]   read_address_0,
+  output logic [4:0]   read_address_1,
+  output logic [4:0]   read_address_2,
+  output logic [4:0]   read_address_3,
+  input  logic [23:0]  read_data_0,
+  input  logic [23:0]  read_data_1,
+  input  logic [23:0]  read_data_2,
+  input  logic [23:0]  read_data_3,
+  output logic         weight_ready,
+  output logic [4:0]   weight_pair,
+  output logic [79:0]  weight_data,
+  output logic         busy
+);
+
+  // parts of H, each {im, re} entry split in two
+  localparam int H11_RE = 0;
+  localparam int H11_IM = 1;
+  localparam int H12_RE = 2;
+  localparam int H12_IM = 3;
+  localparam int H21_RE = 4;
+  localparam int H21_IM = 5;
+  localparam int H22_RE = 6;
+  localparam int H22_IM = 7;
+
+  // sat(rne(x, 4), 12)
+  function automatic logic [11:0] round_channel(input logic [15:0] value);
+    logic round_up;
+    round_up = value[3] & ((|value[2:0]) | value[4]);
+    return value[15:4] + 12'(round_up & (value[15:4] != 12'h7FF));
+  endfunction
+
+  // min(value + floor, 65535)
+  function automatic logic [15:0] add_floor(input logic [15:0] value, input logic [15:0] floor);
+    logic [16:0] sum;
+    sum = {1'b0, value} + {1'b0, floor};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  function automatic logic [39:0] magnitude(input logic [39:0] value);
+    return value ^ {40{value[39]}};
+  endfunction
+
+  // norm(values, 12) from the OR of their magnitudes
+  function automatic logic [4:0] exponent_of(input logic [39:0] magnitudes);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int position = 0; position < 40; position++) begin
+      if (magnitudes[position]) begin
+        length = 6'(position + 1);
+      end
+    end
+    return (length > 6'd11) ? 5'(length - 6'd11) : 5'd0;
+  endfunction
+
+  // sat(rne(value, shift), 12) where value >> shift already fits 12 bits
+  function automatic logic [11:0] round_to_12(input logic [39:0] value, input logic [4:0] shift);
+    logic [12:0] shifted;
+    logic [39:0] below;
+    logic        round_up;
+    shifted = 13'($signed({value, 1'b0}) >>> shift);
+    below = ((40'd1 << shift) - 40'd1) >> 1;
+    round_up = shifted[0] & ((|(value & below)) | shifted[1]);
+    return shifted[12:1] + 12'(round_up & (shifted[12:1] != 12'h7FF));
+  endfunction
+
+  // sat(rne(value, shift), 10) for a shift of 6 to 28
+  function automatic logic [9:0] round_to_10(input logic [28:0] value, input logic [4:0] shift);
+    logic [29:0] shifted;
+    logic [28:0] below;
+    logic        round_up;
+    logic        over;
+    logic        under;
+    shifted = 30'($signed({value, 1'b0}) >>> shift);
+    below = ((29'd1 << shift) - 29'd1) >> 1;
+    round_up = shifted[0] & ((|(value & below)) | shifted[1]);
+    over = ~shifted[29] & (|shifted[28:10]);
+    under = shifted[29] & ~(&shifted[28:10]);
+    if (over) begin
+      return 10'h1FF;
+    end
+    if (under) begin
+      return 10'h200;
+    end
+    return shifted[10:1] + 10'(round_up & (shifted[10:1] != 10'h1FF));
+  endfunction
+
+  // bin pipeline: stage[o] is set while a bin sits o edges after its feed edge
+  logic [30:0] stage;
+  logic        active;
+  logic        engine_clk;
+
+  assign active = |stage;
+  assign busy = active;
+
+  mce_clock_gate engine_gate (
+    .clk(clk),
+    .enable(feed_take | active | core_reset),
+    .test_enable(test_enable),
+    .gated_clk(engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    if (core_reset) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[29:0], feed_take};
+    end
+  end
+
+  // input registers, straight from the feed
+  logic         feed_clk;
+  logic [127:0] input_hs;
+  logic [15:0]  input_r11;
+  logic [15:0]  input_r22;
+  logic [15:0]  input_re;
+  logic [15:0]  input_im;
+  logic [15:0]  input_floor;
+  logic [4:0]   pair_a;
+
+  mce_clock_gate feed_gate (
+    .clk(clk),
+    .enable(feed_take | core_reset),
+    .test_enable(test_enable),
+    .gated_clk(feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
+    input_hs <= feed_hs;
+    input_r11 <= feed_r11;
+    input_r22 <= feed_r22;
+    input_re <= feed_r12_re;
+    input_im <= feed_r12_im;
+    input_floor <= feed_floor;
+    pair_a <= feed_pair;
+  end
+
+  // pair number of the bin, carried along in steps of eight edges; its lowest bit selects
+  // the register file set
+  logic [4:0] pair_b;
+  logic [4:0] pair_c;
+  logic [4:0] pair_d;
+
+  always_ff @(posedge engine_clk) begin
+    if (stage[7]) begin
+      pair_b <= pair_a;
+    end
+    if (stage[15]) begin
+      pair_c <= pair_b;
+    end
+    if (stage[23]) begin
+      pair_d <= pair_c;
+    end
+  end
+
+  // E1 front: h, a and d follow the input registers
+  logic [7:0][11:0] h_early;
+  logic [15:0]      floor_used;
+  logic [15:0]      a_next;
+  logic [15:0]      d_next;
+  logic [15:0]      a_value;
+  logic [15:0]      d_value;
+
+  assign floor_used = (input_floor == 16'd0) ? 16'd1 : input_floor;
+  assign a_next = add_floor(input_r11, floor_used);
+  assign d_next = add_floor(input_r22, floor_used);
+
+  always_ff @(posedge engine_clk) begin
+    for (int part = 0; part < 8; part++) begin
+      h_early[part] <= round_channel(input_hs[16*part +: 16]);
+    end
+    a_value <= a_next;
+    d_value <= d_next;
+  end
+
+  // later copies for the second half of the bin
+  logic             late_clk;
+  logic [7:0][11:0] h_late;
+
+  mce_clock_gate late_gate (
+    .clk(clk),
+    .enable(stage[8] | core_reset),
+    .test_enable(test_enable),
+    .gated_clk(late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    h_late <= h_early;
+  end
+
+  logic [11:0] dq_early_re;
+  logic [11:0] dq_early_im;
+  logic [11:0] dq_late_re;
+  logic [11:0] dq_late_im;
+  logic [4:0]  exponent_d;
+  logic [4:0]  exponent_d_late;
+  logic [4:0]  exponent_c;
+  logic [4:0]  cq_shift;
+  logic [4:0]  exponent_n;
+
+  always_ff @(posedge engine_clk) begin
+    if (stage[12]) begin
+      dq_late_re <= dq_early_re;
+      dq_late_im <= dq_early_im;
+      exponent_d_late <= exponent_d;
+    end
+    if (stage[15]) begin
+      cq_shift <= exponent_c + 5'd8;
+    end
+  end
+
+  // 11-bit splits for a*d and |r12|^2 on the 13 x 17 multipliers: v = high * 2^11 + low
+  logic [11:0] a_low;
+  logic [11:0] a_high;
+  logic [11:0] re_low;
+  logic [11:0] re_high;
+  logic [11:0] im_low;
+  logic [11:0] im_high;
+  logic [16:0] d_wide;
+  logic [16:0] d_value_wide;
+  logic [16:0] a_value_wide;
+  logic [16:0] re_wide;
+  logic [16:0] im_wide;
+
+  assign a_low = {1'b0, a_next[10:0]};
+  assign a_high = {7'd0, a_next[15:11]};
+  assign re_low = {1'b0, input_re[10:0]};
+  assign re_high = {{7{input_re[15]}}, input_re[15:11]};
+  assign im_low = {1'b0, input_im[10:0]};
+  assign im_high = {{7{input_im[15]}}, input_im[15:11]};
+  assign d_wide = {1'b0, d_next};
+  assign d_value_wide = {1'b0, d_value};
+  assign a_value_wide = {1'b0, a_value};
+  assign re_wide = {input_re[15], input_re};
+  assign im_wide = {input_im[15], input_im};
+
+  // read ports: 0 carries Nq for W, 1 to 3 carry Cq for t and N
+  logic [23:0] cq_port_1;
+  logic [23:0] cq_port_2;
+  logic [23:0] cq_port_3;
+
+  assign cq_port_1 = read_data_1;
+  assign cq_port_2 = read_data_2;
+  assign cq_port_3 = read_data_3;
+
+  // wide multipliers: a*d and |r12|^2 (product edge 2), C (3 to 6), P (15 to 17); operands
+  // are selected and negated one edge before the product
+  logic       select_r;
+  logic [3:0] select_c;
+  logic [2:0] select_p;
+  logic       any_c;
+  logic       a_type;
+
+  assign select_r = stage[0];
+  assign select_c = stage[4:1];
+  assign select_p = stage[15:13];
+  assign any_c = |select_c;
+  assign a_type = select_c[1] | select_c[3];
+
+  logic [5:0][11:0] wide_x;
+  logic [5:0]       wide_negate;
+  logic [5:0][16:0] wide_y;
+
+  // each C entry is conj(ha) s - conj(hb) b', where (ha, hb, s, b') runs through
+  // (h11, h21, d, conj b), (h21, h11, a, b), (h12, h22, d, conj b) and (h22, h12, a, b)
+  logic [11:0] c_a_re;
+  logic [11:0] c_a_im;
+  logic [11:0] c_b_re;
+  logic [11:0] c_b_im;
+  logic [16:0] c_scale;
+
+  assign c_a_re = ({12{select_c[0]}} & h_early[H11_RE]) | ({12{select_c[1]}} & h_early[H21_RE])
+                | ({12{select_c[2]}} & h_early[H12_RE]) | ({12{select_c[3]}} & h_early[H22_RE]);
+  assign c_a_im = ({12{select_c[0]}} & h_early[H11_IM]) | ({12{select_c[1]}} & h_early[H21_IM])
+                | ({12{select_c[2]}} & h_early[H12_IM]) | ({12{select_c[3]}} & h_early[H22_IM]);
+  assign c_b_re = ({12{select_c[0]}} & h_early[H21_RE]) | ({12{select_c[1]}} & h_early[H11_RE])
+                | ({12{select_c[2]}} & h_early[H22_RE]) | ({12{select_c[3]}} & h_early[H12_RE]);
+  assign c_b_im = ({12{select_c[0]}} & h_early[H21_IM]) | ({12{select_c[1]}} & h_early[H11_IM])
+                | ({12{select_c[2]}} & h_early[H22_IM]) | ({12{select_c[3]}} & h_early[H12_IM]);
+  assign c_scale = ({17{select_c[0] | select_c[2]}} & d_value_wide) | ({17{a_type}} & a_value_wide);
+
+  // products 0 to 2 sum to Re C, 3 to 5 to Im C
+  assign wide_x[0] = ({12{select_r}} & a_low) | c_a_re | ({12{|select_p}} & dq_late_re);
+  assign wide_y[0] = ({17{select_r}} & d_wide) | c_scale | ({17{select_p[0]}} & 17'($signed(h_late[H22_RE])))
+                   | ({17{select_p[1]}} & 17'($signed(h_late[H12_IM]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_RE])));
+  assign wide_negate[0] = select_p[1];
+
+  assign wide_x[1] = ({12{select_r}} & a_high) | c_b_re | ({12{|select_p}} & dq_late_im);
+  assign wide_y[1] = ({17{select_r}} & d_wide) | ({17{any_c}} & re_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H22_IM])))
+                   | ({17{select_p[1]}} & 17'($signed(h_late[H12_RE]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_IM])));
+  assign wide_negate[1] = any_c;
+
+  assign wide_x[2] = ({12{select_r}} & re_low) | c_b_im | ({12{|select_p}} & dq_late_re);
+  assign wide_y[2] = ({17{select_r}} & re_wide) | ({17{any_c}} & im_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H22_IM])))
+                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_RE]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_IM])));
+  assign wide_negate[2] = a_type | select_p[1];
+
+  assign wide_x[3] = ({12{select_r}} & re_high) | c_a_im | ({12{|select_p}} & dq_late_im);
+  assign wide_y[3] = ({17{select_r}} & re_wide) | c_scale | ({17{select_p[0]}} & 17'($signed(h_late[H22_RE])))
+                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_IM]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_RE])));
+  assign wide_negate[3] = any_c | (|select_p);
+
+  assign wide_x[4] = ({12{select_r}} & im_low) | c_b_re | ({12{select_p[0] | select_p[1]}} & dq_late_re);
+  assign wide_y[4] = ({17{select_r}} & im_wide) | ({17{any_c}} & im_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H12_RE])))
+                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_IM])));
+  assign wide_negate[4] = a_type | select_p[0] | select_p[1];
+
+  assign wide_x[5] = ({12{select_r}} & im_high) | c_b_im | ({12{select_p[0] | select_p[1]}} & dq_late_im);
+  assign wide_y[5] = ({17{select_r}} & im_wide) | ({17{any_c}} & re_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H12_IM])))
+                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_RE])));
+  assign wide_negate[5] = select_p[0];
+
+  logic [5:0][12:0] wide_x_held;
+  logic [5:0][16:0] wide_y_held;
+  logic [5:0][29:0] wide_product;
+
+  always_ff @(posedge engine_clk) begin
+    for (int unit = 0; unit < 6; unit++) begin
+      wide_x_held[unit] <= wide_negate[unit] ? -13'($signed(wide_x[unit])) : 13'($signed(wide_x[unit]));
+      wide_y_held[unit] <= wide_y[unit];
+      wide_product[unit] <= 30'($signed(wide_x_held[unit]) * $signed(wide_y_held[unit]));
+    end
+  end
+
+  // narrow multipliers: det H (product edges 3 and 4), |dq|^2 (9), trace terms (13, 14)
+  logic [1:0] select_dh;
+  logic       select_g;
+  logic [1:0] select_t;
+
+  assign select_dh = stage[2:1];
+  assign select_g = stage[7];
+  assign select_t = stage[12:11];
+
+  logic [3:0][11:0] narrow_x;
+  logic [3:0]       narrow_negate;
+  logic [3:0][11:0] narrow_y;
+
+  assign narrow_x[0] = ({12{select_dh[0]}} & h_early[H11_RE]) | ({12{select_dh[1]}} & h_early[H12_RE])
+                     | ({12{select_g}} & dq_early_re) | ({12{select_t[0]}} & cq_port_1[11:0])
+                     | ({12{select_t[1]}} & cq_port_1[11:0]);
+  assign narrow_y[0] = ({12{select_dh[0]}} & h_early[H22_RE]) | ({12{select_dh[1]}} & h_early[H21_RE])
+                     | ({12{select_g}} & dq_early_re) | ({12{select_t[0]}} & h_late[H11_RE])
+                     | ({12{select_t[1]}} & h_late[H12_RE]);
+  assign narrow_negate[0] = select_dh[1];
+
+  assign narrow_x[1] = ({12{select_dh[0]}} & h_early[H11_IM]) | ({12{select_dh[1]}} & h_early[H12_IM])
+                     | ({12{select_g}} & dq_early_im) | ({12{select_t[0]}} & cq_port_1[23:12])
+                     | ({12{select_t[1]}} & cq_port_1[23:12]);
+  assign narrow_y[1] = ({12{select_dh[0]}} & h_early[H22_IM]) | ({12{select_dh[1]}} & h_early[H21_IM])
+                     | ({12{select_g}} & dq_early_im) | ({12{select_t[0]}} & h_late[H11_IM])
+                     | ({12{select_t[1]}} & h_late[H12_IM]);
+  assign narrow_negate[1] = select_dh[0] | (|select_t);
+
+  assign narrow_x[2] = ({12{select_dh[0]}} & h_early[H11_RE]) | ({12{select_dh[1]}} & h_early[H12_RE])
+                     | ({12{|select_t}} & cq_port_2[11:0]);
+  assign narrow_y[2] = ({12{select_dh[0]}} & h_early[H22_IM]) | ({12{select_dh[1]}} & h_early[H21_IM])
+                     | ({12{select_t[0]}} & h_late[H21_RE]) | ({12{select_t[1]}} & h_late[H22_RE]);
+  assign narrow_negate[2] = select_dh[1];
+
+  assign narrow_x[3] = ({12{select_dh[0]}} & h_early[H11_IM]) | ({12{select_dh[1]}} & h_early[H12_IM])
+                     | ({12{|select_t}} & cq_port_2[23:12]);
+  assign narrow_y[3] = ({12{select_dh[0]}} & h_early[H22_RE]) | ({12{select_dh[1]}} & h_early[H21_RE])
+                     | ({12{select_t[0]}} & h_late[H21_IM]) | ({12{select_t[1]}} & h_late[H22_IM]);
+  assign narrow_negate[3] = select_dh[1] | (|select_t);
+
+  logic [3:0][12:0] narrow_x_held;
+  logic [3:0][11:0] narrow_y_held;
+  logic [3:0][24:0] narrow_product;
+
+  always_ff @(posedge engine_clk) begin
+    for (int unit = 0; unit < 4; unit++) begin
+      narrow_x_held[unit] <= narrow_negate[unit] ? -13'($signed(narrow_x[unit])) : 13'($signed(narrow_x[unit]));
+      narrow_y_held[unit] <= narrow_y[unit];
+      narrow_product[unit] <= 25'($signed(narrow_x_held[unit]) * $signed(narrow_y_held[unit]));
+    end
+  end
+
+  // E1: q - 1 = a*d - |r12|^2 - 1; its sign decides whether r12 is kept, and taking q - 1
+  // avoids a zero test
+  logic [33:0] q_less_one;
+  logic [31:0] ad_value;
+  logic [33:0] q_held;
+  logic        positive;
+  logic [31:0] det_r;
+
+  assign q_less_one = ((34'($signed(wide_product[1])) - 34'($signed(wide_product[3]))
+                      - 34'($signed(wide_product[5]))) << 11)
+                    + 34'($signed(wide_product[0])) - 34'($signed(wide_product[2]))
+                    - 34'($signed(wide_product[4])) - 34'd1;
+
+  always_ff @(posedge engine_clk) begin
+    ad_value <= 32'((34'($signed(wide_product[1])) << 11) + 34'($signed(wide_product[0])));
+    q_held <= q_less_one;
+    if (stage[2]) begin
+      positive <= ~q_less_one[33];
+    end
+    if (stage[3]) begin
+      det_r <= positive ? 32'(q_held + 34'd1) : ad_value;
+    end
+  end
+
+  // E2: C entries C11, C12, C21, C22 at edges 4 to 7, each {im, re}; the products with r12
+  // count only while q > 0
+  logic [1:0][29:0] c_sum;
+
+  assign c_sum[0] = wide_product[0] + ({30{positive}} & (wide_product[1] + wide_product[2]));
+  assign c_sum[1] = wide_product[3] + ({30{positive}} & (wide_product[4] + wide_product[5]));
+
+  logic [3:0][1:0][29:0] c_entry;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : c_hold
+    logic             entry_clk;
+    logic [1:0][29:0] value;
+
+    mce_clock_gate gate (
+      .clk(clk),
+      .enable(stage[3 + entry] | core_reset),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= c_sum;
+    end
+
+    assign c_entry[entry] = value;
+  end
+
+  logic [7:0][29:0] c_magnitude;
+  logic [29:0]      c_magnitudes;
+
+  for (genvar part = 0; part < 8; part++) begin : c_part
+    assign c_magnitude[part] = c_entry[part / 2][part % 2] ^ {30{c_entry[part / 2][part % 2][29]}};
+  end
+
+  assign c_magnitudes = c_magnitude[0] | c_magnitude[1] | c_magnitude[2] | c_magnitude[3]
+                      | c_magnitude[4] | c_magnitude[5] | c_magnitude[6] | c_magnitude[7];
+
+  always_ff @(posedge engine_clk) begin
+    if (stage[7]) begin
+      exponent_c <= exponent_of({10'd0, c_magnitudes});
+    end
+  end
+
+  // E3 front: det H at edge 5, eD at 6, dq at 7
+  logic [25:0] dh_first_re;
+  logic [25:0] dh_first_im;
+  logic [25:0] dh_re;
+  logic [25:0] dh_im;
+
+  always_ff @(posedge engine_clk) begin
+    dh_first_re <= 26'($signed(narrow_product[0])) + 26'($signed(narrow_product[1]));
+    dh_first_im <= 26'($signed(narrow_product[2])) + 26'($signed(narrow_product[3]));
+    if (stage[4]) begin
+      dh_re <= dh_first_re + 26'($signed(narrow_product[0])) + 26'($signed(narrow_product[1]));
+      dh_im <= dh_first_im + 26'($signed(narrow_product[2])) + 26'($signed(narrow_product[3]));
+    end
+    if (stage[5]) begin
+      exponent_d <= exponent_of(magnitude(40'($signed(dh_re))) | magnitude(40'($signed(dh_im))));
+    end
+  end
+
+  // shared rounding of dq (edge 7), Cq (9, 10) and Nq (21, 22) to 12 bits
+  logic [3:0][39:0] round_in;
+  logic [4:0]       round_shift;
+  logic [3:0][11:0] round_out;
+  logic [3:0][1:0][39:0] n_entry;
+
+  assign round_in[0] = ({40{stage[6]}} & 40'($signed(dh_re)))
+                     | ({40{stage[8]}} & 40'($signed(c_entry[0][0])))
+                     | ({40{stage[9]}} & 40'($signed(c_entry[2][0])))
+                     | ({40{stage[20]}} & n_entry[0][0])
+                     | ({40{stage[21]}} & n_entry[2][0]);
+  assign round_in[1] = ({40{stage[6]}} & 40'($signed(dh_im)))
+                     | ({40{stage[8]}} & 40'($signed(c_entry[0][1])))
+                     | ({40{stage[9]}} & 40'($signed(c_entry[2][1])))
+                     | ({40{stage[20]}} & n_entry[0][1])
+                     | ({40{stage[21]}} & n_entry[2][1]);
+  assign round_in[2] = ({40{stage[8]}} & 40'($signed(c_entry[1][0])))
+                     | ({40{stage[9]}} & 40'($signed(c_entry[3][0])))
+                     | ({40{stage[20]}} & n_entry[1][0])
+                     | ({40{stage[21]}} & n_entry[3][0]);
+  assign round_in[3] = ({40{stage[8]}} & 40'($signed(c_entry[1][1])))
+                     | ({40{stage[9]}} & 40'($signed(c_entry[3][1])))
+                     | ({40{stage[20]}} & n_entry[1][1])
+                     | ({40{stage[21]}} & n_entry[3][1]);
+  assign round_shift = ({5{stage[6]}} & exponent_d) | ({5{stage[8] | stage[9]}} & exponent_c)
+                     | ({5{stage[20] | stage[21]}} & exponent_n);
+
+  for (genvar part = 0; part < 4; part++) begin : rounding
+    assign round_out[part] = round_to_12(round_in[part], round_shift);
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (stage[6]) begin
+      dq_early_re <= round_out[0];
+      dq_early_im <= round_out[1];
+    end
+  end
+
+  // register file writes: Cq at edges 9 and 10, Nq at 21 and 22, each entry one edge later
+  logic nq_write;
+
+  assign nq_write = stage[20] | stage[21];
+
+  always_ff @(posedge engine_clk) begin
+    if (core_reset) begin
+      write_enable_0 <= 1'b0;
+      write_enable_1 <= 1'b0;
+    end else begin
+      write_enable_0 <= stage[8] | stage[9] | nq_write;
+      write_enable_1 <= stage[8] | stage[9] | nq_write;
+    end
+    write_address_0 <= {INDEX, nq_write ? pair_c[0] : pair_b[0], nq_write, stage[9] | stage[21], 1'b0};
+    write_address_1 <= {INDEX, nq_write ? pair_c[0] : pair_b[0], nq_write, stage[9] | stage[21], 1'b1};
+    write_data_0 <= {round_out[1], round_out[0]};
+    write_data_1 <= {round_out[3], round_out[2]};
+  end
+
+  // register file reads, by the edge of the read data: port 0 Nq11 to Nq22 for W (25 to 28),
+  // ports 1 and 2 Cq for t (11, 12) and Cq12, Cq21 for N (17), port 3 Cq11 and Cq22 for N
+  // (16, 18)
+  always_ff @(posedge engine_clk) begin
+    read_address_0 <= {INDEX, stage[23] ? pair_c[0] : pair_d[0], 1'b1, stage[25] | stage[26],
+                       stage[24] | stage[26]};
+    read_address_1 <= {INDEX, pair_b[0], 1'b0, stage[10], stage[15]};
+    read_address_2 <= {INDEX, pair_b[0], 1'b0, stage[10] | stage[15], stage[9] | stage[10]};
+    read_address_3 <= {INDEX, stage[16] ? pair_c[0] : pair_b[0], 1'b0, stage[16], stage[16]};
+  end
+
+  // E4: g = rne(|dq|^2, 4 - 2 eD) at edge 10, g + 4096 D at 11, split at 2^k with k = eC + 4
+  // at 12; sigma = high * 2^k + low, so that t is added to the high part without a shift
+  logic [24:0] dq_norm;
+  logic        g_round_4;
+  logic        g_round_2;
+  logic [45:0] g_value;
+  logic [46:0] gd_sum;
+  logic [68:0] gd_aligned;
+  logic        gd_clk;
+  logic [46:0] gd_high;
+  logic [21:0] gd_low;
+
+  assign dq_norm = narrow_product[0] + narrow_product[1];
+  assign g_round_4 = dq_norm[3] & ((|dq_norm[2:0]) | dq_norm[4]);
+  assign g_round_2 = dq_norm[1] & (dq_norm[0] | dq_norm[2]);
+  assign gd_aligned = 69'(gd_sum) << (5'd18 - exponent_c);
+
+  always_ff @(posedge engine_clk) begin
+    if (exponent_d == 5'd0) begin
+      g_value <= 46'(dq_norm[24:4]) + {45'd0, g_round_4};
+    end else if (exponent_d == 5'd1) begin
+      g_value <= 46'(dq_norm[24:2]) + {45'd0, g_round_2};
+    end else begin
+      g_value <= 46'(dq_norm) << ({exponent_d, 1'b0} - 6'd4);
+    end
+    gd_sum <= 47'(g_value) + (47'(det_r) << 12);
+  end
+
+  mce_clock_gate gd_gate (
+    .clk(clk),
+    .enable(stage[11] | core_reset),
+    .test_enable(test_enable),
+    .gated_clk(gd_clk)
+  );
+
+  always_ff @(posedge gd_clk) begin
+    gd_high <= gd_aligned[68:22];
+    gd_low <= gd_aligned[21:0];
+  end
+
+  // t = max(0, trace) at edge 15 from the products of edges 13 and 14, sigma_high at 16
+  logic [26:0] trace_first;
+  logic [26:0] trace;
+  logic [26:0] t_value;
+  logic [46:0] sigma_high;
+
+  assign trace = trace_first + 27'($signed(narrow_product[0])) + 27'($signed(narrow_product[1]))
+               + 27'($signed(narrow_product[2])) + 27'($signed(narrow_product[3]));
+
+  always_ff @(posedge engine_clk) begin
+    trace_first <= 27'($signed(narrow_product[0])) + 27'($signed(narrow_product[1]))
+                 + 27'($signed(narrow_product[2])) + 27'($signed(narrow_product[3]));
+    t_value <= trace[26] ? 27'd0 : trace;
+    sigma_high <= gd_high + 47'(t_value);
+  end
+
+  // Z = sigma * 2^(22 - k) at edge 17; its leading 16 bits are m, and
+  // sh = 2 + l - eN = bitlen(Z) + eC - 16 - eN
+  logic [68:0] sigma_aligned;
+  logic [6:0]  sigma_length;
+  logic [15:0] sigma_leading;
+  logic [7:0]  shift_base;
+  logic [7:0]  shift_raw;
+  logic [4:0]  weight_shift;
+  logic [15:0] reciprocal;
+
+  assign sigma_aligned = {sigma_high, gd_low};
+
+  always_comb begin
+    sigma_length = 7'd0;
+    for (int position = 0; position < 69; position++) begin
+      if (sigma_aligned[position]) begin
+        sigma_length = 7'(position + 1);
+      end
+    end
+  end
+
+  assign sigma_leading = 16'((sigma_aligned << (7'd69 - sigma_length)) >> 53);
+  assign shift_raw = shift_base - {3'd0, exponent_n};
+
+  mce_reciprocal divider (
+    .clk(engine_clk),
+    .start(stage[16]),
+    .finish(stage[24]),
+    .divisor(sigma_leading),
+    .reciprocal(reciprocal)
+  );
+
+  // the shift is clamped to 6..28, outside of which the rounded weight no longer changes
+  always_ff @(posedge engine_clk) begin
+    if (stage[16]) begin
+      shift_base <= {1'b0, sigma_length} + {3'd0, cq_shift} - 8'd24;
+    end
+    if (stage[24]) begin
+      if (shift_raw[7] | (shift_raw < 8'd6)) begin
+        weight_shift <= 5'd6;
+      end else if (shift_raw > 8'd28) begin
+        weight_shift <= 5'd28;
+      end else begin
+        weight_shift <= shift_raw[4:0];
+      end
+    end
+  end
+
+  // E3: P = conj(dq) adj(H) summed at edges 16 to 18, N = P * 2^eD + Cq * 2^(8 + eC) for N11
+  // at 17, N12 and N21 at 18, N22 at 19
+  logic [25:0] p_sum_01;
+  logic [25:0] p_sum_23;
+  logic [25:0] p_sum_45;
+  logic [25:0] p_sum_45_late;
+
+  always_ff @(posedge engine_clk) begin
+    p_sum_01 <= 26'($signed(wide_product[0])) + 26'($signed(wide_product[1]));
+    p_sum_23 <= 26'($signed(wide_product[2])) + 26'($signed(wide_product[3]));
+    p_sum_45 <= 26'($signed(wide_product[4])) + 26'($signed(wide_product[5]));
+    p_sum_45_late <= p_sum_45;
+  end
+
+  logic [1:0][1:0][25:0] n_product;
+  logic [1:0][23:0]      n_cq;
+  logic [1:0][1:0][39:0] n_sum;
+
+  assign n_product[0] = stage[17] ? {p_sum_01, p_sum_45_late} : {p_sum_23, p_sum_01};
+  assign n_product[1] = {p_sum_45, p_sum_23};
+  assign n_cq[0] = stage[17] ? cq_port_1 : cq_port_3;
+  assign n_cq[1] = cq_port_2;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : n_combine
+    for (genvar part = 0; part < 2; part++) begin : n_part
+      assign n_sum[entry][part] = (40'($signed(n_product[entry][part])) << exponent_d_late)
+                                + (40'($signed(n_cq[entry][12*part +: 12])) << cq_shift);
+    end
+  end
+
+  // N11, N12, N21, N22; the second combiner only forms N21
+  logic [3:0] n_load;
+
+  assign n_load = {stage[18], stage[17], stage[17], stage[16]};
+
+  for (genvar entry = 0; entry < 4; entry++) begin : n_hold
+    logic             entry_clk;
+    logic [1:0][39:0] value;
+
+    mce_clock_gate gate (
+      .clk(clk),
+      .enable(n_load[entry] | core_reset),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= (entry == 2) ? n_sum[1] : n_sum[0];
+    end
+
+    assign n_entry[entry] = value;
+  end
+
+  logic [7:0][39:0] n_magnitude;
+  logic [39:0]      n_magnitudes;
+
+  for (genvar part = 0; part < 8; part++) begin : n_part_magnitude
+    assign n_magnitude[part] = magnitude(n_entry[part / 2][part % 2]);
+  end
+
+  assign n_magnitudes = n_magnitude[0] | n_magnitude[1] | n_magnitude[2] | n_magnitude[3]
+                      | n_magnitude[4] | n_magnitude[5] | n_magnitude[6] | n_magnitude[7];
+
+  always_ff @(posedge engine_clk) begin
+    if (stage[19]) begin
+      exponent_n <= exponent_of(n_magnitudes);
+    end
+  end
+
+  // E5: W products at edges 26 to 29 straight from read port 0 and r, rounded at 27 to 30
+  // and shifted in from the top
+  logic [1:0][28:0] w_product;
+
+  always_ff @(posedge engine_clk) begin
+    w_product[0] <= 29'($signed(read_data_0[11:0]) * $signed({1'b0, reciprocal}));
+    w_product[1] <= 29'($signed(read_data_0[23:12]) * $signed({1'b0, reciprocal}));
+    weight_data <= {round_to_10(w_product[1], weight_shift), round_to_10(w_product[0], weight_shift),
+                    weight_data[79:20]};
+  end
+
+  assign weight_ready = stage[30];
+  assign weight_pair = pair_d;
+
+endmodule
