@@ -528,8 +528,8 @@ module snowfinch_mce_tb;
     if (!cfg_reset_seen)
       return;
 
-    // cfg_ready returns two or three edges after release, depending on whether it is registered
-    if (cfg_rst_n && cfg_released <= 2 && cfg_ready)
+    // cfg_ready rises at the third edge after release, so edge 4 is the first that accepts a word
+    if (cfg_rst_n && cfg_released <= 3 && cfg_ready)
       cfg_mismatch($sformatf("cfg_ready high at edge %0d after cfg_rst_n rose", cfg_released));
     if (cfg_rst_n && cfg_released == 4 && !cfg_ready && !cfg_rsp_valid)
       cfg_mismatch("cfg_ready still low at edge 4 after cfg_rst_n rose");
