@@ -415,14 +415,16 @@ point where it takes effect. Read bits that differ between the timing sets are m
      - configuration, a sustained gapless stream over three pilot periods, then two probe
        pilot pairs
    * - ``reset_core``
-     - core reset alone in mid-traffic, a block at the first sampling edge after release,
-       and configuration written while the core is held in reset
+     - core reset alone in mid-traffic and 100 cycles into a refresh, a block at the first
+       sampling edge after release, configuration written while the core is held in
+       reset, and status reads during the reset
    * - ``reset_cfg``
      - configuration reset alone in mid-traffic, then a read of every register from the
        first edge that accepts it
    * - ``cfg_packets``
      - every register written and read back, unmapped and read-only addresses, malformed
-       headers, back-pressured responses and ``clear_status``
+       headers, back-pressured responses and ``clear_status``, and 2,040 windows before
+       its pilot pairs, so that ``APPLIED`` shows a window number above 2^11
    * - ``restart_k``
      - restart, a k write and a second restart, and a restart followed by an output scale
        write
