@@ -298,35 +298,54 @@ module mce_engine #(
                 | ({12{select_c[2]}} & h_early[H22_IM]) | ({12{select_c[3]}} & h_early[H12_IM]);
   assign c_scale = ({17{select_c[0] | select_c[2]}} & d_value_wide) | ({17{a_type}} & a_value_wide);
 
+  // h for P, sign-extended to the wide operand
+  logic [7:0][16:0] h_wide;
+
+  for (genvar part = 0; part < 8; part++) begin : h_extend
+    assign h_wide[part] = {{5{h_late[part][11]}}, h_late[part]};
+  end
+
   // products 0 to 2 sum to Re C, 3 to 5 to Im C
-  assign wide_x[0] = ({12{select_r}} & a_low) | c_a_re | ({12{|select_p}} & dq_late_re);
-  assign wide_y[0] = ({17{select_r}} & d_wide) | c_scale | ({17{select_p[0]}} & 17'($signed(h_late[H22_RE])))
-                   | ({17{select_p[1]}} & 17'($signed(h_late[H12_IM]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_RE])));
+  logic [11:0] dq_re_p;
+  logic [11:0] dq_im_p;
+  logic [11:0] dq_re_p01;
+  logic [11:0] dq_im_p01;
+
+  assign dq_re_p = {12{|select_p}} & dq_late_re;
+  assign dq_im_p = {12{|select_p}} & dq_late_im;
+  assign dq_re_p01 = {12{select_p[0] | select_p[1]}} & dq_late_re;
+  assign dq_im_p01 = {12{select_p[0] | select_p[1]}} & dq_late_im;
+
+  assign wide_x[0] = ({12{select_r}} & a_low) | c_a_re | dq_re_p;
+  assign wide_y[0] = ({17{select_r}} & d_wide) | c_scale | ({17{select_p[0]}} & h_wide[H22_RE])
+                   | ({17{select_p[1]}} & h_wide[H12_IM]) | ({17{select_p[2]}} & h_wide[H11_RE]);
   assign wide_negate[0] = select_p[1];
 
-  assign wide_x[1] = ({12{select_r}} & a_high) | c_b_re | ({12{|select_p}} & dq_late_im);
-  assign wide_y[1] = ({17{select_r}} & d_wide) | ({17{any_c}} & re_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H22_IM])))
-                   | ({17{select_p[1]}} & 17'($signed(h_late[H12_RE]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_IM])));
+  assign wide_x[1] = ({12{select_r}} & a_high) | c_b_re | dq_im_p;
+  assign wide_y[1] = ({17{select_r}} & d_wide) | ({17{any_c}} & re_wide)
+                   | ({17{select_p[0]}} & h_wide[H22_IM]) | ({17{select_p[1]}} & h_wide[H12_RE])
+                   | ({17{select_p[2]}} & h_wide[H11_IM]);
   assign wide_negate[1] = any_c;
 
-  assign wide_x[2] = ({12{select_r}} & re_low) | c_b_im | ({12{|select_p}} & dq_late_re);
-  assign wide_y[2] = ({17{select_r}} & re_wide) | ({17{any_c}} & im_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H22_IM])))
-                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_RE]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_IM])));
+  assign wide_x[2] = ({12{select_r}} & re_low) | c_b_im | dq_re_p;
+  assign wide_y[2] = ({17{select_r}} & re_wide) | ({17{any_c}} & im_wide)
+                   | ({17{select_p[0]}} & h_wide[H22_IM]) | ({17{select_p[1]}} & h_wide[H21_RE])
+                   | ({17{select_p[2]}} & h_wide[H11_IM]);
   assign wide_negate[2] = a_type | select_p[1];
 
-  assign wide_x[3] = ({12{select_r}} & re_high) | c_a_im | ({12{|select_p}} & dq_late_im);
-  assign wide_y[3] = ({17{select_r}} & re_wide) | c_scale | ({17{select_p[0]}} & 17'($signed(h_late[H22_RE])))
-                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_IM]))) | ({17{select_p[2]}} & 17'($signed(h_late[H11_RE])));
+  assign wide_x[3] = ({12{select_r}} & re_high) | c_a_im | dq_im_p;
+  assign wide_y[3] = ({17{select_r}} & re_wide) | c_scale | ({17{select_p[0]}} & h_wide[H22_RE])
+                   | ({17{select_p[1]}} & h_wide[H21_IM]) | ({17{select_p[2]}} & h_wide[H11_RE]);
   assign wide_negate[3] = any_c | (|select_p);
 
-  assign wide_x[4] = ({12{select_r}} & im_low) | c_b_re | ({12{select_p[0] | select_p[1]}} & dq_late_re);
-  assign wide_y[4] = ({17{select_r}} & im_wide) | ({17{any_c}} & im_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H12_RE])))
-                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_IM])));
+  assign wide_x[4] = ({12{select_r}} & im_low) | c_b_re | dq_re_p01;
+  assign wide_y[4] = ({17{select_r}} & im_wide) | ({17{any_c}} & im_wide)
+                   | ({17{select_p[0]}} & h_wide[H12_RE]) | ({17{select_p[1]}} & h_wide[H21_IM]);
   assign wide_negate[4] = a_type | select_p[0] | select_p[1];
 
-  assign wide_x[5] = ({12{select_r}} & im_high) | c_b_im | ({12{select_p[0] | select_p[1]}} & dq_late_im);
-  assign wide_y[5] = ({17{select_r}} & im_wide) | ({17{any_c}} & re_wide) | ({17{select_p[0]}} & 17'($signed(h_late[H12_IM])))
-                   | ({17{select_p[1]}} & 17'($signed(h_late[H21_RE])));
+  assign wide_x[5] = ({12{select_r}} & im_high) | c_b_im | dq_im_p01;
+  assign wide_y[5] = ({17{select_r}} & im_wide) | ({17{any_c}} & re_wide)
+                   | ({17{select_p[0]}} & h_wide[H12_IM]) | ({17{select_p[1]}} & h_wide[H21_RE]);
   assign wide_negate[5] = select_p[0];
 
   logic [5:0][12:0] wide_x_held;
@@ -335,7 +354,8 @@ module mce_engine #(
 
   always_ff @(posedge engine_clk) begin
     for (int unit = 0; unit < 6; unit++) begin
-      wide_x_held[unit] <= wide_negate[unit] ? -13'($signed(wide_x[unit])) : 13'($signed(wide_x[unit]));
+      wide_x_held[unit] <= wide_negate[unit] ? -13'($signed(wide_x[unit]))
+                                             : 13'($signed(wide_x[unit]));
       wide_y_held[unit] <= wide_y[unit];
       wide_product[unit] <= 30'($signed(wide_x_held[unit]) * $signed(wide_y_held[unit]));
     end
@@ -388,7 +408,8 @@ module mce_engine #(
 
   always_ff @(posedge engine_clk) begin
     for (int unit = 0; unit < 4; unit++) begin
-      narrow_x_held[unit] <= narrow_negate[unit] ? -13'($signed(narrow_x[unit])) : 13'($signed(narrow_x[unit]));
+      narrow_x_held[unit] <= narrow_negate[unit] ? -13'($signed(narrow_x[unit]))
+                                                 : 13'($signed(narrow_x[unit]));
       narrow_y_held[unit] <= narrow_y[unit];
       narrow_product[unit] <= 25'($signed(narrow_x_held[unit]) * $signed(narrow_y_held[unit]));
     end
@@ -519,8 +540,10 @@ module mce_engine #(
 
   // register file writes: Cq at edges 9 and 10, Nq at 21 and 22, each entry one edge later
   logic nq_write;
+  logic write_set;
 
   assign nq_write = stage[20] | stage[21];
+  assign write_set = nq_write ? pair_c[0] : pair_b[0];
 
   always_ff @(posedge engine_clk) begin
     if (core_reset) begin
@@ -530,8 +553,8 @@ module mce_engine #(
       write_enable_0 <= stage[8] | stage[9] | nq_write;
       write_enable_1 <= stage[8] | stage[9] | nq_write;
     end
-    write_address_0 <= {INDEX, nq_write ? pair_c[0] : pair_b[0], nq_write, stage[9] | stage[21], 1'b0};
-    write_address_1 <= {INDEX, nq_write ? pair_c[0] : pair_b[0], nq_write, stage[9] | stage[21], 1'b1};
+    write_address_0 <= {INDEX, write_set, nq_write, stage[9] | stage[21], 1'b0};
+    write_address_1 <= {INDEX, write_set, nq_write, stage[9] | stage[21], 1'b1};
     write_data_0 <= {round_out[1], round_out[0]};
     write_data_1 <= {round_out[3], round_out[2]};
   end
@@ -651,21 +674,21 @@ module mce_engine #(
     end
   end
 
-  // E3: P = conj(dq) adj(H) summed at edges 16 to 18, N = P * 2^eD + Cq * 2^(8 + eC) for N11
-  // at 17, N12 and N21 at 18, N22 at 19
-  logic [25:0] p_sum_01;
-  logic [25:0] p_sum_23;
-  logic [25:0] p_sum_45;
-  logic [25:0] p_sum_45_late;
+  // E3: P = conj(dq) adj(H) * 2^eD summed at edges 16 to 18, N = P * 2^eD + Cq * 2^(8 + eC)
+  // for N11 at 17, N12 and N21 at 18, N22 at 19
+  logic [39:0] p_sum_01;
+  logic [39:0] p_sum_23;
+  logic [39:0] p_sum_45;
+  logic [39:0] p_sum_45_late;
 
   always_ff @(posedge engine_clk) begin
-    p_sum_01 <= 26'($signed(wide_product[0])) + 26'($signed(wide_product[1]));
-    p_sum_23 <= 26'($signed(wide_product[2])) + 26'($signed(wide_product[3]));
-    p_sum_45 <= 26'($signed(wide_product[4])) + 26'($signed(wide_product[5]));
+    p_sum_01 <= (40'($signed(wide_product[0])) + 40'($signed(wide_product[1]))) << exponent_d_late;
+    p_sum_23 <= (40'($signed(wide_product[2])) + 40'($signed(wide_product[3]))) << exponent_d_late;
+    p_sum_45 <= (40'($signed(wide_product[4])) + 40'($signed(wide_product[5]))) << exponent_d_late;
     p_sum_45_late <= p_sum_45;
   end
 
-  logic [1:0][1:0][25:0] n_product;
+  logic [1:0][1:0][39:0] n_product;
   logic [1:0][23:0]      n_cq;
   logic [1:0][1:0][39:0] n_sum;
 
@@ -676,7 +699,7 @@ module mce_engine #(
 
   for (genvar entry = 0; entry < 2; entry++) begin : n_combine
     for (genvar part = 0; part < 2; part++) begin : n_part
-      assign n_sum[entry][part] = (40'($signed(n_product[entry][part])) << exponent_d_late)
+      assign n_sum[entry][part] = n_product[entry][part]
                                 + (40'($signed(n_cq[entry][12*part +: 12])) << cq_shift);
     end
   end
