@@ -674,8 +674,8 @@ module mce_engine #(
     end
   end
 
-  // E3: P = conj(dq) adj(H) * 2^eD summed at edges 16 to 18, N = P * 2^eD + Cq * 2^(8 + eC)
-  // for N11 at 17, N12 and N21 at 18, N22 at 19
+  // E3: conj(dq) adj(H) * 2^eD summed at edges 16 to 18, plus Cq * 2^(8 + eC) gives N11 at
+  // 17, N12 and N21 at 18, N22 at 19
   logic [39:0] p_sum_01;
   logic [39:0] p_sum_23;
   logic [39:0] p_sum_45;
