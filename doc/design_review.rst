@@ -127,7 +127,7 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
        estimator read a Y row before it is written.
      - medium
      - The refresh starts after the Y window ends. This costs 31 cycles of the weight
-       deadline, and L = 300 still leaves 20 cycles to the limit of 320.
+       deadline, and L = 310 still leaves 10 cycles to the limit of 320.
      - bench ``workload`` probe pairs (refresh length bounded from the ports)
    * - DR-18
      - Block starts closer than 32 cycles would fill the 16-entry side queue.

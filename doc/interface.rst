@@ -170,8 +170,8 @@ The polarization of a pilot window is not signalled. A core reset in the middle 
 window leaves its Y window to be taken as an X window, which is then discarded by the data
 window after it, and the slice recovers at the next pair.
 
-Weights. Refresh r completes at t0 + 300. The first window whose opening edge n satisfies
-n + 384 >= t0 + 300 uses bank r, as does every later window up to the next swap. Until the
+Weights. Refresh r completes at t0 + 310. The first window whose opening edge n satisfies
+n + 384 >= t0 + 310 uses bank r, as does every later window up to the next swap. Until the
 first swap after a core reset the combined lanes are zero (flags as usual), also with
 ``bypass`` set. The refresh count
 (register ``REFRESH_COUNT``) increments at each swap.

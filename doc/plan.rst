@@ -320,7 +320,7 @@ through the bit mask of its half of the row. Engine 0 writes bins 2p and engine 
 2p+1, in disjoint cycles, so the shared write port of each weight macro never sees two
 writes in one cycle.
 
-Refresh length and bank swap. The refresh is complete at edge t0 + L with L = 300, a fixed
+Refresh length and bank swap. The refresh is complete at edge t0 + L with L = 310, a fixed
 count. Every weight write of the refresh has happened by then. The combiner takes the new
 bank at the first window whose opening cycle n satisfies n + 384 >= t0 + L, that is, the first
 window that leaves the ring at or after completion. With the pilot blocks back to back the X
@@ -329,7 +329,7 @@ block use the new weights, and the block before the pair does not.
 
 Refresh budget (N = 2). 64 bins at 4 cycles a bin is 256 cycles of engine issue, starting
 a few cycles after t0. With the estimator, smoothing and engine depths the last write lands
-by t0 + L, and L = 300 leaves 20 cycles against the limit of 320.
+by t0 + L, and L = 310 leaves 10 cycles against the limit of 320.
 
 Configuration and clocking
 --------------------------
@@ -447,7 +447,7 @@ The workload run prints three figures. ``bins_per_cycle`` is twice the number of
 cycles ahead of the first probe pair, divided by the cycles from the first to the last of
 them. ``latency_cycles`` is the largest latency measured. ``weight_live_cycles`` comes from
 the probe pairs, whose X and Y windows are apart, so that the X window leaves the ring at
-offset o = n + 384 - t0 from the last Y sampling edge t0. The first probe has o = 299 and
-must use the old bank, and the second has o = 300 and the new one. Every output word of
+offset o = n + 384 - t0 from the last Y sampling edge t0. The first probe has o = 309 and
+must use the old bank, and the second has o = 310 and the new one. Every output word of
 both X windows differs between the two banks and is checked bit-exactly, so the refresh is
-shown from the ports to complete by t0 + 300 and not by t0 + 299.
+shown from the ports to complete by t0 + 310 and not by t0 + 309.

@@ -346,7 +346,8 @@ def workload():
     sustained_end = case.now
 
     probes = []
-    for gap, seed in ((22, 1), (21, 2)):
+    # the X window of a back-to-back pair leaves the ring 321 cycles after t0, less the gap
+    for gap, seed in ((322 - model.REFRESH_CYCLES, 1), (321 - model.REFRESH_CYCLES, 2)):
         case.idle(40)
         channel = Channel(random.Random(1000 + seed))
         opened = case.pair(channel, gap=gap)
@@ -357,7 +358,7 @@ def workload():
     case.read(case.now + 50, APPLIED)
     case.finish()
 
-    # probe pairs: the X window leaves the ring at t0 + 299 and t0 + 300
+    # probe pairs: the X window leaves the ring one cycle before and at the refresh length
     ring = {event[3]: event for event in case.events('ring_out')}
     for (opened, gap), expect_new in zip(probes, (False, True)):
         t0 = opened + 63 + gap

@@ -3,7 +3,7 @@
 Complex values are (re, im) tuples of ints and a 2x2 matrix is [[a11, a12], [a21, a22]].
 """
 
-REFRESH_CYCLES = 300
+REFRESH_CYCLES = 310
 RING_CYCLES = 384
 LATENCY = 390
 

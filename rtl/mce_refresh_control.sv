@@ -12,7 +12,7 @@ module mce_refresh_control (
   output logic       weights_valid
 );
 
-  localparam int REFRESH_CYCLES = 300;
+  localparam int REFRESH_CYCLES = 310;
 
   logic bank;
   logic bank_written;

@@ -3,7 +3,7 @@
 module snowfinch_mce_tb;
 
   localparam int RING_CYCLES = 384;
-  localparam int REFRESH_CYCLES = 300;
+  localparam int REFRESH_CYCLES = 310;
   localparam int WINDOW_CYCLES = 32;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int MAX_MISMATCHES = 10;
