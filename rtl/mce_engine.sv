@@ -104,8 +104,17 @@ module mce_engine #(
     return shifted[10:1] + 10'(round_up & (shifted[10:1] != 10'h1FF));
   endfunction
 
+  // 3:2 compressor, so that a multi-operand sum costs one carry-propagate add
+  function automatic logic [1:0][47:0] compress(input logic [47:0] first, input logic [47:0] second,
+                                                input logic [47:0] third);
+    logic [1:0][47:0] result;
+    result[0] = first ^ second ^ third;
+    result[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
   // bin pipeline: stage[o] is set while a bin sits o edges after its feed edge
-  logic [30:0] stage;
+  logic [33:0] stage;
   logic        active;
   logic        engine_clk;
 
@@ -123,7 +132,7 @@ module mce_engine #(
     if (core_reset) begin
       stage <= '0;
     end else begin
-      stage <= {stage[29:0], feed_take};
+      stage <= {stage[32:0], feed_take};
     end
   end
 
@@ -159,6 +168,7 @@ module mce_engine #(
   logic [4:0] pair_b;
   logic [4:0] pair_c;
   logic [4:0] pair_d;
+  logic [4:0] pair_e;
 
   always_ff @(posedge engine_clk) begin
     if (stage[7]) begin
@@ -170,31 +180,32 @@ module mce_engine #(
     if (stage[23]) begin
       pair_d <= pair_c;
     end
+    if (stage[31]) begin
+      pair_e <= pair_d;
+    end
   end
 
   // E1 front: h, a and d follow the input registers
   logic [7:0][11:0] h_early;
   logic [15:0]      floor_used;
-  logic [15:0]      a_next;
-  logic [15:0]      d_next;
   logic [15:0]      a_value;
   logic [15:0]      d_value;
 
   assign floor_used = (input_floor == 16'd0) ? 16'd1 : input_floor;
-  assign a_next = add_floor(input_r11, floor_used);
-  assign d_next = add_floor(input_r22, floor_used);
 
   always_ff @(posedge engine_clk) begin
     for (int part = 0; part < 8; part++) begin
       h_early[part] <= round_channel(input_hs[16*part +: 16]);
     end
-    a_value <= a_next;
-    d_value <= d_next;
+    a_value <= add_floor(input_r11, floor_used);
+    d_value <= add_floor(input_r22, floor_used);
   end
 
-  // later copies for the second half of the bin
+  // later copies for the second half of the bin; h11 is kept once more for the last P products
   logic             late_clk;
   logic [7:0][11:0] h_late;
+  logic [11:0]      h11_last_re;
+  logic [11:0]      h11_last_im;
 
   mce_clock_gate late_gate (
     .clk(clk),
@@ -218,42 +229,46 @@ module mce_engine #(
   logic [4:0]  exponent_n;
 
   always_ff @(posedge engine_clk) begin
-    if (stage[12]) begin
+    if (stage[13]) begin
+      exponent_d_late <= exponent_d;
+    end
+    if (stage[14]) begin
       dq_late_re <= dq_early_re;
       dq_late_im <= dq_early_im;
-      exponent_d_late <= exponent_d;
     end
     if (stage[15]) begin
       cq_shift <= exponent_c + 5'd8;
     end
+    if (stage[16]) begin
+      h11_last_re <= h_late[H11_RE];
+      h11_last_im <= h_late[H11_IM];
+    end
   end
 
-  // 11-bit splits for a*d and |r12|^2 on the 13 x 17 multipliers: v = high * 2^11 + low
+  // 11-bit splits for a*d and |r12|^2 on the wide multipliers: v = high * 2^11 + low
   logic [11:0] a_low;
   logic [11:0] a_high;
   logic [11:0] re_low;
   logic [11:0] re_high;
   logic [11:0] im_low;
   logic [11:0] im_high;
-  logic [16:0] d_wide;
   logic [16:0] d_value_wide;
   logic [16:0] a_value_wide;
   logic [16:0] re_wide;
   logic [16:0] im_wide;
 
-  assign a_low = {1'b0, a_next[10:0]};
-  assign a_high = {7'd0, a_next[15:11]};
+  assign a_low = {1'b0, a_value[10:0]};
+  assign a_high = {7'd0, a_value[15:11]};
   assign re_low = {1'b0, input_re[10:0]};
   assign re_high = {{7{input_re[15]}}, input_re[15:11]};
   assign im_low = {1'b0, input_im[10:0]};
   assign im_high = {{7{input_im[15]}}, input_im[15:11]};
-  assign d_wide = {1'b0, d_next};
   assign d_value_wide = {1'b0, d_value};
   assign a_value_wide = {1'b0, a_value};
   assign re_wide = {input_re[15], input_re};
   assign im_wide = {input_im[15], input_im};
 
-  // read ports: 0 carries Nq for W, 1 to 3 carry Cq for t and N
+  // read ports: 0 carries Nq for W, 1 and 2 Cq for t, 3 Cq for N
   logic [23:0] cq_port_1;
   logic [23:0] cq_port_2;
   logic [23:0] cq_port_3;
@@ -262,17 +277,18 @@ module mce_engine #(
   assign cq_port_2 = read_data_2;
   assign cq_port_3 = read_data_3;
 
-  // wide multipliers: a*d and |r12|^2 (product edge 2), C (3 to 6), P (15 to 17); operands
-  // are selected and negated one edge before the product
+  // wide multipliers: a*d and |r12|^2 (operands at edge 2), C (4 to 7), P (16, 17, 19); the
+  // operands are selected and negated one edge before, and each product leaves as two
+  // partial products split at bit 9 of y, which the consumer adds one edge later
   logic       select_r;
   logic [3:0] select_c;
   logic [2:0] select_p;
   logic       any_c;
   logic       a_type;
 
-  assign select_r = stage[0];
-  assign select_c = stage[4:1];
-  assign select_p = stage[15:13];
+  assign select_r = stage[1];
+  assign select_c = stage[6:3];
+  assign select_p = {stage[18], stage[16:15]};
   assign any_c = |select_c;
   assign a_type = select_c[1] | select_c[3];
 
@@ -298,12 +314,17 @@ module mce_engine #(
                 | ({12{select_c[2]}} & h_early[H22_IM]) | ({12{select_c[3]}} & h_early[H12_IM]);
   assign c_scale = ({17{select_c[0] | select_c[2]}} & d_value_wide) | ({17{a_type}} & a_value_wide);
 
-  // h for P, sign-extended to the wide operand
+  // h for P, sign-extended to the wide operand; the last P products take h11 from its own copy
   logic [7:0][16:0] h_wide;
+  logic [16:0]      h11_last_re_wide;
+  logic [16:0]      h11_last_im_wide;
 
   for (genvar part = 0; part < 8; part++) begin : h_extend
     assign h_wide[part] = {{5{h_late[part][11]}}, h_late[part]};
   end
+
+  assign h11_last_re_wide = {{5{h11_last_re[11]}}, h11_last_re};
+  assign h11_last_im_wide = {{5{h11_last_im[11]}}, h11_last_im};
 
   // products 0 to 2 sum to Re C, 3 to 5 to Im C
   logic [11:0] dq_re_p;
@@ -317,25 +338,25 @@ module mce_engine #(
   assign dq_im_p01 = {12{select_p[0] | select_p[1]}} & dq_late_im;
 
   assign wide_x[0] = ({12{select_r}} & a_low) | c_a_re | dq_re_p;
-  assign wide_y[0] = ({17{select_r}} & d_wide) | c_scale | ({17{select_p[0]}} & h_wide[H22_RE])
-                   | ({17{select_p[1]}} & h_wide[H12_IM]) | ({17{select_p[2]}} & h_wide[H11_RE]);
+  assign wide_y[0] = ({17{select_r}} & d_value_wide) | c_scale | ({17{select_p[0]}} & h_wide[H22_RE])
+                   | ({17{select_p[1]}} & h_wide[H12_IM]) | ({17{select_p[2]}} & h11_last_re_wide);
   assign wide_negate[0] = select_p[1];
 
   assign wide_x[1] = ({12{select_r}} & a_high) | c_b_re | dq_im_p;
-  assign wide_y[1] = ({17{select_r}} & d_wide) | ({17{any_c}} & re_wide)
+  assign wide_y[1] = ({17{select_r}} & d_value_wide) | ({17{any_c}} & re_wide)
                    | ({17{select_p[0]}} & h_wide[H22_IM]) | ({17{select_p[1]}} & h_wide[H12_RE])
-                   | ({17{select_p[2]}} & h_wide[H11_IM]);
+                   | ({17{select_p[2]}} & h11_last_im_wide);
   assign wide_negate[1] = any_c;
 
   assign wide_x[2] = ({12{select_r}} & re_low) | c_b_im | dq_re_p;
   assign wide_y[2] = ({17{select_r}} & re_wide) | ({17{any_c}} & im_wide)
                    | ({17{select_p[0]}} & h_wide[H22_IM]) | ({17{select_p[1]}} & h_wide[H21_RE])
-                   | ({17{select_p[2]}} & h_wide[H11_IM]);
+                   | ({17{select_p[2]}} & h11_last_im_wide);
   assign wide_negate[2] = a_type | select_p[1];
 
   assign wide_x[3] = ({12{select_r}} & re_high) | c_a_im | dq_im_p;
   assign wide_y[3] = ({17{select_r}} & re_wide) | c_scale | ({17{select_p[0]}} & h_wide[H22_RE])
-                   | ({17{select_p[1]}} & h_wide[H21_IM]) | ({17{select_p[2]}} & h_wide[H11_RE]);
+                   | ({17{select_p[1]}} & h_wide[H21_IM]) | ({17{select_p[2]}} & h11_last_re_wide);
   assign wide_negate[3] = any_c | (|select_p);
 
   assign wide_x[4] = ({12{select_r}} & im_low) | c_b_re | dq_re_p01;
@@ -350,41 +371,50 @@ module mce_engine #(
 
   logic [5:0][12:0] wide_x_held;
   logic [5:0][16:0] wide_y_held;
-  logic [5:0][29:0] wide_product;
+  logic [5:0][22:0] wide_low;
+  logic [5:0][20:0] wide_high;
 
   always_ff @(posedge engine_clk) begin
     for (int unit = 0; unit < 6; unit++) begin
       wide_x_held[unit] <= wide_negate[unit] ? -13'($signed(wide_x[unit]))
                                              : 13'($signed(wide_x[unit]));
       wide_y_held[unit] <= wide_y[unit];
-      wide_product[unit] <= 30'($signed(wide_x_held[unit]) * $signed(wide_y_held[unit]));
+      wide_low[unit] <= 23'($signed(wide_x_held[unit]) * $signed({1'b0, wide_y_held[unit][8:0]}));
+      wide_high[unit] <= 21'($signed(wide_x_held[unit]) * $signed(wide_y_held[unit][16:9]));
     end
   end
 
-  // narrow multipliers: det H (product edges 3 and 4), |dq|^2 (9), trace terms (13, 14)
+  // the two partial products of each unit, aligned to 48 bits for the compressors
+  logic [5:0][47:0] part_low;
+  logic [5:0][47:0] part_high;
+
+  for (genvar unit = 0; unit < 6; unit++) begin : part_align
+    assign part_low[unit] = 48'($signed(wide_low[unit]));
+    assign part_high[unit] = 48'($signed(wide_high[unit])) << 9;
+  end
+
+  // narrow multipliers: det H (operands at edges 2 and 3), |dq|^2 (8), trace terms (14, 15)
   logic [1:0] select_dh;
   logic       select_g;
   logic [1:0] select_t;
 
   assign select_dh = stage[2:1];
   assign select_g = stage[7];
-  assign select_t = stage[12:11];
+  assign select_t = stage[14:13];
 
   logic [3:0][11:0] narrow_x;
   logic [3:0]       narrow_negate;
   logic [3:0][11:0] narrow_y;
 
   assign narrow_x[0] = ({12{select_dh[0]}} & h_early[H11_RE]) | ({12{select_dh[1]}} & h_early[H12_RE])
-                     | ({12{select_g}} & dq_early_re) | ({12{select_t[0]}} & cq_port_1[11:0])
-                     | ({12{select_t[1]}} & cq_port_1[11:0]);
+                     | ({12{select_g}} & dq_early_re) | ({12{|select_t}} & cq_port_1[11:0]);
   assign narrow_y[0] = ({12{select_dh[0]}} & h_early[H22_RE]) | ({12{select_dh[1]}} & h_early[H21_RE])
                      | ({12{select_g}} & dq_early_re) | ({12{select_t[0]}} & h_late[H11_RE])
                      | ({12{select_t[1]}} & h_late[H12_RE]);
   assign narrow_negate[0] = select_dh[1];
 
   assign narrow_x[1] = ({12{select_dh[0]}} & h_early[H11_IM]) | ({12{select_dh[1]}} & h_early[H12_IM])
-                     | ({12{select_g}} & dq_early_im) | ({12{select_t[0]}} & cq_port_1[23:12])
-                     | ({12{select_t[1]}} & cq_port_1[23:12]);
+                     | ({12{select_g}} & dq_early_im) | ({12{|select_t}} & cq_port_1[23:12]);
   assign narrow_y[1] = ({12{select_dh[0]}} & h_early[H22_IM]) | ({12{select_dh[1]}} & h_early[H21_IM])
                      | ({12{select_g}} & dq_early_im) | ({12{select_t[0]}} & h_late[H11_IM])
                      | ({12{select_t[1]}} & h_late[H12_IM]);
@@ -415,36 +445,65 @@ module mce_engine #(
     end
   end
 
-  // E1: q - 1 = a*d - |r12|^2 - 1; its sign decides whether r12 is kept, and taking q - 1
-  // avoids a zero test
-  logic [33:0] q_less_one;
-  logic [31:0] ad_value;
-  logic [33:0] q_held;
-  logic        positive;
-  logic [31:0] det_r;
+  // E1: a*d and |r12|^2 at edge 4, q and q > 0 at 5, det R at 6
+  logic [1:0][47:0] ad_first;
+  logic [1:0][47:0] ad_second;
+  logic [1:0][47:0] square_re;
+  logic [1:0][47:0] square_im;
+  logic [1:0][47:0] square_first;
+  logic [1:0][47:0] square_second;
+  logic [1:0][47:0] square_third;
+  logic [1:0][47:0] square_fourth;
+  logic [31:0]      ad_value;
+  logic [33:0]      square_sum;
+  logic [31:0]      q_value;
+  logic             positive;
+  logic [31:0]      det_r;
 
-  assign q_less_one = ((34'($signed(wide_product[1])) - 34'($signed(wide_product[3]))
-                      - 34'($signed(wide_product[5]))) << 11)
-                    + 34'($signed(wide_product[0])) - 34'($signed(wide_product[2]))
-                    - 34'($signed(wide_product[4])) - 34'd1;
+  assign ad_first = compress(part_low[0], part_high[0], part_low[1] << 11);
+  assign ad_second = compress(ad_first[0], ad_first[1], part_high[1] << 11);
+  assign square_re = compress(part_low[2], part_high[2], part_low[3] << 11);
+  assign square_im = compress(part_low[4], part_high[4], part_low[5] << 11);
+  assign square_first = compress(square_re[0], square_re[1], part_high[3] << 11);
+  assign square_second = compress(square_im[0], square_im[1], part_high[5] << 11);
+  assign square_third = compress(square_first[0], square_first[1], square_second[0]);
+  assign square_fourth = compress(square_third[0], square_third[1], square_second[1]);
 
   always_ff @(posedge engine_clk) begin
-    ad_value <= 32'((34'($signed(wide_product[1])) << 11) + 34'($signed(wide_product[0])));
-    q_held <= q_less_one;
-    if (stage[2]) begin
-      positive <= ~q_less_one[33];
-    end
     if (stage[3]) begin
-      det_r <= positive ? 32'(q_held + 34'd1) : ad_value;
+      ad_value <= 32'(ad_second[0] + ad_second[1]);
+      square_sum <= 34'(square_fourth[0] + square_fourth[1]);
+    end
+    if (stage[4]) begin
+      q_value <= 32'({2'b00, ad_value} - square_sum);
+      positive <= {2'b00, ad_value} > square_sum;
+    end
+    if (stage[5]) begin
+      det_r <= positive ? q_value : ad_value;
     end
   end
 
-  // E2: C entries C11, C12, C21, C22 at edges 4 to 7, each {im, re}; the products with r12
-  // count only while q > 0
+  // E2: C entries C11, C12, C21, C22 at edges 6 to 9, each {im, re}; the products with r12
+  // count only while q > 0, which picks one of two sums at the end of the cycle, so that the
+  // wide fanout of q > 0 stays off the adders
   logic [1:0][29:0] c_sum;
 
-  assign c_sum[0] = wide_product[0] + ({30{positive}} & (wide_product[1] + wide_product[2]));
-  assign c_sum[1] = wide_product[3] + ({30{positive}} & (wide_product[4] + wide_product[5]));
+  for (genvar part = 0; part < 2; part++) begin : c_add
+    logic [1:0][47:0] mixed;
+    logic [1:0][47:0] first;
+    logic [1:0][47:0] second;
+    logic [1:0][47:0] third;
+    logic [29:0]      kept;
+    logic [29:0]      dropped;
+
+    assign mixed = compress(part_low[3*part + 1], part_high[3*part + 1], part_low[3*part + 2]);
+    assign first = compress(part_low[3*part], part_high[3*part], part_high[3*part + 2]);
+    assign second = compress(first[0], first[1], mixed[0]);
+    assign third = compress(second[0], second[1], mixed[1]);
+    assign kept = 30'(third[0] + third[1]);
+    assign dropped = 30'(part_low[3*part] + part_high[3*part]);
+    assign c_sum[part] = positive ? kept : dropped;
+  end
 
   logic [3:0][1:0][29:0] c_entry;
 
@@ -454,7 +513,7 @@ module mce_engine #(
 
     mce_clock_gate gate (
       .clk(clk),
-      .enable(stage[3 + entry] | core_reset),
+      .enable(stage[5 + entry] | core_reset),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -477,7 +536,7 @@ module mce_engine #(
                       | c_magnitude[4] | c_magnitude[5] | c_magnitude[6] | c_magnitude[7];
 
   always_ff @(posedge engine_clk) begin
-    if (stage[7]) begin
+    if (stage[9]) begin
       exponent_c <= exponent_of({10'd0, c_magnitudes});
     end
   end
@@ -500,32 +559,32 @@ module mce_engine #(
     end
   end
 
-  // shared rounding of dq (edge 7), Cq (9, 10) and Nq (21, 22) to 12 bits
+  // shared rounding of dq (edge 7), Cq (11, 12) and Nq (24, 25) to 12 bits
   logic [3:0][39:0] round_in;
   logic [4:0]       round_shift;
   logic [3:0][11:0] round_out;
   logic [3:0][1:0][39:0] n_entry;
 
   assign round_in[0] = ({40{stage[6]}} & 40'($signed(dh_re)))
-                     | ({40{stage[8]}} & 40'($signed(c_entry[0][0])))
-                     | ({40{stage[9]}} & 40'($signed(c_entry[2][0])))
-                     | ({40{stage[20]}} & n_entry[0][0])
-                     | ({40{stage[21]}} & n_entry[2][0]);
+                     | ({40{stage[10]}} & 40'($signed(c_entry[0][0])))
+                     | ({40{stage[11]}} & 40'($signed(c_entry[2][0])))
+                     | ({40{stage[23]}} & n_entry[0][0])
+                     | ({40{stage[24]}} & n_entry[2][0]);
   assign round_in[1] = ({40{stage[6]}} & 40'($signed(dh_im)))
-                     | ({40{stage[8]}} & 40'($signed(c_entry[0][1])))
-                     | ({40{stage[9]}} & 40'($signed(c_entry[2][1])))
-                     | ({40{stage[20]}} & n_entry[0][1])
-                     | ({40{stage[21]}} & n_entry[2][1]);
-  assign round_in[2] = ({40{stage[8]}} & 40'($signed(c_entry[1][0])))
-                     | ({40{stage[9]}} & 40'($signed(c_entry[3][0])))
-                     | ({40{stage[20]}} & n_entry[1][0])
-                     | ({40{stage[21]}} & n_entry[3][0]);
-  assign round_in[3] = ({40{stage[8]}} & 40'($signed(c_entry[1][1])))
-                     | ({40{stage[9]}} & 40'($signed(c_entry[3][1])))
-                     | ({40{stage[20]}} & n_entry[1][1])
-                     | ({40{stage[21]}} & n_entry[3][1]);
-  assign round_shift = ({5{stage[6]}} & exponent_d) | ({5{stage[8] | stage[9]}} & exponent_c)
-                     | ({5{stage[20] | stage[21]}} & exponent_n);
+                     | ({40{stage[10]}} & 40'($signed(c_entry[0][1])))
+                     | ({40{stage[11]}} & 40'($signed(c_entry[2][1])))
+                     | ({40{stage[23]}} & n_entry[0][1])
+                     | ({40{stage[24]}} & n_entry[2][1]);
+  assign round_in[2] = ({40{stage[10]}} & 40'($signed(c_entry[1][0])))
+                     | ({40{stage[11]}} & 40'($signed(c_entry[3][0])))
+                     | ({40{stage[23]}} & n_entry[1][0])
+                     | ({40{stage[24]}} & n_entry[3][0]);
+  assign round_in[3] = ({40{stage[10]}} & 40'($signed(c_entry[1][1])))
+                     | ({40{stage[11]}} & 40'($signed(c_entry[3][1])))
+                     | ({40{stage[23]}} & n_entry[1][1])
+                     | ({40{stage[24]}} & n_entry[3][1]);
+  assign round_shift = ({5{stage[6]}} & exponent_d) | ({5{stage[10] | stage[11]}} & exponent_c)
+                     | ({5{stage[23] | stage[24]}} & exponent_n);
 
   for (genvar part = 0; part < 4; part++) begin : rounding
     assign round_out[part] = round_to_12(round_in[part], round_shift);
@@ -538,40 +597,40 @@ module mce_engine #(
     end
   end
 
-  // register file writes: Cq at edges 9 and 10, Nq at 21 and 22, each entry one edge later
+  // register file writes: Cq at edges 11 and 12, Nq at 24 and 25, each entry one edge later
   logic nq_write;
   logic write_set;
 
-  assign nq_write = stage[20] | stage[21];
-  assign write_set = nq_write ? pair_c[0] : pair_b[0];
+  assign nq_write = stage[23] | stage[24];
+  assign write_set = stage[23] ? pair_c[0] : stage[24] ? pair_d[0] : pair_b[0];
 
   always_ff @(posedge engine_clk) begin
     if (core_reset) begin
       write_enable_0 <= 1'b0;
       write_enable_1 <= 1'b0;
     end else begin
-      write_enable_0 <= stage[8] | stage[9] | nq_write;
-      write_enable_1 <= stage[8] | stage[9] | nq_write;
+      write_enable_0 <= stage[10] | stage[11] | nq_write;
+      write_enable_1 <= stage[10] | stage[11] | nq_write;
     end
-    write_address_0 <= {INDEX, write_set, nq_write, stage[9] | stage[21], 1'b0};
-    write_address_1 <= {INDEX, write_set, nq_write, stage[9] | stage[21], 1'b1};
+    write_address_0 <= {INDEX, write_set, nq_write, stage[11] | stage[24], 1'b0};
+    write_address_1 <= {INDEX, write_set, nq_write, stage[11] | stage[24], 1'b1};
     write_data_0 <= {round_out[1], round_out[0]};
     write_data_1 <= {round_out[3], round_out[2]};
   end
 
-  // register file reads, by the edge of the read data: port 0 Nq11 to Nq22 for W (25 to 28),
-  // ports 1 and 2 Cq for t (11, 12) and Cq12, Cq21 for N (17), port 3 Cq11 and Cq22 for N
-  // (16, 18)
+  // register file reads, by the edge of the read data: port 0 Nq11 to Nq22 for W (27 to 30),
+  // ports 1 and 2 Cq11, Cq12 and then Cq21, Cq22 for t (13, 14), port 3 Cq11 to Cq22 for N
+  // (18 to 21)
   always_ff @(posedge engine_clk) begin
-    read_address_0 <= {INDEX, stage[23] ? pair_c[0] : pair_d[0], 1'b1, stage[25] | stage[26],
-                       stage[24] | stage[26]};
-    read_address_1 <= {INDEX, pair_b[0], 1'b0, stage[10], stage[15]};
-    read_address_2 <= {INDEX, pair_b[0], 1'b0, stage[10] | stage[15], stage[9] | stage[10]};
-    read_address_3 <= {INDEX, stage[16] ? pair_c[0] : pair_b[0], 1'b0, stage[16], stage[16]};
+    read_address_0 <= {INDEX, pair_d[0], 1'b1, stage[27] | stage[28], stage[26] | stage[28]};
+    read_address_1 <= {INDEX, pair_b[0], 1'b0, stage[12], 1'b0};
+    read_address_2 <= {INDEX, pair_b[0], 1'b0, stage[12], 1'b1};
+    read_address_3 <= {INDEX, pair_c[0], 1'b0, stage[18] | stage[19], stage[17] | stage[19]};
   end
 
-  // E4: g = rne(|dq|^2, 4 - 2 eD) at edge 10, g + 4096 D at 11, split at 2^k with k = eC + 4
-  // at 12; sigma = high * 2^k + low, so that t is added to the high part without a shift
+  // E4: |dq|^2 at edge 10, g = rne(|dq|^2, 4 - 2 eD) at 11, g + 4096 D at 12, split at 2^k
+  // with k = eC + 4 at 13; sigma = high * 2^k + low, so that t is added to the high part
+  // without a shift
   logic [24:0] dq_norm;
   logic        g_round_4;
   logic        g_round_2;
@@ -582,12 +641,12 @@ module mce_engine #(
   logic [46:0] gd_high;
   logic [21:0] gd_low;
 
-  assign dq_norm = narrow_product[0] + narrow_product[1];
   assign g_round_4 = dq_norm[3] & ((|dq_norm[2:0]) | dq_norm[4]);
   assign g_round_2 = dq_norm[1] & (dq_norm[0] | dq_norm[2]);
   assign gd_aligned = 69'(gd_sum) << (5'd18 - exponent_c);
 
   always_ff @(posedge engine_clk) begin
+    dq_norm <= narrow_product[0] + narrow_product[1];
     if (exponent_d == 5'd0) begin
       g_value <= 46'(dq_norm[24:4]) + {45'd0, g_round_4};
     end else if (exponent_d == 5'd1) begin
@@ -600,7 +659,7 @@ module mce_engine #(
 
   mce_clock_gate gd_gate (
     .clk(clk),
-    .enable(stage[11] | core_reset),
+    .enable(stage[12] | core_reset),
     .test_enable(test_enable),
     .gated_clk(gd_clk)
   );
@@ -610,23 +669,28 @@ module mce_engine #(
     gd_low <= gd_aligned[21:0];
   end
 
-  // t = max(0, trace) at edge 15 from the products of edges 13 and 14, sigma_high at 16
-  logic [26:0] trace_first;
-  logic [26:0] trace;
-  logic [26:0] t_value;
-  logic [46:0] sigma_high;
+  // t = max(0, trace) at edge 17 from the products of edges 15 and 16, sigma_high at 18
+  logic [26:0]      trace_first;
+  logic [1:0][47:0] trace_part;
+  logic [1:0][47:0] trace_first_part;
+  logic [1:0][47:0] trace_second_part;
+  logic [26:0]      trace;
+  logic [26:0]      t_value;
+  logic [46:0]      sigma_high;
 
-  assign trace = trace_first + 27'($signed(narrow_product[0])) + 27'($signed(narrow_product[1]))
-               + 27'($signed(narrow_product[2])) + 27'($signed(narrow_product[3]));
+  assign trace_part = compress(48'($signed(narrow_product[0])), 48'($signed(narrow_product[1])),
+                               48'($signed(narrow_product[2])));
+  assign trace_first_part = compress(trace_part[0], trace_part[1], 48'($signed(narrow_product[3])));
+  assign trace_second_part = compress(trace_first_part[0], trace_first_part[1], 48'($signed(trace_first)));
+  assign trace = 27'(trace_second_part[0] + trace_second_part[1]);
 
   always_ff @(posedge engine_clk) begin
-    trace_first <= 27'($signed(narrow_product[0])) + 27'($signed(narrow_product[1]))
-                 + 27'($signed(narrow_product[2])) + 27'($signed(narrow_product[3]));
+    trace_first <= 27'(trace_first_part[0] + trace_first_part[1]);
     t_value <= trace[26] ? 27'd0 : trace;
     sigma_high <= gd_high + 47'(t_value);
   end
 
-  // Z = sigma * 2^(22 - k) at edge 17; its leading 16 bits are m, and
+  // Z = sigma * 2^(22 - k) at edge 19; its leading 16 bits are m, and
   // sh = 2 + l - eN = bitlen(Z) + eC - 16 - eN
   logic [68:0] sigma_aligned;
   logic [6:0]  sigma_length;
@@ -652,18 +716,18 @@ module mce_engine #(
 
   mce_reciprocal divider (
     .clk(engine_clk),
-    .start(stage[16]),
-    .finish(stage[24]),
+    .start(stage[18]),
+    .finish(stage[26]),
     .divisor(sigma_leading),
     .reciprocal(reciprocal)
   );
 
   // the shift is clamped to 6..28, outside of which the rounded weight no longer changes
   always_ff @(posedge engine_clk) begin
-    if (stage[16]) begin
+    if (stage[18]) begin
       shift_base <= {1'b0, sigma_length} + {3'd0, cq_shift} - 8'd24;
     end
-    if (stage[24]) begin
+    if (stage[26]) begin
       if (shift_raw[7] | (shift_raw < 8'd6)) begin
         weight_shift <= 5'd6;
       end else if (shift_raw > 8'd28) begin
@@ -674,40 +738,53 @@ module mce_engine #(
     end
   end
 
-  // E3: conj(dq) adj(H) * 2^eD summed at edges 16 to 18, plus Cq * 2^(8 + eC) gives N11 at
-  // 17, N12 and N21 at 18, N22 at 19
+  // E3: P = conj(dq) adj(H) summed at edges 18, 19 and 21, then N = P * 2^eD + Cq * 2^(8 + eC)
+  // on one combiner: N11 at 19, N12 at 20, N21 at 21, N22 at 22
   logic [39:0] p_sum_01;
   logic [39:0] p_sum_23;
   logic [39:0] p_sum_45;
+  logic [39:0] p_sum_23_late;
   logic [39:0] p_sum_45_late;
 
-  always_ff @(posedge engine_clk) begin
-    p_sum_01 <= (40'($signed(wide_product[0])) + 40'($signed(wide_product[1]))) << exponent_d_late;
-    p_sum_23 <= (40'($signed(wide_product[2])) + 40'($signed(wide_product[3]))) << exponent_d_late;
-    p_sum_45 <= (40'($signed(wide_product[4])) + 40'($signed(wide_product[5]))) << exponent_d_late;
-    p_sum_45_late <= p_sum_45;
-  end
+  for (genvar index = 0; index < 3; index++) begin : p_add
+    logic [1:0][47:0] first;
+    logic [1:0][47:0] second;
+    logic [39:0]      value;
 
-  logic [1:0][1:0][39:0] n_product;
-  logic [1:0][23:0]      n_cq;
-  logic [1:0][1:0][39:0] n_sum;
+    assign first = compress(part_low[2*index], part_high[2*index], part_low[2*index + 1]);
+    assign second = compress(first[0], first[1], part_high[2*index + 1]);
+    assign value = 40'(second[0] + second[1]);
 
-  assign n_product[0] = stage[17] ? {p_sum_01, p_sum_45_late} : {p_sum_23, p_sum_01};
-  assign n_product[1] = {p_sum_45, p_sum_23};
-  assign n_cq[0] = stage[17] ? cq_port_1 : cq_port_3;
-  assign n_cq[1] = cq_port_2;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : n_combine
-    for (genvar part = 0; part < 2; part++) begin : n_part
-      assign n_sum[entry][part] = n_product[entry][part]
-                                + (40'($signed(n_cq[entry][12*part +: 12])) << cq_shift);
+    if (index == 0) begin : first_pair
+      always_ff @(posedge engine_clk) begin
+        p_sum_01 <= value;
+      end
+    end else if (index == 1) begin : second_pair
+      always_ff @(posedge engine_clk) begin
+        p_sum_23 <= value;
+      end
+    end else begin : third_pair
+      always_ff @(posedge engine_clk) begin
+        p_sum_45 <= value;
+      end
     end
   end
 
-  // N11, N12, N21, N22; the second combiner only forms N21
-  logic [3:0] n_load;
+  always_ff @(posedge engine_clk) begin
+    p_sum_23_late <= p_sum_23;
+    p_sum_45_late <= p_sum_45;
+  end
 
-  assign n_load = {stage[18], stage[17], stage[17], stage[16]};
+  logic [1:0][39:0] n_product;
+  logic [1:0][39:0] n_sum;
+
+  assign n_product = stage[18] | stage[21] ? {p_sum_23, p_sum_01}
+                   : stage[19] ? {p_sum_01, p_sum_45_late} : {p_sum_45_late, p_sum_23_late};
+
+  for (genvar part = 0; part < 2; part++) begin : n_combine
+    assign n_sum[part] = (n_product[part] << exponent_d_late)
+                       + (40'($signed(cq_port_3[12*part +: 12])) << cq_shift);
+  end
 
   for (genvar entry = 0; entry < 4; entry++) begin : n_hold
     logic             entry_clk;
@@ -715,13 +792,13 @@ module mce_engine #(
 
     mce_clock_gate gate (
       .clk(clk),
-      .enable(n_load[entry] | core_reset),
+      .enable(stage[18 + entry] | core_reset),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= (entry == 2) ? n_sum[1] : n_sum[0];
+      value <= n_sum;
     end
 
     assign n_entry[entry] = value;
@@ -738,23 +815,28 @@ module mce_engine #(
                       | n_magnitude[4] | n_magnitude[5] | n_magnitude[6] | n_magnitude[7];
 
   always_ff @(posedge engine_clk) begin
-    if (stage[19]) begin
+    if (stage[22]) begin
       exponent_n <= exponent_of(n_magnitudes);
     end
   end
 
-  // E5: W products at edges 26 to 29 straight from read port 0 and r, rounded at 27 to 30
-  // and shifted in from the top
+  // E5: W partial products at edges 28 to 31 from read port 0 and r, split at bit 9 of r,
+  // summed at 29 to 32, rounded at 30 to 33 and shifted in from the top
+  logic [1:0][21:0] w_low;
+  logic [1:0][19:0] w_high;
   logic [1:0][28:0] w_product;
 
   always_ff @(posedge engine_clk) begin
-    w_product[0] <= 29'($signed(read_data_0[11:0]) * $signed({1'b0, reciprocal}));
-    w_product[1] <= 29'($signed(read_data_0[23:12]) * $signed({1'b0, reciprocal}));
+    for (int part = 0; part < 2; part++) begin
+      w_low[part] <= 22'($signed(read_data_0[12*part +: 12]) * $signed({1'b0, reciprocal[8:0]}));
+      w_high[part] <= 20'($signed(read_data_0[12*part +: 12]) * $signed({1'b0, reciprocal[15:9]}));
+      w_product[part] <= (29'($signed(w_high[part])) << 9) + 29'($signed(w_low[part]));
+    end
     weight_data <= {round_to_10(w_product[1], weight_shift), round_to_10(w_product[0], weight_shift),
                     weight_data[79:20]};
   end
 
-  assign weight_ready = stage[30];
-  assign weight_pair = pair_d;
+  assign weight_ready = stage[33];
+  assign weight_pair = pair_e;
 
 endmodule

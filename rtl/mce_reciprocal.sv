@@ -10,34 +10,50 @@ module mce_reciprocal (
   logic [16:0] remainder;
   logic [13:0] quotient;
 
-  logic [17:0] doubled_first;
-  logic [17:0] trial_first;
+  logic [18:0] four_remainder;
+  logic [18:0] first_trial;
+  logic [18:0] low_trial;
+  logic [18:0] high_sum;
+  logic [18:0] high_carry;
+  logic [18:0] high_trial;
   logic        bit_first;
-  logic [16:0] remainder_first;
-  logic [17:0] doubled_second;
-  logic [17:0] trial_second;
   logic        bit_second;
-  logic [16:0] remainder_second;
+  logic [16:0] remainder_next;
 
   // two restoring steps of floor(2^31 / divisor) per cycle, sixteen quotient bits from a
   // partial remainder of 2^15; a divisor of 2^15 keeps the remainder at 2^15 and yields
   // 65535, the saturated value
-  assign doubled_first = {remainder, 1'b0};
-  assign trial_first = doubled_first - {2'b00, divisor_held};
-  assign bit_first = ~trial_first[17];
-  assign remainder_first = bit_first ? trial_first[16:0] : doubled_first[16:0];
 
-  assign doubled_second = {remainder_first, 1'b0};
-  assign trial_second = doubled_second - {2'b00, divisor_held};
-  assign bit_second = ~trial_second[17];
-  assign remainder_second = bit_second ? trial_second[16:0] : doubled_second[16:0];
+  // both steps share one carry-propagate delay: 2R - d gives the first bit, and 4R - 3d or
+  // 4R - d, formed in parallel, the second; the +2 of -3d sits in the low bits of
+  // four_remainder
+  assign four_remainder = {remainder, 2'b10};
+  assign first_trial = {1'b0, remainder, 1'b0} - {3'd0, divisor_held};
+  assign low_trial = {remainder, 2'b00} - {3'd0, divisor_held};
+  assign high_sum = four_remainder ^ ~{3'd0, divisor_held} ^ ~{2'd0, divisor_held, 1'b0};
+  assign high_carry = ((four_remainder & ~{3'd0, divisor_held})
+                     | (four_remainder & ~{2'd0, divisor_held, 1'b0})
+                     | (~{3'd0, divisor_held} & ~{2'd0, divisor_held, 1'b0})) << 1;
+  assign high_trial = high_sum + high_carry;
+
+  assign bit_first = $signed(first_trial) >= 0;
+  assign bit_second = bit_first ? $signed(high_trial) >= 0 : $signed(low_trial) >= 0;
+
+  always_comb begin
+    case ({bit_first, bit_second})
+      2'b11: remainder_next = high_trial[16:0];
+      2'b10: remainder_next = {first_trial[15:0], 1'b0};
+      2'b01: remainder_next = low_trial[16:0];
+      default: remainder_next = {remainder[14:0], 2'b00};
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       divisor_held <= divisor;
       remainder <= 17'h08000;
     end else begin
-      remainder <= remainder_second;
+      remainder <= remainder_next;
     end
     quotient <= {quotient[11:0], bit_first, bit_second};
     if (finish) begin
