@@ -542,24 +542,31 @@ module mce_engine #(
   end
 
   // E3 front: det H at edge 5, eD at 6, dq at 7
-  logic [25:0] dh_first_re;
-  logic [25:0] dh_first_im;
-  logic [25:0] dh_re;
-  logic [25:0] dh_im;
+  logic [25:0]      dh_first_re;
+  logic [25:0]      dh_first_im;
+  logic [1:0][47:0] dh_part_re;
+  logic [1:0][47:0] dh_part_im;
+  logic [25:0]      dh_re;
+  logic [25:0]      dh_im;
+
+  assign dh_part_re = compress(48'($signed(dh_first_re)), 48'($signed(narrow_product[0])),
+                               48'($signed(narrow_product[1])));
+  assign dh_part_im = compress(48'($signed(dh_first_im)), 48'($signed(narrow_product[2])),
+                               48'($signed(narrow_product[3])));
 
   always_ff @(posedge engine_clk) begin
     dh_first_re <= 26'($signed(narrow_product[0])) + 26'($signed(narrow_product[1]));
     dh_first_im <= 26'($signed(narrow_product[2])) + 26'($signed(narrow_product[3]));
     if (stage[4]) begin
-      dh_re <= dh_first_re + 26'($signed(narrow_product[0])) + 26'($signed(narrow_product[1]));
-      dh_im <= dh_first_im + 26'($signed(narrow_product[2])) + 26'($signed(narrow_product[3]));
+      dh_re <= 26'(dh_part_re[0] + dh_part_re[1]);
+      dh_im <= 26'(dh_part_im[0] + dh_part_im[1]);
     end
     if (stage[5]) begin
       exponent_d <= exponent_of(magnitude(40'($signed(dh_re))) | magnitude(40'($signed(dh_im))));
     end
   end
 
-  // shared rounding of dq (edge 7), Cq (11, 12) and Nq (24, 25) to 12 bits
+  // shared rounding of dq (edge 7), Cq (11, 12) and Nq (25, 26) to 12 bits
   logic [3:0][39:0] round_in;
   logic [4:0]       round_shift;
   logic [3:0][11:0] round_out;
@@ -568,23 +575,23 @@ module mce_engine #(
   assign round_in[0] = ({40{stage[6]}} & 40'($signed(dh_re)))
                      | ({40{stage[10]}} & 40'($signed(c_entry[0][0])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[2][0])))
-                     | ({40{stage[23]}} & n_entry[0][0])
-                     | ({40{stage[24]}} & n_entry[2][0]);
+                     | ({40{stage[24]}} & n_entry[0][0])
+                     | ({40{stage[25]}} & n_entry[2][0]);
   assign round_in[1] = ({40{stage[6]}} & 40'($signed(dh_im)))
                      | ({40{stage[10]}} & 40'($signed(c_entry[0][1])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[2][1])))
-                     | ({40{stage[23]}} & n_entry[0][1])
-                     | ({40{stage[24]}} & n_entry[2][1]);
+                     | ({40{stage[24]}} & n_entry[0][1])
+                     | ({40{stage[25]}} & n_entry[2][1]);
   assign round_in[2] = ({40{stage[10]}} & 40'($signed(c_entry[1][0])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[3][0])))
-                     | ({40{stage[23]}} & n_entry[1][0])
-                     | ({40{stage[24]}} & n_entry[3][0]);
+                     | ({40{stage[24]}} & n_entry[1][0])
+                     | ({40{stage[25]}} & n_entry[3][0]);
   assign round_in[3] = ({40{stage[10]}} & 40'($signed(c_entry[1][1])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[3][1])))
-                     | ({40{stage[23]}} & n_entry[1][1])
-                     | ({40{stage[24]}} & n_entry[3][1]);
+                     | ({40{stage[24]}} & n_entry[1][1])
+                     | ({40{stage[25]}} & n_entry[3][1]);
   assign round_shift = ({5{stage[6]}} & exponent_d) | ({5{stage[10] | stage[11]}} & exponent_c)
-                     | ({5{stage[23] | stage[24]}} & exponent_n);
+                     | ({5{stage[24] | stage[25]}} & exponent_n);
 
   for (genvar part = 0; part < 4; part++) begin : rounding
     assign round_out[part] = round_to_12(round_in[part], round_shift);
@@ -597,12 +604,12 @@ module mce_engine #(
     end
   end
 
-  // register file writes: Cq at edges 11 and 12, Nq at 24 and 25, each entry one edge later
+  // register file writes: Cq at edges 11 and 12, Nq at 25 and 26, each entry one edge later
   logic nq_write;
   logic write_set;
 
-  assign nq_write = stage[23] | stage[24];
-  assign write_set = stage[23] ? pair_c[0] : stage[24] ? pair_d[0] : pair_b[0];
+  assign nq_write = stage[24] | stage[25];
+  assign write_set = nq_write ? pair_d[0] : pair_b[0];
 
   always_ff @(posedge engine_clk) begin
     if (core_reset) begin
@@ -612,20 +619,20 @@ module mce_engine #(
       write_enable_0 <= stage[10] | stage[11] | nq_write;
       write_enable_1 <= stage[10] | stage[11] | nq_write;
     end
-    write_address_0 <= {INDEX, write_set, nq_write, stage[11] | stage[24], 1'b0};
-    write_address_1 <= {INDEX, write_set, nq_write, stage[11] | stage[24], 1'b1};
+    write_address_0 <= {INDEX, write_set, nq_write, stage[11] | stage[25], 1'b0};
+    write_address_1 <= {INDEX, write_set, nq_write, stage[11] | stage[25], 1'b1};
     write_data_0 <= {round_out[1], round_out[0]};
     write_data_1 <= {round_out[3], round_out[2]};
   end
 
   // register file reads, by the edge of the read data: port 0 Nq11 to Nq22 for W (27 to 30),
   // ports 1 and 2 Cq11, Cq12 and then Cq21, Cq22 for t (13, 14), port 3 Cq11 to Cq22 for N
-  // (18 to 21)
+  // (19 to 22)
   always_ff @(posedge engine_clk) begin
     read_address_0 <= {INDEX, pair_d[0], 1'b1, stage[27] | stage[28], stage[26] | stage[28]};
     read_address_1 <= {INDEX, pair_b[0], 1'b0, stage[12], 1'b0};
     read_address_2 <= {INDEX, pair_b[0], 1'b0, stage[12], 1'b1};
-    read_address_3 <= {INDEX, pair_c[0], 1'b0, stage[18] | stage[19], stage[17] | stage[19]};
+    read_address_3 <= {INDEX, pair_c[0], 1'b0, stage[19] | stage[20], stage[18] | stage[20]};
   end
 
   // E4: |dq|^2 at edge 10, g = rne(|dq|^2, 4 - 2 eD) at 11, g + 4096 D at 12, split at 2^k
@@ -738,8 +745,9 @@ module mce_engine #(
     end
   end
 
-  // E3: P = conj(dq) adj(H) summed at edges 18, 19 and 21, then N = P * 2^eD + Cq * 2^(8 + eC)
-  // on one combiner: N11 at 19, N12 at 20, N21 at 21, N22 at 22
+  // E3: P = conj(dq) adj(H) summed at edges 18, 19 and 21 and scaled by 2^eD one edge later,
+  // then N = P * 2^eD + Cq * 2^(8 + eC) on one combiner: N11 at 20, N12 at 21, N21 at 22, N22
+  // at 23
   logic [39:0] p_sum_01;
   logic [39:0] p_sum_23;
   logic [39:0] p_sum_45;
@@ -776,14 +784,19 @@ module mce_engine #(
   end
 
   logic [1:0][39:0] n_product;
+  logic [1:0][39:0] n_scaled;
   logic [1:0][39:0] n_sum;
 
   assign n_product = stage[18] | stage[21] ? {p_sum_23, p_sum_01}
                    : stage[19] ? {p_sum_01, p_sum_45_late} : {p_sum_45_late, p_sum_23_late};
 
+  always_ff @(posedge engine_clk) begin
+    n_scaled[0] <= n_product[0] << exponent_d_late;
+    n_scaled[1] <= n_product[1] << exponent_d_late;
+  end
+
   for (genvar part = 0; part < 2; part++) begin : n_combine
-    assign n_sum[part] = (n_product[part] << exponent_d_late)
-                       + (40'($signed(cq_port_3[12*part +: 12])) << cq_shift);
+    assign n_sum[part] = n_scaled[part] + (40'($signed(cq_port_3[12*part +: 12])) << cq_shift);
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : n_hold
@@ -792,7 +805,7 @@ module mce_engine #(
 
     mce_clock_gate gate (
       .clk(clk),
-      .enable(stage[18 + entry] | core_reset),
+      .enable(stage[19 + entry] | core_reset),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -815,7 +828,7 @@ module mce_engine #(
                       | n_magnitude[4] | n_magnitude[5] | n_magnitude[6] | n_magnitude[7];
 
   always_ff @(posedge engine_clk) begin
-    if (stage[22]) begin
+    if (stage[23]) begin
       exponent_n <= exponent_of(n_magnitudes);
     end
   end
