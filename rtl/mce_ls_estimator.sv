@@ -45,6 +45,7 @@ module mce_ls_estimator (
   logic [5:0]  bin;
   logic        read_x;
   logic        read_y;
+  logic [1:0]  read_symbol;
   logic [1:0]  symbol;
   logic        odd_bin;
   logic [31:0] lanes;
@@ -61,24 +62,29 @@ module mce_ls_estimator (
   always_ff @(posedge clk) begin
     odd_bin <= bin[0];
     if (read_y) begin
-      symbol <= active_pattern_y[2 * bin +: 2];
+      read_symbol <= active_pattern_y[2 * bin +: 2];
     end else begin
-      symbol <= active_pattern_x[2 * bin +: 2];
+      read_symbol <= active_pattern_x[2 * bin +: 2];
     end
   end
 
+  // the read data is registered before any arithmetic, because the macro's clock-to-output takes a quarter of the cycle
+  always_ff @(posedge clk) begin
+    symbol <= read_symbol;
+    lanes <= odd_bin ? pilot_read_data[63:32] : pilot_read_data[31:0];
+  end
+
   // {ls of y lane, ls of x lane}: h21, h11 from the X row and h22, h12 from the Y row
-  assign lanes = odd_bin ? pilot_read_data[63:32] : pilot_read_data[31:0];
   assign estimate = {ls(lanes[31:16], symbol), ls(lanes[15:0], symbol)};
 
   always_ff @(posedge clk) begin
-    if (read_y) begin
+    if ((refresh_cycle[1:0] == 2'd2) && !refresh_cycle[8]) begin
       column_1 <= estimate;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((refresh_cycle[1:0] == 2'd2) && !refresh_cycle[8]) begin
+    if ((refresh_cycle[1:0] == 2'd3) && !refresh_cycle[8]) begin
       column_2 <= estimate;
     end
   end

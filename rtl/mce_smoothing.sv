@@ -20,10 +20,9 @@ module mce_smoothing (
   output logic [15:0]  feed_r12_im
 );
 
-  // value + rne(step, shift), with the rounding masks decoded from the shift beforehand.
+  // the two halves of value + rne(step, shift), with the rounding masks decoded from the shift beforehand.
   // No saturation is needed because the result always lies between value and value + step.
-  function automatic logic [15:0] step_toward(
-    input logic [15:0] value,
+  function automatic logic [17:0] shift_step(
     input logic [16:0] step,
     input logic [3:0]  shift,
     input logic [15:0] guard_mask,
@@ -33,28 +32,24 @@ module mce_smoothing (
     logic               round_up;
     quotient = $signed(step) >>> shift;
     round_up = (|(step[15:0] & guard_mask)) & ((|(step[15:0] & sticky_mask)) | quotient[0]);
-    return 16'({1'b0, value} + quotient + {16'd0, round_up});
+    return {round_up, quotient};
   endfunction
 
-  // |e1|^2, |e2|^2 and e1 * conj(e2) of one column {im2, re2, im1, re1}
-  function automatic logic [69:0] column_products(input logic [3:0][8:0] error);
-    logic signed [17:0] re_1;
-    logic signed [17:0] im_1;
-    logic signed [17:0] re_2;
-    logic signed [17:0] im_2;
-    logic [16:0]        norm_1;
-    logic [16:0]        norm_2;
-    logic [17:0]        cross_real;
-    logic [17:0]        cross_imaginary;
-    re_1 = 18'($signed(error[0]));
-    im_1 = 18'($signed(error[1]));
-    re_2 = 18'($signed(error[2]));
-    im_2 = 18'($signed(error[3]));
-    norm_1 = 17'(re_1 * re_1 + im_1 * im_1);
-    norm_2 = 17'(re_2 * re_2 + im_2 * im_2);
-    cross_real = re_1 * re_2 + im_1 * im_2;
-    cross_imaginary = im_1 * re_2 - re_1 * im_2;
-    return {cross_imaginary, cross_real, norm_2, norm_1};
+  function automatic logic [15:0] add_step(input logic [15:0] value, input logic [17:0] shifted);
+    return 16'({1'b0, value} + shifted[16:0] + {16'd0, shifted[17]});
+  endfunction
+
+  // x * y as x * y[4:0] and x * y[8:5], the second to be weighted by 32
+  function automatic logic [26:0] half_products(input logic [8:0] x, input logic [8:0] y);
+    logic signed [13:0] low;
+    logic signed [12:0] high;
+    low = 14'($signed(x) * $signed({1'b0, y[4:0]}));
+    high = 13'($signed(x) * $signed(y[8:5]));
+    return {high, low};
+  endfunction
+
+  function automatic logic signed [18:0] product(input logic [26:0] halves);
+    return 19'($signed(halves[13:0])) + (19'($signed(halves[26:14])) <<< 5);
   endfunction
 
   // each difference is formed beside the saturation test rather than after it
@@ -85,30 +80,37 @@ module mce_smoothing (
     return 17'(sum - 19'($signed(stored)));
   endfunction
 
-  // one bin in flight: read at t0 + 2 + 4b, stages A to E at +3 to +7, write at t0 + 8 + 4b
-  logic read_request;
-  logic load_a;
-  logic phase_b;
-  logic phase_c;
-  logic phase_d;
-  logic phase_e;
+  // column j of a matrix packed h11 h12 h21 h22 from bit 0, each {im, re}
+  function automatic logic [63:0] hs_column(input logic [127:0] matrix, input logic second);
+    if (second) begin
+      return {matrix[127:96], matrix[63:32]};
+    end
+    return {matrix[95:64], matrix[31:0]};
+  endfunction
+
+  function automatic logic [31:0] raw_column(input logic [63:0] matrix, input logic second);
+    if (second) begin
+      return {matrix[63:48], matrix[31:16]};
+    end
+    return {matrix[47:32], matrix[15:0]};
+  endfunction
+
+  // one bin in flight: read at t0 + 2 + 4b, registers loaded from t0 + 3 + 4b to t0 + 10 + 4b, write at t0 + 11 + 4b.
+  // stage[k] is high in the cycle after edge t0 + k + 4b.
+  logic       read_request;
+  logic       load_old;
+  logic [9:3] stage;
 
   assign read_request = (refresh_cycle[1:0] == 2'd1) & ~refresh_cycle[8];
-  assign load_a = (refresh_cycle[1:0] == 2'd2) & ~refresh_cycle[8];
+  assign load_old = (refresh_cycle[1:0] == 2'd2) & ~refresh_cycle[8];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      phase_b <= 1'b0;
-      phase_c <= 1'b0;
-      phase_d <= 1'b0;
-      phase_e <= 1'b0;
+      stage <= '0;
       feed_valid <= 1'b0;
     end else begin
-      phase_b <= load_a;
-      phase_c <= phase_b;
-      phase_d <= phase_c;
-      phase_e <= phase_d;
-      feed_valid <= phase_e;
+      stage <= {stage[8:3], load_old};
+      feed_valid <= stage[9];
     end
   end
 
@@ -134,49 +136,29 @@ module mce_smoothing (
     end
   end
 
-  // column j of a matrix packed h11 h12 h21 h22 from bit 0, each {im, re}
-  function automatic logic [63:0] hs_column(input logic [127:0] matrix, input logic second);
-    if (second) begin
-      return {matrix[127:96], matrix[63:32]};
+  // stored word, taken as zero by the first and second pair, which overwrite H_s and R
+  logic [127:0] hs_old;
+  logic [63:0]  r_old;
+  logic [63:0]  raw_old;
+
+  always_ff @(posedge clk) begin
+    if (load_old) begin
+      hs_old <= early_pair ? 128'd0 : sram_read_data[127:0];
+      r_old <= early_pair ? 64'd0 : sram_read_data[191:128];
+      raw_old <= sram_read_data[255:192];
     end
-    return {matrix[95:64], matrix[31:0]};
-  endfunction
+  end
 
-  function automatic logic [31:0] raw_column(input logic [63:0] matrix, input logic second);
-    if (second) begin
-      return {matrix[63:48], matrix[31:16]};
-    end
-    return {matrix[47:32], matrix[15:0]};
-  endfunction
-
-  // the first and second pair overwrite H_s and R, so the stored values are taken as zero
-  logic [127:0] hs_stored;
-  logic [63:0]  r_stored;
-
-  assign hs_stored = early_pair ? 128'd0 : sram_read_data[127:0];
-  assign r_stored = early_pair ? 64'd0 : sram_read_data[191:128];
-
-  // stage A and B: errors of column 1, then column 2
-  logic [127:0]    hs_old;
-  logic [63:0]     r_old;
-  logic [31:0]     raw_old_2;
+  // errors of column 1 at +4, column 2 at +5
   logic [3:0][8:0] error;
   logic [31:0]     error_column;
   logic [31:0]     raw_old_column;
 
-  assign error_column = phase_b ? column_2 : column_1;
-  assign raw_old_column = phase_b ? raw_old_2 : raw_column(sram_read_data[255:192], 1'b0);
+  assign error_column = stage[4] ? column_2 : column_1;
+  assign raw_old_column = raw_column(raw_old, stage[4]);
 
   always_ff @(posedge clk) begin
-    if (load_a) begin
-      hs_old <= hs_stored;
-      r_old <= r_stored;
-      raw_old_2 <= raw_column(sram_read_data[255:192], 1'b1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_a || phase_b) begin
+    if (stage[3] || stage[4]) begin
       for (int part = 0; part < 4; part++) begin
         if (first_pair) begin
           error[part] <= 9'd0;
@@ -187,61 +169,97 @@ module mce_smoothing (
     end
   end
 
-  // stage B and C: H_s steps of column 1, then column 2
+  // half products at +5 and +6, in the order re1 re1, im1 im1, re2 re2, im2 im2, re1 re2, im1 im2, im1 re2, re1 im2
+  logic [7:0][26:0] halves;
+
+  always_ff @(posedge clk) begin
+    if (stage[4] || stage[5]) begin
+      halves[0] <= half_products(error[0], error[0]);
+      halves[1] <= half_products(error[1], error[1]);
+      halves[2] <= half_products(error[2], error[2]);
+      halves[3] <= half_products(error[3], error[3]);
+      halves[4] <= half_products(error[0], error[2]);
+      halves[5] <= half_products(error[1], error[3]);
+      halves[6] <= half_products(error[1], error[2]);
+      halves[7] <= half_products(error[0], error[3]);
+    end
+  end
+
+  // |e1|^2, |e2|^2 and e1 * conj(e2) of column 1 at +6, column 2 at +7
+  logic [69:0] products;
+  logic [69:0] products_1;
+  logic [69:0] products_2;
+
+  assign products[16:0] = 17'(product(halves[0]) + product(halves[1]));
+  assign products[33:17] = 17'(product(halves[2]) + product(halves[3]));
+  assign products[51:34] = 18'(product(halves[4]) + product(halves[5]));
+  assign products[69:52] = 18'(product(halves[6]) - product(halves[7]));
+
+  always_ff @(posedge clk) begin
+    if (stage[5]) begin
+      products_1 <= products;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[6]) begin
+      products_2 <= products;
+    end
+  end
+
+  // H_s: steps at +5 and +6, shifted at +6 and +7, rounded at +7 and +8
   logic [3:0][16:0] hs_step;
   logic [31:0]      step_column;
   logic [63:0]      hs_old_column;
+  logic [3:0][17:0] hs_shifted;
+  logic [63:0]      hs_value;
 
-  assign step_column = phase_c ? column_2 : column_1;
-  assign hs_old_column = hs_column(hs_old, phase_c);
+  assign step_column = stage[5] ? column_2 : column_1;
+  assign hs_old_column = hs_column(hs_old, stage[5]);
 
   always_ff @(posedge clk) begin
-    if (phase_b || phase_c) begin
+    if (stage[4] || stage[5]) begin
       for (int part = 0; part < 4; part++) begin
         hs_step[part] <= {step_column[8 * part + 7], step_column[8 * part +: 8], 8'd0} - {hs_old_column[16 * part + 15], hs_old_column[16 * part +: 16]};
       end
     end
   end
 
-  // stage B and C: products of column 1, then column 2
-  logic [69:0] products;
-  logic [69:0] products_1;
-
-  assign products = column_products(error);
-
   always_ff @(posedge clk) begin
-    if (phase_b) begin
-      products_1 <= products;
+    if (stage[5] || stage[6]) begin
+      hs_value <= hs_column(hs_old, stage[6]);
+      for (int part = 0; part < 4; part++) begin
+        hs_shifted[part] <= shift_step(hs_step[part], shift, guard_mask, sticky_mask);
+      end
     end
   end
 
-  logic [69:0] products_2;
-
-  always_ff @(posedge clk) begin
-    products_2 <= products;
-  end
-
-  // stage D: sample covariance S, saturated, less the stored R
+  // R: the stored value is held for the rounding, since the next bin reloads r_old at +7
+  logic [63:0]      r_kept;
   logic [3:0][16:0] r_step;
+  logic [3:0][17:0] r_shifted;
 
   always_ff @(posedge clk) begin
-    r_step[0] <= unsigned_step(products_1[16:0], products_2[16:0], r_old[15:0]);
-    r_step[1] <= unsigned_step(products_1[33:17], products_2[33:17], r_old[31:16]);
-    r_step[2] <= signed_step(products_1[51:34], products_2[51:34], r_old[47:32]);
-    r_step[3] <= signed_step(products_1[69:52], products_2[69:52], r_old[63:48]);
+    if (stage[6]) begin
+      r_kept <= r_old;
+    end
   end
 
-  // four rounding units: H_s column 1 in stage C, column 2 in stage D, R in stage E
-  logic [63:0]      round_value;
-  logic [3:0][16:0] round_step;
-  logic [63:0]      rounded;
+  // sample covariance S, saturated, less the stored R at +8, shifted at +9
+  always_ff @(posedge clk) begin
+    if (stage[7]) begin
+      r_step[0] <= unsigned_step(products_1[16:0], products_2[16:0], r_kept[15:0]);
+      r_step[1] <= unsigned_step(products_1[33:17], products_2[33:17], r_kept[31:16]);
+      r_step[2] <= signed_step(products_1[51:34], products_2[51:34], r_kept[47:32]);
+      r_step[3] <= signed_step(products_1[69:52], products_2[69:52], r_kept[63:48]);
+    end
+  end
 
-  assign round_value = phase_e ? r_old : hs_column(hs_old, phase_d);
-  assign round_step = phase_e ? r_step : hs_step;
-
-  always_comb begin
-    for (int unit = 0; unit < 4; unit++) begin
-      rounded[16 * unit +: 16] = step_toward(round_value[16 * unit +: 16], round_step[unit], shift, guard_mask, sticky_mask);
+  always_ff @(posedge clk) begin
+    if (stage[8]) begin
+      for (int part = 0; part < 4; part++) begin
+        r_shifted[part] <= shift_step(r_step[part], shift, guard_mask, sticky_mask);
+      end
     end
   end
 
@@ -251,29 +269,38 @@ module mce_smoothing (
   logic [127:0] hs_new;
   logic [63:0]  r_new;
 
+  // refresh_cycle has moved on to the next bin by now
   always_ff @(posedge clk) begin
-    if (phase_b) begin
-      bin <= refresh_cycle[7:2];
+    if (stage[6]) begin
+      bin <= refresh_cycle[7:2] - 6'd1;
       raw_new <= {column_2[31:16], column_1[31:16], column_2[15:0], column_1[15:0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase_c) begin
-      hs_new[31:0] <= rounded[31:0];
-      hs_new[95:64] <= rounded[63:32];
+    if (stage[6]) begin
+      hs_new[15:0] <= add_step(hs_value[15:0], hs_shifted[0]);
+      hs_new[31:16] <= add_step(hs_value[31:16], hs_shifted[1]);
+      hs_new[79:64] <= add_step(hs_value[47:32], hs_shifted[2]);
+      hs_new[95:80] <= add_step(hs_value[63:48], hs_shifted[3]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase_d) begin
-      hs_new[63:32] <= rounded[31:0];
-      hs_new[127:96] <= rounded[63:32];
+    if (stage[7]) begin
+      hs_new[47:32] <= add_step(hs_value[15:0], hs_shifted[0]);
+      hs_new[63:48] <= add_step(hs_value[31:16], hs_shifted[1]);
+      hs_new[111:96] <= add_step(hs_value[47:32], hs_shifted[2]);
+      hs_new[127:112] <= add_step(hs_value[63:48], hs_shifted[3]);
     end
   end
 
   always_ff @(posedge clk) begin
-    r_new <= rounded;
+    if (stage[9]) begin
+      for (int part = 0; part < 4; part++) begin
+        r_new[16 * part +: 16] <= add_step(r_kept[16 * part +: 16], r_shifted[part]);
+      end
+    end
   end
 
   assign feed_bin = bin;
