@@ -331,6 +331,58 @@ Refresh budget (N = 2). 64 bins at 4 cycles a bin is 256 cycles of engine issue,
 a few cycles after t0. With the estimator, smoothing and engine depths the last write lands
 by t0 + L, and L = 310 leaves 10 cycles against the limit of 320.
 
+Floorplan
+---------
+
+The macro is a rectangle 1.6 times as tall as wide, sized for 50% starting utilization of
+cells and macros. ``flow/floorplan.tcl`` derives it from the synthesized netlist: with A the
+cell and macro area, the core (w - 2m) x (1.6 w - 2m) with a margin m of 1.08 um must hold
+A / 0.5, and the die width w is rounded up to a 1.35 um step, which puts both edges on the
+site and row grids. The first synthesis of the full RTL gave 12,553 um2 of cells and
+3,335 um2 of macros, so the core must hold 31,776 um2, and the die is 143.10 x 228.96 um
+with a core of 140.94 x 226.80 um (49.7%). The outline is recomputed from each synthesis
+until RTL freeze.
+
+The floorplan follows the data flow from the west edge, where the FFT and IFFT column abuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region (west to east)
+     - width
+     - contents
+   * - data strip
+     - 20 um
+     - port registers, block windows and the combiner, bin 0 lanes in the south half and bin 1
+       in the north half, as the pins run
+   * - column W1
+     - 8.36 um and halos
+     - the three delay macros stacked at mid-height (101 um), pins facing west
+   * - channel
+     - 7 um
+     - weight read registers, write staging, pilot write register
+   * - column W2
+     - 8.36 um and halos
+     - the three weight macros and the pilot macro above them (112 um), pins facing west
+   * - update region
+     - the rest, about 90 um
+     - ``fakeram7_64x256`` in the north-east corner with its pins facing west, the
+       estimator and smoothing unit beside it, the engines and register file, and the
+       configuration decoder at the north edge
+
+Every macro has R0 orientation, which puts its pins on its west edge. Rows are cut around each
+macro with a halo, and a soft blockage 2 um wide in front of each column's pin edge keeps
+cells out of its pin channel. The 134 west pins are on M4 at an even pitch over the core
+height, in the order of the interface specification. The 68 configuration pins are on M5
+along the north edge, and clocks, resets and scan along the south edge with ``clk`` and
+``cfg_clk`` near the middle. The east edge has no pins. Signals route on M1 to M7.
+
+Power grid. Rails on M1 and M2 follow the rows, a mesh of M5 and M6 at a 5.4 um pitch covers
+the core, and M7 straps 0.544 um wide at a 10.8 um pitch are the block's supply pins, where
+the chip's M8 straps connect. The SRAMs' M4 rails tie to the M5 mesh over them. The V6 cut
+arrays get an explicit pitch of 0.34 um, because the grid generator's default packs them
+below the layout rules' spacing.
+
 Configuration and clocking
 --------------------------
 
