@@ -1,8 +1,6 @@
 source flow/setup.tcl
 
-read_db $synth_dir/1_synth.odb
-read_slow_views
-restrict_cells
+read_synth_netlist
 set block [ord::get_db_block]
 
 # synthesis buffers go, repair sizes the nets again after placement

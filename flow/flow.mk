@@ -10,6 +10,7 @@ pnr_dir := $(FLOW_BUILD)/pnr
 flow_logs := $(pnr_dir)/logs
 
 SYNTH_ODB := $(synth_dir)/1_synth.odb
+FLAT_NETLIST := $(pnr_dir)/1_synth_flat.v
 FLOORPLAN_ODB := $(pnr_dir)/2_2_pdn.odb
 GLOBAL_PLACE_ODB := $(pnr_dir)/3_1_global_place.odb
 PLACE_ODB := $(pnr_dir)/3_3_place.odb
@@ -33,18 +34,23 @@ run_stage = set -o pipefail; mkdir -p $(flow_logs); $(openroad) $(1) 2>&1 | tee 
 
 .PHONY: synth floorplan place flow-ci floorplan-check floorplan-check-swapped
 
-synth: $(SYNTH_ODB)
+synth: $(FLAT_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB) $(pnr_dir)/reports/place_summary.txt floorplan-check
 
 # synthesis
-$(SYNTH_ODB): $(flow_rtl) $(wildcard design.json) flow/config.mk flow/synth_keep.tcl constraints/func.sdc flow/report_synth.tcl
+$(SYNTH_ODB): $(flow_rtl) $(wildcard design.json) flow/config.mk flow/synth_keep.tcl constraints/func.sdc
 	$(orfs) clean_synth
 	$(orfs) synth
+
+$(FLAT_NETLIST): $(SYNTH_ODB) flow/flatten.tcl flow/report_synth.tcl
+	mkdir -p $(pnr_dir)
+	FLOW_NETLIST=$(synth_dir)/1_2_yosys.v FLOW_FLAT_NETLIST=$@ FLOW_REGFILE_RECORD=$(pnr_dir)/regfile_instance.txt \
+	  yosys -q -c flow/flatten.tcl
 	$(call run_stage,flow/report_synth.tcl,1_report_synth)
 
 # floorplan, macros, pins, taps and grid
-$(pnr_dir)/2_1_floorplan.odb: $(SYNTH_ODB) flow/setup.tcl flow/floorplan.tcl
+$(pnr_dir)/2_1_floorplan.odb: $(FLAT_NETLIST) flow/setup.tcl flow/floorplan.tcl
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
 
 $(FLOORPLAN_ODB): $(pnr_dir)/2_1_floorplan.odb flow/pdn.tcl
@@ -64,11 +70,11 @@ $(pnr_dir)/reports/place_summary.txt: $(PLACE_ODB) flow/report_place.tcl flow/pl
 	export FLOW_IMAGE=$(abspath runs/place.png) QT_QPA_PLATFORM=offscreen; $(call run_stage,flow/report_place.tcl,3_4_report_place)
 
 # floorplan and scan targets held against a placed database
-floorplan-check: $(PLACE_ODB)
+floorplan-check: | $(PLACE_ODB)
 	CHECK_ODB=$(PLACE_ODB) $(openroad) scripts/floorplan_check.tcl
 
 # the check must reject a database whose first two west pins trade places
-floorplan-check-swapped: $(PLACE_ODB)
+floorplan-check-swapped: | $(PLACE_ODB)
 	CHECK_ODB=$(PLACE_ODB) CHECK_BAD_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/swap_west_pins.tcl
 	! CHECK_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/floorplan_check.tcl
 

@@ -21,6 +21,44 @@ note [format "setup tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cm
 note [format "hold wns %.1f ps (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout} -digits 1 > $report_dir/place_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_hold_paths.txt
+# worst setup path into each unit, the unit being the endpoint register's hierarchy
+proc unit_of {pin_name} {
+  set instance [file dirname $pin_name]
+  regsub {/.*$} $instance {} instance
+  set parts [split $instance .]
+  if {[llength $parts] < 2} {
+    return top
+  }
+  return [join [lrange $parts 0 end-1] .]
+}
+set unit_paths [open $report_dir/place_unit_paths.txt w]
+set seen {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+  set endpoint [get_full_name [$path_end pin]]
+  set unit [unit_of $endpoint]
+  dict incr seen $unit
+  if {[dict get $seen $unit] > 1} {
+    continue
+  }
+  set path [$path_end path]
+  set start_pin [[$path start_path] pin]
+  set levels -1
+  set started 0
+  foreach pin [lreverse [$path pins]] {
+    if {$pin eq $start_pin} {
+      set started 1
+    }
+    if {$started && [$pin is_driver]} {
+      incr levels
+    }
+  }
+  dict set worst $unit [format "%8.1f ps %3d levels  %s -> %s" [sta::time_sta_ui [$path_end slack]] $levels \
+    [get_full_name $start_pin] $endpoint]
+}
+foreach unit [dict keys $seen] {
+  puts $unit_paths [format "%-40s %5d failing endpoints, worst %s" $unit [dict get $seen $unit] [dict get $worst $unit]]
+}
+close $unit_paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
 
 report_cells note

@@ -1,7 +1,6 @@
 source flow/setup.tcl
 
-read_db $synth_dir/1_synth.odb
-read_slow_views
+read_synth_netlist
 
 set summary [open $report_dir/synth_summary.txt w]
 proc note {text} {

@@ -40,6 +40,21 @@ proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 }
 
+proc read_synth_netlist {} {
+  global platform_dir vt_tags sram_masters pnr_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $sram_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  read_slow_views
+  read_verilog $pnr_dir/1_synth_flat.v
+  link_design snowfinch_mce
+  restrict_cells
+}
+
 proc load_stage {odb} {
   global platform_dir
   read_db $odb
@@ -70,6 +85,19 @@ proc dbu {um} {
 # macro keep-out, shared by the row cut and the tap insertion
 set macro_halo_x 2.0
 set macro_halo_y 1.08
+
+# the register file instance, as recorded when the netlist was flattened
+proc regfile_prefix {} {
+  global pnr_dir
+  set record [open $pnr_dir/regfile_instance.txt]
+  set prefix [string trim [read $record]]
+  close $record
+  return $prefix.
+}
+
+proc in_regfile {name prefix} {
+  return [expr {[string first $prefix $name] == 0}]
+}
 
 # cells by class and threshold flavour, macro area, and the register file's boundary nets
 proc report_cells {printer} {
@@ -113,13 +141,14 @@ proc report_cells {printer} {
     $printer [format "flavour %-3s %6d (%.1f%%)" $vt $vt_count($vt) [expr {100.0 * $vt_count($vt) / $cells}]]
   }
 
+  set prefix [regfile_prefix]
   set boundary 0
   set inside 0
   foreach net [$block getNets] {
     set within 0
     set outside 0
     foreach iterm [$net getITerms] {
-      if {[string match u_regfile/* [[$iterm getInst] getName]]} {
+      if {[in_regfile [[$iterm getInst] getName] $prefix]} {
         set within 1
       } else {
         set outside 1
@@ -130,9 +159,9 @@ proc report_cells {printer} {
     }
   }
   foreach inst [$block getInsts] {
-    if {[string match u_regfile/* [$inst getName]]} {
+    if {[in_regfile [$inst getName] $prefix]} {
       incr inside
     }
   }
-  $printer "register file: $inside cells under u_regfile, $boundary boundary nets"
+  $printer "register file: $inside cells under [string trimright $prefix .], $boundary boundary nets"
 }
