@@ -119,96 +119,106 @@ module mce_combiner (
     end
   endfunction
 
-  // four booth rows, two carry-save levels and one carry-propagate add
-  function automatic logic [17:0] multiply(input logic [10:0] plus, input logic [10:0] minus, input logic [15:0] digits);
-    logic [71:0] rows;
-    logic [11:0] row;
-    logic [17:0] sum_first;
-    logic [17:0] carry_first;
-    logic [17:0] sum_second;
-    logic [17:0] carry_second;
+  // four booth rows, two carry-save levels, kept as a sum and a carry
+  function automatic logic [1:0][19:0] multiply(input logic [10:0] plus, input logic [10:0] minus, input logic [15:0] digits);
+    logic [3:0][19:0] rows;
+    logic [11:0]      row;
+    logic [1:0][19:0] first;
     for (int digit = 0; digit < 4; digit++) begin
       row = ({12{digits[4*digit]}} & 12'($signed(plus))) | ({12{digits[4*digit + 1]}} & {plus, 1'b0}) | ({12{digits[4*digit + 2]}} & 12'($signed(minus))) | ({12{digits[4*digit + 3]}} & {minus, 1'b0});
-      rows[18*digit +: 18] = 18'($signed(row)) << (2 * digit);
+      rows[digit] = 20'($signed(row)) << (2 * digit);
     end
-    sum_first = rows[17:0] ^ rows[35:18] ^ rows[53:36];
-    carry_first = {(rows[16:0] & rows[34:18]) | (rows[16:0] & rows[52:36]) | (rows[34:18] & rows[52:36]), 1'b0};
-    sum_second = sum_first ^ carry_first ^ rows[71:54];
-    carry_second = {(sum_first[16:0] & carry_first[16:0]) | (sum_first[16:0] & rows[70:54]) | (carry_first[16:0] & rows[70:54]), 1'b0};
-    return sum_second + carry_second;
+    first = carry_save(rows[0], rows[1], rows[2]);
+    return carry_save(first[0], first[1], rows[3]);
   endfunction
 
-  // products: bin, output polarization, input polarization, then re*re, -im*im, re*im, im*re
-  logic [31:0][17:0] products;
+  // sum in [0], carry in [1]
+  function automatic logic [1:0][19:0] carry_save(input logic [19:0] first, input logic [19:0] second, input logic [19:0] third);
+    carry_save[0] = first ^ second ^ third;
+    carry_save[1] = {(first[18:0] & second[18:0]) | (first[18:0] & third[18:0]) | (second[18:0] & third[18:0]), 1'b0};
+  endfunction
 
-  always_ff @(posedge pipeline_clk) begin
+  // products of a part: bin, output polarization, then re, im; each part adds four products
+  logic [7:0][7:0][19:0] product_terms;
+
+  always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int in_pol = 0; in_pol < 2; in_pol++) begin
-        products[8*lane + 4*in_pol + 0] <= multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol]);
-        products[8*lane + 4*in_pol + 1] <= multiply(weight_negated[4*lane + 2*in_pol + 1], weight_values[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol + 1]);
-        products[8*lane + 4*in_pol + 2] <= multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol + 1]);
-        products[8*lane + 4*in_pol + 3] <= multiply(weight_values[4*lane + 2*in_pol + 1], weight_negated[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol]);
+        product_terms[2*lane][4*in_pol + 2 +: 2] = multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol]);
+        product_terms[2*lane][4*in_pol +: 2] = multiply(weight_negated[4*lane + 2*in_pol + 1], weight_values[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol + 1]);
+        product_terms[2*lane + 1][4*in_pol + 2 +: 2] = multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol + 1]);
+        product_terms[2*lane + 1][4*in_pol +: 2] = multiply(weight_values[4*lane + 2*in_pol + 1], weight_negated[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol]);
       end
+    end
+  end
+
+  // eight terms of a part and the rounding half down to six
+  logic [7:0][5:0][19:0] partials;
+  logic [19:0]           rounding_half;
+
+  assign rounding_half = 20'd1 << (12 - scale_stage2);
+
+  always_ff @(posedge pipeline_clk) begin
+    for (int part = 0; part < 8; part++) begin
+      partials[part] <= add_nine({rounding_half, product_terms[part]});
     end
     scale_stage3 <= scale_stage2;
   end
 
-  // sums: bin, output polarization, then re, im
+  function automatic logic [5:0][19:0] add_nine(input logic [8:0][19:0] terms);
+    add_nine[1:0] = carry_save(terms[0], terms[1], terms[2]);
+    add_nine[3:2] = carry_save(terms[3], terms[4], terms[5]);
+    add_nine[5:4] = carry_save(terms[6], terms[7], terms[8]);
+  endfunction
+
+  // six down to a sum and a carry
+  logic [7:0][1:0][19:0] pairs;
+  logic [2:0]            scale_stage4;
+
+  always_ff @(posedge pipeline_clk) begin
+    for (int part = 0; part < 8; part++) begin
+      pairs[part] <= add_six(partials[part]);
+    end
+    scale_stage4 <= scale_stage3;
+  end
+
+  function automatic logic [1:0][19:0] add_six(input logic [5:0][19:0] terms);
+    logic [3:0][19:0] fourth;
+    logic [1:0][19:0] fifth;
+    fourth[1:0] = carry_save(terms[0], terms[1], terms[2]);
+    fourth[3:2] = carry_save(terms[3], terms[4], terms[5]);
+    fifth = carry_save(fourth[0], fourth[1], fourth[2]);
+    return carry_save(fifth[0], fifth[1], fourth[3]);
+  endfunction
+
+  // sums: bin, output polarization, then re, im; already carrying the rounding half
   logic [7:0][19:0] sums;
   logic [7:0]       shift_onehot;
 
   always_ff @(posedge pipeline_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      sums[2*lane] <= add_four(products[8*lane], products[8*lane + 1], products[8*lane + 4], products[8*lane + 5]);
-      sums[2*lane + 1] <= add_four(products[8*lane + 2], products[8*lane + 3], products[8*lane + 6], products[8*lane + 7]);
-    end
-    shift_onehot <= 8'd1 << scale_stage3;
-  end
-
-  function automatic logic [19:0] add_four(input logic [17:0] first, input logic [17:0] second, input logic [17:0] third, input logic [17:0] fourth);
-    logic [19:0] operands [0:3];
-    logic [19:0] sum_first;
-    logic [19:0] carry_first;
-    logic [19:0] sum_second;
-    logic [19:0] carry_second;
-    operands[0] = 20'($signed(first));
-    operands[1] = 20'($signed(second));
-    operands[2] = 20'($signed(third));
-    operands[3] = 20'($signed(fourth));
-    sum_first = operands[0] ^ operands[1] ^ operands[2];
-    carry_first = {(operands[0][18:0] & operands[1][18:0]) | (operands[0][18:0] & operands[2][18:0]) | (operands[1][18:0] & operands[2][18:0]), 1'b0};
-    sum_second = sum_first ^ carry_first ^ operands[3];
-    carry_second = {(sum_first[18:0] & carry_first[18:0]) | (sum_first[18:0] & operands[3][18:0]) | (carry_first[18:0] & operands[3][18:0]), 1'b0};
-    return sum_second + carry_second;
-  endfunction
-
-  // round half to even, by 13 - scale bits
-  logic [7:0][13:0] rounded;
-
-  always_ff @(posedge pipeline_clk) begin
     for (int part = 0; part < 8; part++) begin
-      rounded[part] <= round_even(sums[part], shift_onehot);
+      sums[part] <= pairs[part][0] + pairs[part][1];
     end
+    shift_onehot <= 8'd1 << scale_stage4;
   end
 
+  // round half to even by 13 - scale bits: the half is already added, so only a tie,
+  // where every bit below the shift is zero, needs the last bit cleared
   function automatic logic signed [13:0] round_even(input logic signed [19:0] value, input logic [7:0] scale_onehot);
     logic signed [13:0] quotient;
-    logic [11:0]        below;
-    logic               guard;
-    logic               sticky;
+    logic [12:0]        below;
+    logic               tie;
     quotient = 14'd0;
-    guard = 1'b0;
-    sticky = 1'b0;
+    tie = 1'b0;
     below[0] = value[0];
-    for (int bit_index = 1; bit_index < 12; bit_index++) begin
+    for (int bit_index = 1; bit_index < 13; bit_index++) begin
       below[bit_index] = below[bit_index - 1] | value[bit_index];
     end
     for (int scale = 0; scale < 8; scale++) begin
       quotient = quotient | ({14{scale_onehot[scale]}} & 14'(value >>> (13 - scale)));
-      guard = guard | (scale_onehot[scale] & value[12 - scale]);
-      sticky = sticky | (scale_onehot[scale] & below[11 - scale]);
+      tie = tie | (scale_onehot[scale] & ~below[12 - scale]);
     end
-    return quotient + {13'd0, guard & (sticky | quotient[0])};
+    return {quotient[13:1], quotient[0] & ~tie};
   endfunction
 
   // output registers
@@ -226,7 +236,7 @@ module mce_combiner (
 
   always_comb begin
     for (int part = 0; part < 8; part++) begin
-      combined[8*part +: 8] = saturate(rounded[part]);
+      combined[8*part +: 8] = saturate(round_even(sums[part], shift_onehot));
     end
   end
 
