@@ -82,7 +82,7 @@ registers it.
      -
      -
 
-The depth from the feed edge to the weight write is 35 edges. The smoothing unit feeds bin b
-at t0 + 8 + 4b, so the last bin is written at t0 + 295, fifteen cycles before the refresh
+The depth from the feed edge to the weight write is 35 edges. The engines take bin b at
+t0 + 11 + 4b, so the last bin is written at t0 + 298, twelve cycles before the refresh
 completes. The two engines write in different cycles because their feeds are four edges
 apart.

@@ -327,9 +327,32 @@ window that leaves the ring at or after completion. With the pilot blocks back t
 window opened at t0 - 63 and leaves the ring at t0 + 321, so the pilot pair and every later
 block use the new weights, and the block before the pair does not.
 
-Refresh budget (N = 2). 64 bins at 4 cycles a bin is 256 cycles of engine issue, starting
-a few cycles after t0. With the estimator, smoothing and engine depths the last write lands
-by t0 + L, and L = 310 leaves 10 cycles against the limit of 320.
+Refresh budget (N = 2). 64 bins at 4 cycles a bin is 256 cycles of engine issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - last Y word sampled
+     - t0
+   * - pilot reads of bin b (X row, then Y row)
+     - t0 + 1 + 4b, t0 + 2 + 4b
+   * - smoothing read of bin b
+     - t0 + 2 + 4b
+   * - engine takes bin b
+     - t0 + 11 + 4b
+   * - weight write of bin b (engine depth 35)
+     - t0 + 46 + 4b
+   * - last weight write (bin 63)
+     - t0 + 298
+   * - refresh complete, L
+     - t0 + 310
+   * - limit
+     - t0 + 320
+
+The last write lands 12 cycles before the fixed refresh length, and L leaves 10 cycles
+against the limit.
 
 Floorplan
 ---------
