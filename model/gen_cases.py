@@ -324,6 +324,68 @@ def sensitive(window_words, bank, other, scale):
     return False
 
 
+# exact ties in the combiner
+
+def tie_lanes(weights, word, scale):
+    """Output lanes of a word whose sum lies exactly half way, with an even quotient below it."""
+    shift = 13 - scale
+    lanes = []
+    for half in range(2):
+        x, y = model.bin_samples(word, half)
+        for i in range(2):
+            acc = model.cadd(model.cmul(weights[half][i][0], x), model.cmul(weights[half][i][1], y))
+            for part in range(2):
+                quotient = acc[part] >> shift
+                if acc[part] - (quotient << shift) == 1 << (shift - 1) and not quotient & 1 \
+                        and -128 <= quotient <= 126:
+                    lanes.append(4 * half + 2 * i + part)
+    return lanes
+
+
+def tie_word(rng, weights, scale, lane):
+    """A data word whose given output lane is an exact tie at the scale, rounding down to an even value."""
+    shift = 13 - scale
+    modulus = 1 << shift
+    half, i, part = lane // 4, (lane // 2) % 2, lane % 2
+    w_x, w_y = weights[half][i]
+    # coefficients of x re, x im, y re, y im in the real or imaginary part of the sum
+    if part == 0:
+        coefficients = [w_x[0], -w_x[1], w_y[0], -w_y[1]]
+    else:
+        coefficients = [w_x[1], w_x[0], w_y[1], w_y[0]]
+
+    def valuation(value):
+        return (value & -value).bit_length() - 1 if value else 99
+
+    solved = min(range(4), key=lambda index: valuation(coefficients[index]))
+    power = valuation(coefficients[solved])
+    if power >= shift:
+        return None
+    odd = coefficients[solved] >> power
+    step = modulus >> power
+    for _ in range(400):
+        amplitude = rng.choice((8, 32, 127))
+        values = [rng.randint(-amplitude, amplitude) for _ in range(4)]
+        values[solved] = 0
+        rest = sum(c * v for c, v in zip(coefficients, values))
+        target = ((1 << (shift - 1)) - rest) % modulus
+        if target % (1 << power):
+            continue
+        base = (target >> power) * pow(odd, -1, step) % step
+        candidates = [value for value in range(-128, 128) if (value - base) % step == 0]
+        rng.shuffle(candidates)
+        for candidate in candidates:
+            values[solved] = candidate
+            acc = sum(c * v for c, v in zip(coefficients, values))
+            quotient = acc >> shift
+            if quotient & 1 or not -128 <= quotient <= 126:
+                continue
+            lanes = [rng.randint(-128, 127) for _ in range(8)]
+            lanes[4 * half:4 * half + 4] = values
+            return model.lanes_word(lanes)
+    return None
+
+
 def refresh_counts(case):
     return [event[2] for event in case.events('refresh')]
 
@@ -605,16 +667,35 @@ def restart_k():
     case.write(gap_start + 380, CONTROL, control(4, 5))
     case.data(channel, 22)
     case.period(channel, 24)
-    case.period(channel, 24)
-    case.read(case.now + 20, REFRESH_COUNT, expect=(8, 0xFFFFFFFF))
+    opened = case.period(channel, 24)
+
+    # restart into k = 15 on a noise-free channel. The third pair moves row 0 of bin 10 and row 1
+    # of bin 21 so that the first R11 and R22 steps are 0x6000, which round up only through the
+    # lowest bit of the sticky mask.
+    case.write(opened + 150, CONTROL, control(15, 5, restart=1))
+    matrices = [[[complex(case.rng.randint(-50, 50), case.rng.randint(-50, 50)) for _ in range(2)]
+                 for _ in range(2)] for _ in range(64)]
+    matrices[10][0] = [complex(-64, -32), complex(-32, 0)]
+    matrices[21][1] = [complex(-32, 0), complex(-64, -32)]
+    still = Channel(case.rng, noise=0, matrices=matrices)
+    case.period(still, 24)
+    case.period(still, 24)
+    moved = [[list(row) for row in matrix] for matrix in matrices]
+    moved[10][0] = [complex(64, 32), complex(32, 0)]
+    moved[21][1] = [complex(32, 0), complex(64, 32)]
+    case.period(Channel(case.rng, noise=0, matrices=moved), 24)
+    case.read(case.now + 20, REFRESH_COUNT, expect=(11, 0xFFFFFFFF))
     case.read(case.now + 20, APPLIED)
     case.finish()
     counts = refresh_counts(case)
-    if counts != [1, 2, 3, 1, 2, 1, 1, 2]:
+    if counts != [1, 2, 3, 1, 2, 1, 1, 2, 1, 2, 3]:
         raise ValueError(f'restart_k: pair counts {counts}')
     ks = [event[3]['k'] for event in case.events('refresh')]
-    if ks != [2, 2, 2, 2, 4, 4, 4, 4]:
+    if ks != [2, 2, 2, 2, 4, 4, 4, 4, 15, 15, 15]:
         raise ValueError(f'restart_k: k {ks}')
+    details = {entry[0]: entry for entry in case.events('refresh')[-1][4]}
+    if details[10][3][0] != 1 or details[21][3][1] != 1:
+        raise ValueError(f'restart_k: R of bins 10 and 21 at k = 15 is {details[10][3]}, {details[21][3]}')
     case.figures.append(('pair_counts', ','.join(map(str, counts))))
     return case
 
@@ -758,6 +839,28 @@ def arith_limits():
         channel.matrices[20] = base
         case.pair(channel)
         case.data(channel, 14, full_scale=True) if index % 2 else case.data(channel, 14)
+
+    # every output scale, with an exact tie on each output lane
+    _, _, core, _ = slice_model.simulate(case.stim, case.ops)
+    weights = {entry[0]: entry[4]['W'] for event in core.events if event[1] == 'refresh' for entry in event[4]}
+    for scale in range(8):
+        case.data(channel, 2)
+        gap_start = case.now
+        case.idle(260)
+        case.write(gap_start + 370, CONTROL, control(5, scale))
+        for block in range(2):
+            words = case.data_words(channel)
+            offsets = list(range(32))
+            case.rng.shuffle(offsets)
+            for lane in range(8):
+                while offsets:
+                    offset = offsets.pop()
+                    word = tie_word(case.rng, (weights[2 * offset], weights[2 * offset + 1]), scale, lane)
+                    if word is not None:
+                        words[offset] = word
+                        break
+            case.block(words)
+    case.data(channel, 2)
     case.read(case.now + 20, REFRESH_COUNT, expect=(6, 0xFFFFFFFF))
     case.finish()
 
@@ -771,6 +874,17 @@ def arith_limits():
     if saturated < 100:
         raise ValueError('arith_limits: too few saturated output lanes')
     case.figures.append(('saturated_lanes', saturated))
+
+    ties = set()
+    for event in case.events('ring_out'):
+        _, _, _, opened, scale, bypass, bank = event
+        if bypass or bank is None:
+            continue
+        for offset in range(32):
+            ties.update((scale, lane) for lane in tie_lanes(bank[offset], case.stim[opened + offset][5], scale))
+    missing = sorted(set((scale, lane) for scale in range(8) for lane in range(8)) - ties)
+    if missing:
+        raise ValueError(f'arith_limits: no exact tie at (scale, lane) {missing}')
     return case
 
 
