@@ -526,3 +526,40 @@ offset o = n + 384 - t0 from the last Y sampling edge t0. The first probe has o 
 must use the old bank, and the second has o = 310 and the new one. Every output word of
 both X windows differs between the two banks and is checked bit-exactly, so the refresh is
 shown from the ports to complete by t0 + 310 and not by t0 + 309.
+
+Mutants and coverage. The bars are 26 of 30 mutants caught over all modules and 14 of 20 in
+control logic. The last run (``signoff run --only mutants``, default draw) caught 28 of 30
+and 16 of 20. Every survivor was examined, and those that a better test could kill were killed
+by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k = 15 in
+``restart_k``, status reads during a core reset, and more than 2^11 windows in
+``cfg_packets``). The six left cannot change an output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output changes
+   * - estimation clock gate enable without ``core_reset``
+     - The smoothing stage flags and ``feed_valid`` are non-zero only during a refresh. At the
+       first reset edge in a refresh ``refresh_active`` is still high, so the gated clock
+       ticks and clears them. Outside a refresh they are already zero.
+   * - engine ``sigma_high[45]`` stuck at 0
+     - The bit can never be set: ``gd_sum`` has 47 bits and is shifted by at most 18, and t
+       is below 2^27, so ``sigma_high`` stays below 2^44.
+   * - smoothing settings loaded in every refresh cycle
+     - ``pair_count`` and ``active_k`` change only at a refresh start, a restart or an X
+       window, and none of these can happen during a refresh, because the lock lasts until
+       the swap.
+   * - estimator Y reads past refresh cycle 256
+     - The extra pilot reads change only the read data and symbol registers, which the
+       estimator no longer loads into its columns after cycle 255.
+   * - pilot write enable stuck at 1
+     - While idle the held word is written again to its own row, and a word left from a
+       reset is overwritten by the next X or Y capture before any refresh reads it.
+   * - engine ``det_r`` loaded one edge early
+     - ``det_r`` is read only at feed + 12, and the early load at feed + 11 takes the same
+       bin's values, because one engine's feeds are always 8 edges apart.
+
+Coverage over all runs is 98.9% of lines and 97.6% of branches. The only uncovered branch
+of note is the ``test_mode`` bypass of the reset synchronizers, which the functional bench
+holds low.
