@@ -560,6 +560,8 @@ by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k =
      - ``det_r`` is read only at feed + 12, and the early load at feed + 11 takes the same
        bin's values, because one engine's feeds are always 8 edges apart.
 
-Coverage over all runs is 98.9% of lines and 97.6% of branches. The only uncovered branch
-of note is the ``test_mode`` bypass of the reset synchronizers, which the functional bench
-holds low.
+Coverage over all runs is 98.8% of lines and 97.7% of branches (``signoff run --only
+coverage`` on the re-pipelined RTL). The branches not reached are the saturation of a + f at
+65535 in the engine, an eD of exactly 1, the low and high clamps of the weight shift, two
+arms of the pilot capture's state decode, and the ``test_mode`` bypass of the reset
+synchronizers, which the functional bench holds low.
