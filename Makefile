@@ -23,9 +23,9 @@ include flow/flow.mk
 
 # continuous integration: function checks, flow through global placement, early sign-off, floorplan rules
 ci: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_ci
 	$(MAKE) flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8 --out build/signoff_early
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/snowfinch_mce
