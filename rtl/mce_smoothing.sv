@@ -52,32 +52,29 @@ module mce_smoothing (
     return 19'($signed(halves[13:0])) + (19'($signed(halves[26:14])) <<< 5);
   endfunction
 
-  // each difference is formed beside the saturation test rather than after it
-  function automatic logic [16:0] unsigned_step(
-    input logic [16:0] first,
-    input logic [16:0] second,
-    input logic [15:0] stored
-  );
-    if ({1'b0, first} + {1'b0, second} > 18'd65535) begin
-      return {1'b0, ~stored};
-    end
-    return 17'({1'b0, first} + {1'b0, second} - {2'd0, stored});
+  // one 3:2 carry-save layer, sum in the low half and carry in the high half
+  function automatic logic [37:0] carry_save(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    logic [18:0] sum;
+    logic [18:0] carry;
+    sum = a ^ b ^ c;
+    carry = 19'(((a & b) | (a & c) | (b & c)) << 1);
+    return {carry, sum};
   endfunction
 
-  function automatic logic [16:0] signed_step(
-    input logic signed [17:0] first,
-    input logic signed [17:0] second,
-    input logic [15:0]        stored
-  );
-    logic signed [18:0] sum;
-    sum = 19'(first) + 19'(second);
-    if (sum > 19'sd32767) begin
-      return {1'b0, stored[15], ~stored[14:0]};
-    end
-    if (sum < -19'sd32768) begin
-      return 17'(-17'sd32768 - 17'($signed(stored)));
-    end
-    return 17'(sum - 19'($signed(stored)));
+  // six rows to two in three layers
+  function automatic logic [37:0] compress(input logic [5:0][18:0] rows);
+    logic [37:0] first;
+    logic [37:0] second;
+    logic [37:0] third;
+    first = carry_save(rows[0], rows[1], rows[2]);
+    second = carry_save(rows[3], rows[4], rows[5]);
+    third = carry_save(first[18:0], first[37:19], second[18:0]);
+    return carry_save(third[18:0], third[37:19], second[37:19]);
+  endfunction
+
+  // the low and high half products of one product as two 19-bit rows
+  function automatic logic [37:0] product_rows(input logic [26:0] halves);
+    return {19'($signed(halves[26:14])) <<< 5, 19'($signed(halves[13:0]))};
   endfunction
 
   // column j of a matrix packed h11 h12 h21 h22 from bit 0, each {im, re}
@@ -95,11 +92,11 @@ module mce_smoothing (
     return {matrix[47:32], matrix[15:0]};
   endfunction
 
-  // one bin in flight: read at t0 + 2 + 4b, registers loaded from t0 + 3 + 4b to t0 + 10 + 4b, write at t0 + 11 + 4b.
+  // one bin in flight: read at t0 + 2 + 4b, registers loaded from t0 + 3 + 4b to t0 + 12 + 4b, write at t0 + 13 + 4b.
   // stage[k] is high in the cycle after edge t0 + k + 4b.
-  logic       read_request;
-  logic       load_old;
-  logic [9:3] stage;
+  logic        read_request;
+  logic        load_old;
+  logic [11:3] stage;
 
   assign read_request = (refresh_cycle[1:0] == 2'd1) & ~refresh_cycle[8];
   assign load_old = (refresh_cycle[1:0] == 2'd2) & ~refresh_cycle[8];
@@ -109,8 +106,8 @@ module mce_smoothing (
       stage <= '0;
       feed_valid <= 1'b0;
     end else begin
-      stage <= {stage[8:3], load_old};
-      feed_valid <= stage[9];
+      stage <= {stage[10:3], load_old};
+      feed_valid <= stage[11];
     end
   end
 
@@ -150,21 +147,31 @@ module mce_smoothing (
   end
 
   // errors of column 1 at +4, column 2 at +5
+  // both columns are subtracted and the column is picked after, so the select fans out beside the carry chain
   logic [3:0][8:0] error;
-  logic [31:0]     error_column;
-  logic [31:0]     raw_old_column;
+  logic [3:0][8:0] error_1;
+  logic [3:0][8:0] error_2;
+  logic [31:0]     raw_old_1;
+  logic [31:0]     raw_old_2;
 
-  assign error_column = stage[4] ? column_2 : column_1;
-  assign raw_old_column = raw_column(raw_old, stage[4]);
+  assign raw_old_1 = raw_column(raw_old, 1'b0);
+  assign raw_old_2 = raw_column(raw_old, 1'b1);
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      error_1[part] = {column_1[8 * part + 7], column_1[8 * part +: 8]} - {raw_old_1[8 * part + 7], raw_old_1[8 * part +: 8]};
+      error_2[part] = {column_2[8 * part + 7], column_2[8 * part +: 8]} - {raw_old_2[8 * part + 7], raw_old_2[8 * part +: 8]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage[3] || stage[4]) begin
-      for (int part = 0; part < 4; part++) begin
-        if (first_pair) begin
-          error[part] <= 9'd0;
-        end else begin
-          error[part] <= {error_column[8 * part + 7], error_column[8 * part +: 8]} - {raw_old_column[8 * part + 7], raw_old_column[8 * part +: 8]};
-        end
+      if (first_pair) begin
+        error <= '0;
+      end else if (stage[4]) begin
+        error <= error_2;
+      end else begin
+        error <= error_1;
       end
     end
   end
@@ -185,57 +192,76 @@ module mce_smoothing (
     end
   end
 
-  // |e1|^2, |e2|^2 and e1 * conj(e2) of column 1 at +6, column 2 at +7
-  logic [69:0] products;
-  logic [69:0] products_1;
-  logic [69:0] products_2;
+  // sample covariance S11, S22, S12 re, S12 im over both columns, kept in carry-save form at +6 and +7.
+  // Column 1 starts from the constant 4, which completes the negation of the im1 re2 rows of both columns.
+  logic [3:0][37:0] partial_sum;
+  logic [3:0][37:0] carried;
+  logic [3:0][37:0] product_a;
+  logic [3:0][37:0] product_b;
 
-  assign products[16:0] = 17'(product(halves[0]) + product(halves[1]));
-  assign products[33:17] = 17'(product(halves[2]) + product(halves[3]));
-  assign products[51:34] = 18'(product(halves[4]) + product(halves[5]));
-  assign products[69:52] = 18'(product(halves[6]) - product(halves[7]));
+  assign product_a[0] = product_rows(halves[0]);
+  assign product_b[0] = product_rows(halves[1]);
+  assign product_a[1] = product_rows(halves[2]);
+  assign product_b[1] = product_rows(halves[3]);
+  assign product_a[2] = product_rows(halves[4]);
+  assign product_b[2] = product_rows(halves[5]);
+  assign product_a[3] = product_rows(halves[6]);
+  assign product_b[3] = ~product_rows(halves[7]);
 
-  always_ff @(posedge clk) begin
-    if (stage[5]) begin
-      products_1 <= products;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage[6]) begin
-      products_2 <= products;
-    end
-  end
-
-  // H_s: steps at +5 and +6, shifted at +6 and +7, rounded at +7 and +8
-  logic [3:0][16:0] hs_step;
-  logic [31:0]      step_column;
-  logic [63:0]      hs_old_column;
-  logic [3:0][17:0] hs_shifted;
-  logic [63:0]      hs_value;
-
-  assign step_column = stage[5] ? column_2 : column_1;
-  assign hs_old_column = hs_column(hs_old, stage[5]);
-
-  always_ff @(posedge clk) begin
-    if (stage[4] || stage[5]) begin
-      for (int part = 0; part < 4; part++) begin
-        hs_step[part] <= {step_column[8 * part + 7], step_column[8 * part +: 8], 8'd0} - {hs_old_column[16 * part + 15], hs_old_column[16 * part +: 16]};
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      if (stage[6]) begin
+        carried[part] = partial_sum[part];
+      end else begin
+        carried[part] = (part == 3) ? 38'd4 : 38'd0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage[5] || stage[6]) begin
-      hs_value <= hs_column(hs_old, stage[6]);
       for (int part = 0; part < 4; part++) begin
-        hs_shifted[part] <= shift_step(hs_step[part], shift, guard_mask, sticky_mask);
+        partial_sum[part] <= compress({carried[part], product_b[part], product_a[part]});
       end
     end
   end
 
-  // R: the stored value is held for the rounding, since the next bin reloads r_old at +7
+  // S at +8, saturated at +9
+  logic [3:0][18:0] sample;
+  logic [3:0][15:0] saturated;
+
+  always_ff @(posedge clk) begin
+    if (stage[7]) begin
+      for (int part = 0; part < 4; part++) begin
+        sample[part] <= partial_sum[part][18:0] + partial_sum[part][37:19];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[8]) begin
+      for (int part = 0; part < 2; part++) begin
+        if (sample[part][18:16] != 3'd0) begin
+          saturated[part] <= 16'hffff;
+        end else begin
+          saturated[part] <= sample[part][15:0];
+        end
+      end
+      for (int part = 2; part < 4; part++) begin
+        if (!sample[part][18] && sample[part][17:15] != 3'd0) begin
+          saturated[part] <= 16'h7fff;
+        end else if (sample[part][18] && sample[part][17:15] != 3'b111) begin
+          saturated[part] <= 16'h8000;
+        end else begin
+          saturated[part] <= sample[part][15:0];
+        end
+      end
+    end
+  end
+
+  // R: the stored value is held for the step and again for the rounding, since the next bin reloads each copy
   logic [63:0]      r_kept;
+  logic [63:0]      r_value;
   logic [3:0][16:0] r_step;
   logic [3:0][17:0] r_shifted;
 
@@ -245,60 +271,112 @@ module mce_smoothing (
     end
   end
 
-  // sample covariance S, saturated, less the stored R at +8, shifted at +9
   always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      r_step[0] <= unsigned_step(products_1[16:0], products_2[16:0], r_kept[15:0]);
-      r_step[1] <= unsigned_step(products_1[33:17], products_2[33:17], r_kept[31:16]);
-      r_step[2] <= signed_step(products_1[51:34], products_2[51:34], r_kept[47:32]);
-      r_step[3] <= signed_step(products_1[69:52], products_2[69:52], r_kept[63:48]);
+    if (stage[10]) begin
+      r_value <= r_kept;
+    end
+  end
+
+  // step at +10, shifted at +11
+  always_ff @(posedge clk) begin
+    if (stage[9]) begin
+      r_step[0] <= {1'b0, saturated[0]} - {1'b0, r_kept[15:0]};
+      r_step[1] <= {1'b0, saturated[1]} - {1'b0, r_kept[31:16]};
+      r_step[2] <= {saturated[2][15], saturated[2]} - {r_kept[47], r_kept[47:32]};
+      r_step[3] <= {saturated[3][15], saturated[3]} - {r_kept[63], r_kept[63:48]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[8]) begin
+    if (stage[10]) begin
       for (int part = 0; part < 4; part++) begin
         r_shifted[part] <= shift_step(r_step[part], shift, guard_mask, sticky_mask);
       end
     end
   end
 
+  // H_s: operands at +6 and +7, steps at +7 and +8, shifted at +8 and +9, rounded at +9 and +10
+  logic [127:0]     hs_kept;
+  logic [31:0]      step_operand;
+  logic [63:0]      hs_operand;
+  logic [3:0][16:0] hs_step;
+  logic [3:0][17:0] hs_shifted;
+
+  always_ff @(posedge clk) begin
+    if (stage[6]) begin
+      hs_kept <= hs_old;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[5]) begin
+      step_operand <= column_1;
+      hs_operand <= hs_column(hs_old, 1'b0);
+    end else if (stage[6]) begin
+      step_operand <= column_2;
+      hs_operand <= hs_column(hs_old, 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[6] || stage[7]) begin
+      for (int part = 0; part < 4; part++) begin
+        hs_step[part] <= {step_operand[8 * part + 7], step_operand[8 * part +: 8], 8'd0} - {hs_operand[16 * part + 15], hs_operand[16 * part +: 16]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[7] || stage[8]) begin
+      for (int part = 0; part < 4; part++) begin
+        hs_shifted[part] <= shift_step(hs_step[part], shift, guard_mask, sticky_mask);
+      end
+    end
+  end
+
   // write word and feed
   logic [5:0]   bin;
+  logic [63:0]  raw_kept;
   logic [63:0]  raw_new;
   logic [127:0] hs_new;
   logic [63:0]  r_new;
 
-  // refresh_cycle has moved on to the next bin by now
   always_ff @(posedge clk) begin
     if (stage[6]) begin
-      bin <= refresh_cycle[7:2] - 6'd1;
-      raw_new <= {column_2[31:16], column_1[31:16], column_2[15:0], column_1[15:0]};
+      raw_kept <= {column_2[31:16], column_1[31:16], column_2[15:0], column_1[15:0]};
+    end
+  end
+
+  // refresh_cycle has moved on two bins by now
+  always_ff @(posedge clk) begin
+    if (stage[8]) begin
+      bin <= refresh_cycle[7:2] - 6'd2;
+      raw_new <= raw_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[6]) begin
-      hs_new[15:0] <= add_step(hs_value[15:0], hs_shifted[0]);
-      hs_new[31:16] <= add_step(hs_value[31:16], hs_shifted[1]);
-      hs_new[79:64] <= add_step(hs_value[47:32], hs_shifted[2]);
-      hs_new[95:80] <= add_step(hs_value[63:48], hs_shifted[3]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      hs_new[47:32] <= add_step(hs_value[15:0], hs_shifted[0]);
-      hs_new[63:48] <= add_step(hs_value[31:16], hs_shifted[1]);
-      hs_new[111:96] <= add_step(hs_value[47:32], hs_shifted[2]);
-      hs_new[127:112] <= add_step(hs_value[63:48], hs_shifted[3]);
+    if (stage[8]) begin
+      hs_new[15:0] <= add_step(hs_kept[15:0], hs_shifted[0]);
+      hs_new[31:16] <= add_step(hs_kept[31:16], hs_shifted[1]);
+      hs_new[79:64] <= add_step(hs_kept[79:64], hs_shifted[2]);
+      hs_new[95:80] <= add_step(hs_kept[95:80], hs_shifted[3]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage[9]) begin
+      hs_new[47:32] <= add_step(hs_kept[47:32], hs_shifted[0]);
+      hs_new[63:48] <= add_step(hs_kept[63:48], hs_shifted[1]);
+      hs_new[111:96] <= add_step(hs_kept[111:96], hs_shifted[2]);
+      hs_new[127:112] <= add_step(hs_kept[127:112], hs_shifted[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[11]) begin
       for (int part = 0; part < 4; part++) begin
-        r_new[16 * part +: 16] <= add_step(r_kept[16 * part +: 16], r_shifted[part]);
+        r_new[16 * part +: 16] <= add_step(r_value[16 * part +: 16], r_shifted[part]);
       end
     end
   end
