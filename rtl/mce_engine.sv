@@ -113,8 +113,29 @@ module mce_engine #(
     return result;
   endfunction
 
+  // up to ten rows to two through five levels of 3:2 compressors
+  function automatic logic [1:0][47:0] compress_rows(input logic [9:0][47:0] rows);
+    logic [1:0][47:0] first;
+    logic [1:0][47:0] second;
+    logic [1:0][47:0] third;
+    logic [1:0][47:0] fourth;
+    logic [1:0][47:0] fifth;
+    logic [1:0][47:0] sixth;
+    logic [1:0][47:0] seventh;
+    logic [1:0][47:0] eighth;
+    first = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], rows[4], rows[5]);
+    third = compress(rows[6], rows[7], rows[8]);
+    fourth = compress(first[0], first[1], second[0]);
+    fifth = compress(second[1], third[0], third[1]);
+    sixth = compress(fourth[0], fourth[1], fifth[0]);
+    seventh = compress(sixth[0], sixth[1], fifth[1]);
+    eighth = compress(seventh[0], seventh[1], rows[9]);
+    return eighth;
+  endfunction
+
   // bin pipeline: stage[o] is set while a bin sits o edges after its feed edge
-  logic [33:0] stage;
+  logic [38:0] stage;
   logic        active;
   logic        engine_clk;
 
@@ -132,7 +153,7 @@ module mce_engine #(
     if (core_reset) begin
       stage <= '0;
     end else begin
-      stage <= {stage[32:0], feed_take};
+      stage <= {stage[37:0], feed_take};
     end
   end
 
@@ -399,7 +420,7 @@ module mce_engine #(
   logic [1:0] select_t;
 
   assign select_dh = stage[2:1];
-  assign select_g = stage[7];
+  assign select_g = stage[8];
   assign select_t = stage[14:13];
 
   logic [3:0][11:0] narrow_x;
@@ -434,15 +455,25 @@ module mce_engine #(
 
   logic [3:0][12:0] narrow_x_held;
   logic [3:0][11:0] narrow_y_held;
-  logic [3:0][24:0] narrow_product;
+  logic [3:0][19:0] narrow_low;
+  logic [3:0][18:0] narrow_high;
 
+  // each product leaves as two partial products split at bit 6 of y
   always_ff @(posedge engine_clk) begin
     for (int unit = 0; unit < 4; unit++) begin
       narrow_x_held[unit] <= narrow_negate[unit] ? -13'($signed(narrow_x[unit]))
                                                  : 13'($signed(narrow_x[unit]));
       narrow_y_held[unit] <= narrow_y[unit];
-      narrow_product[unit] <= 25'($signed(narrow_x_held[unit]) * $signed(narrow_y_held[unit]));
+      narrow_low[unit] <= 20'($signed(narrow_x_held[unit]) * $signed({1'b0, narrow_y_held[unit][5:0]}));
+      narrow_high[unit] <= 19'($signed(narrow_x_held[unit]) * $signed(narrow_y_held[unit][11:6]));
     end
+  end
+
+  logic [7:0][47:0] narrow_rows;
+
+  for (genvar unit = 0; unit < 4; unit++) begin : narrow_align
+    assign narrow_rows[2*unit] = 48'($signed(narrow_low[unit]));
+    assign narrow_rows[2*unit + 1] = 48'($signed(narrow_high[unit])) << 6;
   end
 
   // E1: a*d and |r12|^2 at edge 4, q and q > 0 at 5, det R at 6
@@ -541,74 +572,84 @@ module mce_engine #(
     end
   end
 
-  // E3 front: det H at edge 5, eD at 6, dq at 7
+  // E3 front: det H in carry-save form at edge 5 and added at 6, eD at 7, dq at 8
+  logic [1:0][47:0] dh_first_part_re;
+  logic [1:0][47:0] dh_first_part_im;
   logic [25:0]      dh_first_re;
   logic [25:0]      dh_first_im;
   logic [1:0][47:0] dh_part_re;
   logic [1:0][47:0] dh_part_im;
+  logic [1:0][25:0] dh_rows_re;
+  logic [1:0][25:0] dh_rows_im;
   logic [25:0]      dh_re;
   logic [25:0]      dh_im;
 
-  assign dh_part_re = compress(48'($signed(dh_first_re)), 48'($signed(narrow_product[0])),
-                               48'($signed(narrow_product[1])));
-  assign dh_part_im = compress(48'($signed(dh_first_im)), 48'($signed(narrow_product[2])),
-                               48'($signed(narrow_product[3])));
+  assign dh_first_part_re = compress_rows({288'd0, narrow_rows[3:0]});
+  assign dh_first_part_im = compress_rows({288'd0, narrow_rows[7:4]});
+  assign dh_part_re = compress_rows({240'd0, 48'($signed(dh_first_re)), narrow_rows[3:0]});
+  assign dh_part_im = compress_rows({240'd0, 48'($signed(dh_first_im)), narrow_rows[7:4]});
 
   always_ff @(posedge engine_clk) begin
-    dh_first_re <= 26'($signed(narrow_product[0])) + 26'($signed(narrow_product[1]));
-    dh_first_im <= 26'($signed(narrow_product[2])) + 26'($signed(narrow_product[3]));
+    dh_first_re <= 26'(dh_first_part_re[0] + dh_first_part_re[1]);
+    dh_first_im <= 26'(dh_first_part_im[0] + dh_first_part_im[1]);
     if (stage[4]) begin
-      dh_re <= 26'(dh_part_re[0] + dh_part_re[1]);
-      dh_im <= 26'(dh_part_im[0] + dh_part_im[1]);
+      dh_rows_re <= {dh_part_re[1][25:0], dh_part_re[0][25:0]};
+      dh_rows_im <= {dh_part_im[1][25:0], dh_part_im[0][25:0]};
     end
     if (stage[5]) begin
+      dh_re <= dh_rows_re[0] + dh_rows_re[1];
+      dh_im <= dh_rows_im[0] + dh_rows_im[1];
+    end
+    if (stage[6]) begin
       exponent_d <= exponent_of(magnitude(40'($signed(dh_re))) | magnitude(40'($signed(dh_im))));
     end
   end
 
-  // shared rounding of dq (edge 7), Cq (11, 12) and Nq (25, 26) to 12 bits
+  // shared rounding of dq (edge 8), Cq (11, 12) and Nq (29, 30) to 12 bits
   logic [3:0][39:0] round_in;
   logic [4:0]       round_shift;
   logic [3:0][11:0] round_out;
   logic [3:0][1:0][39:0] n_entry;
 
-  assign round_in[0] = ({40{stage[6]}} & 40'($signed(dh_re)))
+  assign round_in[0] = ({40{stage[7]}} & 40'($signed(dh_re)))
                      | ({40{stage[10]}} & 40'($signed(c_entry[0][0])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[2][0])))
-                     | ({40{stage[24]}} & n_entry[0][0])
-                     | ({40{stage[25]}} & n_entry[2][0]);
-  assign round_in[1] = ({40{stage[6]}} & 40'($signed(dh_im)))
+                     | ({40{stage[28]}} & n_entry[0][0])
+                     | ({40{stage[29]}} & n_entry[2][0]);
+  assign round_in[1] = ({40{stage[7]}} & 40'($signed(dh_im)))
                      | ({40{stage[10]}} & 40'($signed(c_entry[0][1])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[2][1])))
-                     | ({40{stage[24]}} & n_entry[0][1])
-                     | ({40{stage[25]}} & n_entry[2][1]);
+                     | ({40{stage[28]}} & n_entry[0][1])
+                     | ({40{stage[29]}} & n_entry[2][1]);
   assign round_in[2] = ({40{stage[10]}} & 40'($signed(c_entry[1][0])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[3][0])))
-                     | ({40{stage[24]}} & n_entry[1][0])
-                     | ({40{stage[25]}} & n_entry[3][0]);
+                     | ({40{stage[28]}} & n_entry[1][0])
+                     | ({40{stage[29]}} & n_entry[3][0]);
   assign round_in[3] = ({40{stage[10]}} & 40'($signed(c_entry[1][1])))
                      | ({40{stage[11]}} & 40'($signed(c_entry[3][1])))
-                     | ({40{stage[24]}} & n_entry[1][1])
-                     | ({40{stage[25]}} & n_entry[3][1]);
-  assign round_shift = ({5{stage[6]}} & exponent_d) | ({5{stage[10] | stage[11]}} & exponent_c)
-                     | ({5{stage[24] | stage[25]}} & exponent_n);
+                     | ({40{stage[28]}} & n_entry[1][1])
+                     | ({40{stage[29]}} & n_entry[3][1]);
+  assign round_shift = ({5{stage[7]}} & exponent_d) | ({5{stage[10] | stage[11]}} & exponent_c)
+                     | ({5{stage[28] | stage[29]}} & exponent_n);
 
   for (genvar part = 0; part < 4; part++) begin : rounding
     assign round_out[part] = round_to_12(round_in[part], round_shift);
   end
 
   always_ff @(posedge engine_clk) begin
-    if (stage[6]) begin
+    if (stage[7]) begin
       dq_early_re <= round_out[0];
       dq_early_im <= round_out[1];
     end
   end
 
-  // register file writes: Cq at edges 11 and 12, Nq at 25 and 26, each entry one edge later
+  // register file writes: Cq at edges 11 and 12, Nq at 29 and 30, each entry one edge later
   logic nq_write;
   logic write_set;
+  logic read_set;
 
-  assign nq_write = stage[24] | stage[25];
+  assign nq_write = stage[28] | stage[29];
+  assign read_set = stage[32] ? pair_e[0] : pair_d[0];
   assign write_set = nq_write ? pair_d[0] : pair_b[0];
 
   always_ff @(posedge engine_clk) begin
@@ -619,41 +660,45 @@ module mce_engine #(
       write_enable_0 <= stage[10] | stage[11] | nq_write;
       write_enable_1 <= stage[10] | stage[11] | nq_write;
     end
-    write_address_0 <= {INDEX, write_set, nq_write, stage[11] | stage[25], 1'b0};
-    write_address_1 <= {INDEX, write_set, nq_write, stage[11] | stage[25], 1'b1};
+    write_address_0 <= {INDEX, write_set, nq_write, stage[11] | stage[29], 1'b0};
+    write_address_1 <= {INDEX, write_set, nq_write, stage[11] | stage[29], 1'b1};
     write_data_0 <= {round_out[1], round_out[0]};
     write_data_1 <= {round_out[3], round_out[2]};
   end
 
-  // register file reads, by the edge of the read data: port 0 Nq11 to Nq22 for W (27 to 30),
+  // register file reads, by the edge of the read data: port 0 Nq11 to Nq22 for W (31 to 34),
   // ports 1 and 2 Cq11, Cq12 and then Cq21, Cq22 for t (13, 14), port 3 Cq11 to Cq22 for N
   // (19 to 22)
   always_ff @(posedge engine_clk) begin
-    read_address_0 <= {INDEX, pair_d[0], 1'b1, stage[27] | stage[28], stage[26] | stage[28]};
+    read_address_0 <= {INDEX, read_set, 1'b1, stage[31] | stage[32], stage[30] | stage[32]};
     read_address_1 <= {INDEX, pair_b[0], 1'b0, stage[12], 1'b0};
     read_address_2 <= {INDEX, pair_b[0], 1'b0, stage[12], 1'b1};
     read_address_3 <= {INDEX, pair_c[0], 1'b0, stage[19] | stage[20], stage[18] | stage[20]};
   end
 
-  // E4: |dq|^2 at edge 10, g = rne(|dq|^2, 4 - 2 eD) at 11, g + 4096 D at 12, split at 2^k
-  // with k = eC + 4 at 13; sigma = high * 2^k + low, so that t is added to the high part
+  // E4: |dq|^2 at edge 11, g = rne(|dq|^2, 4 - 2 eD) at 12, g + 4096 D in two halves at 13
+  // and 14, split at 2^k with k = eC + 4 at 15; sigma = high * 2^k + low, so that t is added to the high part
   // without a shift
+  logic [1:0][47:0] dq_part;
   logic [24:0] dq_norm;
   logic        g_round_4;
   logic        g_round_2;
   logic [45:0] g_value;
+  logic [24:0] gd_low_sum;
+  logic [21:0] g_top;
   logic [46:0] gd_sum;
   logic [68:0] gd_aligned;
   logic        gd_clk;
   logic [46:0] gd_high;
   logic [21:0] gd_low;
 
+  assign dq_part = compress_rows({288'd0, narrow_rows[3:0]});
   assign g_round_4 = dq_norm[3] & ((|dq_norm[2:0]) | dq_norm[4]);
   assign g_round_2 = dq_norm[1] & (dq_norm[0] | dq_norm[2]);
   assign gd_aligned = 69'(gd_sum) << (5'd18 - exponent_c);
 
   always_ff @(posedge engine_clk) begin
-    dq_norm <= narrow_product[0] + narrow_product[1];
+    dq_norm <= 25'(dq_part[0] + dq_part[1]);
     if (exponent_d == 5'd0) begin
       g_value <= 46'(dq_norm[24:4]) + {45'd0, g_round_4};
     end else if (exponent_d == 5'd1) begin
@@ -661,12 +706,14 @@ module mce_engine #(
     end else begin
       g_value <= 46'(dq_norm) << ({exponent_d, 1'b0} - 6'd4);
     end
-    gd_sum <= 47'(g_value) + (47'(det_r) << 12);
+    gd_low_sum <= {1'b0, g_value[23:0]} + {1'b0, det_r[11:0], 12'd0};
+    g_top <= g_value[45:24];
+    gd_sum <= {23'(g_top) + 23'(det_r[31:12]) + 23'(gd_low_sum[24]), gd_low_sum[23:0]};
   end
 
   mce_clock_gate gd_gate (
     .clk(clk),
-    .enable(stage[12] | core_reset),
+    .enable(stage[14] | core_reset),
     .test_enable(test_enable),
     .gated_clk(gd_clk)
   );
@@ -676,30 +723,40 @@ module mce_engine #(
     gd_low <= gd_aligned[21:0];
   end
 
-  // t = max(0, trace) at edge 17 from the products of edges 15 and 16, sigma_high at 18
-  logic [26:0]      trace_first;
-  logic [1:0][47:0] trace_part;
+  // the trace in carry-save form at edges 16 and 17 from the products of 15 and 16, then
+  // t = max(0, trace) at 18; sigma_high is added in two halves at 19 and 20
   logic [1:0][47:0] trace_first_part;
-  logic [1:0][47:0] trace_second_part;
+  logic [1:0][26:0] trace_first;
+  logic [1:0][47:0] trace_part;
+  logic [1:0][26:0] trace_rows;
   logic [26:0]      trace;
   logic [26:0]      t_value;
+  logic [27:0]      sigma_low_sum;
+  logic [26:0]      sigma_low;
+  logic [19:0]      sigma_top;
   logic [46:0]      sigma_high;
 
-  assign trace_part = compress(48'($signed(narrow_product[0])), 48'($signed(narrow_product[1])),
-                               48'($signed(narrow_product[2])));
-  assign trace_first_part = compress(trace_part[0], trace_part[1], 48'($signed(narrow_product[3])));
-  assign trace_second_part = compress(trace_first_part[0], trace_first_part[1], 48'($signed(trace_first)));
-  assign trace = 27'(trace_second_part[0] + trace_second_part[1]);
+  assign trace_first_part = compress_rows({96'd0, narrow_rows});
+  assign trace_part = compress_rows({48'($signed(trace_first[1])), 48'($signed(trace_first[0])), narrow_rows});
+  assign trace = trace_rows[0] + trace_rows[1];
 
   always_ff @(posedge engine_clk) begin
-    trace_first <= 27'(trace_first_part[0] + trace_first_part[1]);
+    trace_first <= {trace_first_part[1][26:0], trace_first_part[0][26:0]};
+    trace_rows <= {trace_part[1][26:0], trace_part[0][26:0]};
     t_value <= trace[26] ? 27'd0 : trace;
-    sigma_high <= gd_high + 47'(t_value);
+    sigma_low_sum <= {1'b0, gd_high[26:0]} + {1'b0, t_value};
+    if (stage[19]) begin
+      sigma_low <= sigma_low_sum[26:0];
+      sigma_top <= gd_high[46:27] + 20'(sigma_low_sum[27]);
+    end
   end
 
-  // Z = sigma * 2^(22 - k) at edge 19; its leading 16 bits are m, and
-  // sh = 2 + l - eN = bitlen(Z) + eC - 16 - eN
+  assign sigma_high = {sigma_top, sigma_low};
+
+  // Z = sigma * 2^(22 - k), its length at edge 21 and its leading 16 bits (m) at 22, where
+  // the divider takes them; sh = 2 + l - eN = bitlen(Z) + eC - 16 - eN
   logic [68:0] sigma_aligned;
+  logic [6:0]  sigma_count;
   logic [6:0]  sigma_length;
   logic [15:0] sigma_leading;
   logic [7:0]  shift_base;
@@ -710,31 +767,38 @@ module mce_engine #(
   assign sigma_aligned = {sigma_high, gd_low};
 
   always_comb begin
-    sigma_length = 7'd0;
+    sigma_count = 7'd0;
     for (int position = 0; position < 69; position++) begin
       if (sigma_aligned[position]) begin
-        sigma_length = 7'(position + 1);
+        sigma_count = 7'(position + 1);
       end
     end
   end
 
-  assign sigma_leading = 16'((sigma_aligned << (7'd69 - sigma_length)) >> 53);
+  always_ff @(posedge engine_clk) begin
+    if (stage[20]) begin
+      sigma_length <= sigma_count;
+    end
+    if (stage[21]) begin
+      sigma_leading <= 16'((sigma_aligned << (7'd69 - sigma_length)) >> 53);
+    end
+  end
   assign shift_raw = shift_base - {3'd0, exponent_n};
 
   mce_reciprocal divider (
     .clk(engine_clk),
-    .start(stage[18]),
-    .finish(stage[26]),
+    .start(stage[22]),
+    .finish(stage[30]),
     .divisor(sigma_leading),
     .reciprocal(reciprocal)
   );
 
   // the shift is clamped to 6..28, outside of which the rounded weight no longer changes
   always_ff @(posedge engine_clk) begin
-    if (stage[18]) begin
+    if (stage[22]) begin
       shift_base <= {1'b0, sigma_length} + {3'd0, cq_shift} - 8'd24;
     end
-    if (stage[26]) begin
+    if (stage[29]) begin
       if (shift_raw[7] | (shift_raw < 8'd6)) begin
         weight_shift <= 5'd6;
       end else if (shift_raw > 8'd28) begin
@@ -745,58 +809,74 @@ module mce_engine #(
     end
   end
 
-  // E3: P = conj(dq) adj(H) summed at edges 18, 19 and 21 and scaled by 2^eD one edge later,
-  // then N = P * 2^eD + Cq * 2^(8 + eC) on one combiner: N11 at 20, N12 at 21, N21 at 22, N22
-  // at 23
-  logic [39:0] p_sum_01;
-  logic [39:0] p_sum_23;
-  logic [39:0] p_sum_45;
-  logic [39:0] p_sum_23_late;
-  logic [39:0] p_sum_45_late;
+  // E3: P = conj(dq) adj(H) at edges 18, 19 and 21, kept as two rows of a 4:2 compression and
+  // scaled by 2^eD one edge later; then N = P * 2^eD + Cq * 2^(8 + eC) on one combiner, whose
+  // low 20 bits are added at 20 to 23 and the high bits with their carry one edge later: N11
+  // at 21, N12 at 22, N21 at 23, N22 at 24
+  logic [1:0][39:0] p_rows_01;
+  logic [1:0][39:0] p_rows_23;
+  logic [1:0][39:0] p_rows_45;
+  logic [1:0][39:0] p_rows_23_late;
+  logic [1:0][39:0] p_rows_45_late;
 
   for (genvar index = 0; index < 3; index++) begin : p_add
     logic [1:0][47:0] first;
     logic [1:0][47:0] second;
-    logic [39:0]      value;
+    logic [1:0][39:0] rows;
 
     assign first = compress(part_low[2*index], part_high[2*index], part_low[2*index + 1]);
     assign second = compress(first[0], first[1], part_high[2*index + 1]);
-    assign value = 40'(second[0] + second[1]);
+    assign rows = {second[1][39:0], second[0][39:0]};
 
     if (index == 0) begin : first_pair
       always_ff @(posedge engine_clk) begin
-        p_sum_01 <= value;
+        p_rows_01 <= rows;
       end
     end else if (index == 1) begin : second_pair
       always_ff @(posedge engine_clk) begin
-        p_sum_23 <= value;
+        p_rows_23 <= rows;
       end
     end else begin : third_pair
       always_ff @(posedge engine_clk) begin
-        p_sum_45 <= value;
+        p_rows_45 <= rows;
       end
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    p_sum_23_late <= p_sum_23;
-    p_sum_45_late <= p_sum_45;
+    p_rows_23_late <= p_rows_23;
+    p_rows_45_late <= p_rows_45;
   end
 
-  logic [1:0][39:0] n_product;
-  logic [1:0][39:0] n_scaled;
-  logic [1:0][39:0] n_sum;
+  logic [1:0][1:0][39:0] n_product;
+  logic [1:0][1:0][39:0] n_scaled;
+  logic [1:0][20:0]      n_low;
+  logic [1:0][1:0][19:0] n_high;
+  logic [1:0][39:0]      n_sum;
 
-  assign n_product = stage[18] | stage[21] ? {p_sum_23, p_sum_01}
-                   : stage[19] ? {p_sum_01, p_sum_45_late} : {p_sum_45_late, p_sum_23_late};
+  assign n_product = stage[18] | stage[21] ? {p_rows_23, p_rows_01}
+                   : stage[19] ? {p_rows_01, p_rows_45_late} : {p_rows_45_late, p_rows_23_late};
 
   always_ff @(posedge engine_clk) begin
-    n_scaled[0] <= n_product[0] << exponent_d_late;
-    n_scaled[1] <= n_product[1] << exponent_d_late;
+    for (int part = 0; part < 2; part++) begin
+      for (int row = 0; row < 2; row++) begin
+        n_scaled[part][row] <= n_product[part][row] << exponent_d_late;
+      end
+    end
   end
 
   for (genvar part = 0; part < 2; part++) begin : n_combine
-    assign n_sum[part] = n_scaled[part] + (40'($signed(cq_port_3[12*part +: 12])) << cq_shift);
+    logic [1:0][47:0] rows;
+
+    assign rows = compress(48'(n_scaled[part][0]), 48'(n_scaled[part][1]),
+                           48'(40'($signed(cq_port_3[12*part +: 12])) << cq_shift));
+
+    always_ff @(posedge engine_clk) begin
+      n_low[part] <= 21'(rows[0][19:0]) + 21'(rows[1][19:0]);
+      n_high[part] <= {rows[1][39:20], rows[0][39:20]};
+    end
+
+    assign n_sum[part] = {n_high[part][0] + n_high[part][1] + 20'(n_low[part][20]), n_low[part][19:0]};
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : n_hold
@@ -805,7 +885,7 @@ module mce_engine #(
 
     mce_clock_gate gate (
       .clk(clk),
-      .enable(stage[19 + entry] | core_reset),
+      .enable(stage[20 + entry] | core_reset),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );
@@ -828,28 +908,30 @@ module mce_engine #(
                       | n_magnitude[4] | n_magnitude[5] | n_magnitude[6] | n_magnitude[7];
 
   always_ff @(posedge engine_clk) begin
-    if (stage[23]) begin
+    if (stage[24]) begin
       exponent_n <= exponent_of(n_magnitudes);
     end
   end
 
-  // E5: W partial products at edges 28 to 31 from read port 0 and r, split at bit 9 of r,
-  // summed at 29 to 32, rounded at 30 to 33 and shifted in from the top
+  // E5: read port 0 registered once more at edges 32 to 35, W partial products at 33 to 36,
+  // split at bit 9 of r, summed at 34 to 37, rounded at 35 to 38 and shifted in from the top
+  logic [23:0]      w_operand;
   logic [1:0][21:0] w_low;
   logic [1:0][19:0] w_high;
   logic [1:0][28:0] w_product;
 
   always_ff @(posedge engine_clk) begin
+    w_operand <= read_data_0;
     for (int part = 0; part < 2; part++) begin
-      w_low[part] <= 22'($signed(read_data_0[12*part +: 12]) * $signed({1'b0, reciprocal[8:0]}));
-      w_high[part] <= 20'($signed(read_data_0[12*part +: 12]) * $signed({1'b0, reciprocal[15:9]}));
+      w_low[part] <= 22'($signed(w_operand[12*part +: 12]) * $signed({1'b0, reciprocal[8:0]}));
+      w_high[part] <= 20'($signed(w_operand[12*part +: 12]) * $signed({1'b0, reciprocal[15:9]}));
       w_product[part] <= (29'($signed(w_high[part])) << 9) + 29'($signed(w_low[part]));
     end
     weight_data <= {round_to_10(w_product[1], weight_shift), round_to_10(w_product[0], weight_shift),
                     weight_data[79:20]};
   end
 
-  assign weight_ready = stage[33];
+  assign weight_ready = stage[38];
   assign weight_pair = pair_e;
 
 endmodule

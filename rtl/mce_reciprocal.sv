@@ -7,14 +7,12 @@ module mce_reciprocal (
 );
 
   logic [15:0] divisor_held;
+  logic [17:0] divisor_triple;
   logic [16:0] remainder;
   logic [13:0] quotient;
 
-  logic [18:0] four_remainder;
   logic [18:0] first_trial;
   logic [18:0] low_trial;
-  logic [18:0] high_sum;
-  logic [18:0] high_carry;
   logic [18:0] high_trial;
   logic        bit_first;
   logic        bit_second;
@@ -24,17 +22,11 @@ module mce_reciprocal (
   // partial remainder of 2^15; a divisor of 2^15 keeps the remainder at 2^15 and yields
   // 65535, the saturated value
 
-  // both steps share one carry-propagate delay: 2R - d gives the first bit, and 4R - 3d or
-  // 4R - d, formed in parallel, the second; the +2 of -3d sits in the low bits of
-  // four_remainder
-  assign four_remainder = {remainder, 2'b10};
+  // 3d is formed when the divisor is taken, so 2R - d, 4R - d and 4R - 3d are three plain
+  // subtractions in parallel
   assign first_trial = {1'b0, remainder, 1'b0} - {3'd0, divisor_held};
   assign low_trial = {remainder, 2'b00} - {3'd0, divisor_held};
-  assign high_sum = four_remainder ^ ~{3'd0, divisor_held} ^ ~{2'd0, divisor_held, 1'b0};
-  assign high_carry = ((four_remainder & ~{3'd0, divisor_held})
-                     | (four_remainder & ~{2'd0, divisor_held, 1'b0})
-                     | (~{3'd0, divisor_held} & ~{2'd0, divisor_held, 1'b0})) << 1;
-  assign high_trial = high_sum + high_carry;
+  assign high_trial = {remainder, 2'b00} - {1'b0, divisor_triple};
 
   assign bit_first = $signed(first_trial) >= 0;
   assign bit_second = bit_first ? $signed(high_trial) >= 0 : $signed(low_trial) >= 0;
@@ -51,6 +43,7 @@ module mce_reciprocal (
   always_ff @(posedge clk) begin
     if (start) begin
       divisor_held <= divisor;
+      divisor_triple <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
       remainder <= 17'h08000;
     end else begin
       remainder <= remainder_next;
