@@ -414,7 +414,7 @@ module mce_engine #(
     assign part_high[unit] = 48'($signed(wide_high[unit])) << 9;
   end
 
-  // narrow multipliers: det H (operands at edges 2 and 3), |dq|^2 (8), trace terms (14, 15)
+  // narrow multipliers: det H (operands at edges 2 and 3), |dq|^2 (9), trace terms (14, 15)
   logic [1:0] select_dh;
   logic       select_g;
   logic [1:0] select_t;
@@ -464,7 +464,8 @@ module mce_engine #(
       narrow_x_held[unit] <= narrow_negate[unit] ? -13'($signed(narrow_x[unit]))
                                                  : 13'($signed(narrow_x[unit]));
       narrow_y_held[unit] <= narrow_y[unit];
-      narrow_low[unit] <= 20'($signed(narrow_x_held[unit]) * $signed({1'b0, narrow_y_held[unit][5:0]}));
+      narrow_low[unit] <= 20'($signed(narrow_x_held[unit])
+                           * $signed({1'b0, narrow_y_held[unit][5:0]}));
       narrow_high[unit] <= 19'($signed(narrow_x_held[unit]) * $signed(narrow_y_held[unit][11:6]));
     end
   end
@@ -476,7 +477,8 @@ module mce_engine #(
     assign narrow_rows[2*unit + 1] = 48'($signed(narrow_high[unit])) << 6;
   end
 
-  // E1: a*d and |r12|^2 at edge 4, q and q > 0 at 5, det R at 6
+  // E1: a*d and |r12|^2 in carry-save form at edge 4, their low halves at 5 and the sums at 6,
+  // then q = a*d - |r12|^2 in two halves at 7 and 8 with q > 0, and det R at 9
   logic [1:0][47:0] ad_first;
   logic [1:0][47:0] ad_second;
   logic [1:0][47:0] square_re;
@@ -485,8 +487,16 @@ module mce_engine #(
   logic [1:0][47:0] square_second;
   logic [1:0][47:0] square_third;
   logic [1:0][47:0] square_fourth;
+  logic [1:0][31:0] ad_rows;
+  logic [1:0][33:0] square_rows;
+  logic [16:0]      ad_low;
+  logic [17:0]      square_low;
+  logic [1:0][15:0] ad_high;
+  logic [1:0][16:0] square_high;
   logic [31:0]      ad_value;
   logic [33:0]      square_sum;
+  logic [17:0]      q_low;
+  logic [16:0]      q_high;
   logic [31:0]      q_value;
   logic             positive;
   logic [31:0]      det_r;
@@ -500,24 +510,36 @@ module mce_engine #(
   assign square_third = compress(square_first[0], square_first[1], square_second[0]);
   assign square_fourth = compress(square_third[0], square_third[1], square_second[1]);
 
+  // |r12|^2 stays below 2^32, so q fits 34 bits and its sign decides q > 0
+  assign q_high = {1'b0, ad_value[31:17]} - square_sum[33:17] - 17'(q_low[17]);
+
   always_ff @(posedge engine_clk) begin
-    if (stage[3]) begin
-      ad_value <= 32'(ad_second[0] + ad_second[1]);
-      square_sum <= 34'(square_fourth[0] + square_fourth[1]);
-    end
-    if (stage[4]) begin
-      q_value <= 32'({2'b00, ad_value} - square_sum);
-      positive <= {2'b00, ad_value} > square_sum;
-    end
+    ad_rows <= {ad_second[1][31:0], ad_second[0][31:0]};
+    square_rows <= {square_fourth[1][33:0], square_fourth[0][33:0]};
+    ad_low <= 17'(ad_rows[0][15:0]) + 17'(ad_rows[1][15:0]);
+    square_low <= 18'(square_rows[0][16:0]) + 18'(square_rows[1][16:0]);
+    ad_high <= {ad_rows[1][31:16], ad_rows[0][31:16]};
+    square_high <= {square_rows[1][33:17], square_rows[0][33:17]};
     if (stage[5]) begin
+      ad_value <= {ad_high[0] + ad_high[1] + 16'(ad_low[16]), ad_low[15:0]};
+      square_sum <= {square_high[0] + square_high[1] + 17'(square_low[17]), square_low[16:0]};
+    end
+    if (stage[6]) begin
+      q_low <= {1'b0, ad_value[16:0]} - {1'b0, square_sum[16:0]};
+    end
+    if (stage[7]) begin
+      q_value <= {q_high[14:0], q_low[16:0]};
+      positive <= ~q_high[16] & ((|q_high) | (|q_low[16:0]));
+    end
+    if (stage[8]) begin
       det_r <= positive ? q_value : ad_value;
     end
   end
 
   // E2: C entries C11, C12, C21, C22 at edges 6 to 9, each {im, re}; the products with r12
-  // count only while q > 0, which picks one of two sums at the end of the cycle, so that the
-  // wide fanout of q > 0 stays off the adders
-  logic [1:0][29:0] c_sum;
+  // count only while q > 0, so every entry is held with and without them and q > 0 picks one
+  // where eC and Cq read it
+  logic [1:0][1:0][29:0] c_sum;
 
   for (genvar part = 0; part < 2; part++) begin : c_add
     logic [1:0][47:0] mixed;
@@ -533,14 +555,15 @@ module mce_engine #(
     assign third = compress(second[0], second[1], mixed[1]);
     assign kept = 30'(third[0] + third[1]);
     assign dropped = 30'(part_low[3*part] + part_high[3*part]);
-    assign c_sum[part] = positive ? kept : dropped;
+    assign c_sum[part] = {dropped, kept};
   end
 
-  logic [3:0][1:0][29:0] c_entry;
+  logic [3:0][1:0][29:0] c_kept;
+  logic [3:0][1:0][29:0] c_dropped;
 
   for (genvar entry = 0; entry < 4; entry++) begin : c_hold
-    logic             entry_clk;
-    logic [1:0][29:0] value;
+    logic                  entry_clk;
+    logic [1:0][1:0][29:0] value;
 
     mce_clock_gate gate (
       .clk(clk),
@@ -553,23 +576,40 @@ module mce_engine #(
       value <= c_sum;
     end
 
-    assign c_entry[entry] = value;
+    assign c_kept[entry] = {value[1][0], value[0][0]};
+    assign c_dropped[entry] = {value[1][1], value[0][1]};
   end
 
-  logic [7:0][29:0] c_magnitude;
-  logic [29:0]      c_magnitudes;
+  logic [7:0][29:0] c_kept_magnitude;
+  logic [7:0][29:0] c_dropped_magnitude;
+  logic [29:0]      c_kept_magnitudes;
+  logic [29:0]      c_dropped_magnitudes;
 
   for (genvar part = 0; part < 8; part++) begin : c_part
-    assign c_magnitude[part] = c_entry[part / 2][part % 2] ^ {30{c_entry[part / 2][part % 2][29]}};
+    assign c_kept_magnitude[part] = c_kept[part / 2][part % 2]
+                                  ^ {30{c_kept[part / 2][part % 2][29]}};
+    assign c_dropped_magnitude[part] = c_dropped[part / 2][part % 2]
+                                     ^ {30{c_dropped[part / 2][part % 2][29]}};
   end
 
-  assign c_magnitudes = c_magnitude[0] | c_magnitude[1] | c_magnitude[2] | c_magnitude[3]
-                      | c_magnitude[4] | c_magnitude[5] | c_magnitude[6] | c_magnitude[7];
+  assign c_kept_magnitudes = c_kept_magnitude[0] | c_kept_magnitude[1] | c_kept_magnitude[2]
+                           | c_kept_magnitude[3] | c_kept_magnitude[4] | c_kept_magnitude[5]
+                           | c_kept_magnitude[6] | c_kept_magnitude[7];
+  assign c_dropped_magnitudes = c_dropped_magnitude[0] | c_dropped_magnitude[1]
+                              | c_dropped_magnitude[2] | c_dropped_magnitude[3]
+                              | c_dropped_magnitude[4] | c_dropped_magnitude[5]
+                              | c_dropped_magnitude[6] | c_dropped_magnitude[7];
+
+  // one-hot picks of the Cq rounding, registered so that q > 0 reaches no wide mux directly
+  logic [1:0] pick_kept;
+  logic [1:0] pick_dropped;
 
   always_ff @(posedge engine_clk) begin
     if (stage[9]) begin
-      exponent_c <= exponent_of({10'd0, c_magnitudes});
+      exponent_c <= exponent_of({10'd0, positive ? c_kept_magnitudes : c_dropped_magnitudes});
     end
+    pick_kept <= {stage[10], stage[9]} & {2{positive}};
+    pick_dropped <= {stage[10], stage[9]} & {2{~positive}};
   end
 
   // E3 front: det H in carry-save form at edge 5 and added at 6, eD at 7, dq at 8
@@ -612,21 +652,29 @@ module mce_engine #(
   logic [3:0][1:0][39:0] n_entry;
 
   assign round_in[0] = ({40{stage[7]}} & 40'($signed(dh_re)))
-                     | ({40{stage[10]}} & 40'($signed(c_entry[0][0])))
-                     | ({40{stage[11]}} & 40'($signed(c_entry[2][0])))
+                     | ({40{pick_kept[0]}} & 40'($signed(c_kept[0][0])))
+                     | ({40{pick_dropped[0]}} & 40'($signed(c_dropped[0][0])))
+                     | ({40{pick_kept[1]}} & 40'($signed(c_kept[2][0])))
+                     | ({40{pick_dropped[1]}} & 40'($signed(c_dropped[2][0])))
                      | ({40{stage[28]}} & n_entry[0][0])
                      | ({40{stage[29]}} & n_entry[2][0]);
   assign round_in[1] = ({40{stage[7]}} & 40'($signed(dh_im)))
-                     | ({40{stage[10]}} & 40'($signed(c_entry[0][1])))
-                     | ({40{stage[11]}} & 40'($signed(c_entry[2][1])))
+                     | ({40{pick_kept[0]}} & 40'($signed(c_kept[0][1])))
+                     | ({40{pick_dropped[0]}} & 40'($signed(c_dropped[0][1])))
+                     | ({40{pick_kept[1]}} & 40'($signed(c_kept[2][1])))
+                     | ({40{pick_dropped[1]}} & 40'($signed(c_dropped[2][1])))
                      | ({40{stage[28]}} & n_entry[0][1])
                      | ({40{stage[29]}} & n_entry[2][1]);
-  assign round_in[2] = ({40{stage[10]}} & 40'($signed(c_entry[1][0])))
-                     | ({40{stage[11]}} & 40'($signed(c_entry[3][0])))
+  assign round_in[2] = ({40{pick_kept[0]}} & 40'($signed(c_kept[1][0])))
+                     | ({40{pick_dropped[0]}} & 40'($signed(c_dropped[1][0])))
+                     | ({40{pick_kept[1]}} & 40'($signed(c_kept[3][0])))
+                     | ({40{pick_dropped[1]}} & 40'($signed(c_dropped[3][0])))
                      | ({40{stage[28]}} & n_entry[1][0])
                      | ({40{stage[29]}} & n_entry[3][0]);
-  assign round_in[3] = ({40{stage[10]}} & 40'($signed(c_entry[1][1])))
-                     | ({40{stage[11]}} & 40'($signed(c_entry[3][1])))
+  assign round_in[3] = ({40{pick_kept[0]}} & 40'($signed(c_kept[1][1])))
+                     | ({40{pick_dropped[0]}} & 40'($signed(c_dropped[1][1])))
+                     | ({40{pick_kept[1]}} & 40'($signed(c_kept[3][1])))
+                     | ({40{pick_dropped[1]}} & 40'($signed(c_dropped[3][1])))
                      | ({40{stage[28]}} & n_entry[1][1])
                      | ({40{stage[29]}} & n_entry[3][1]);
   assign round_shift = ({5{stage[7]}} & exponent_d) | ({5{stage[10] | stage[11]}} & exponent_c)
@@ -677,8 +725,8 @@ module mce_engine #(
   end
 
   // E4: |dq|^2 at edge 11, g = rne(|dq|^2, 4 - 2 eD) at 12, g + 4096 D in two halves at 13
-  // and 14, split at 2^k with k = eC + 4 at 15; sigma = high * 2^k + low, so that t is added to the high part
-  // without a shift
+  // and 14, split at 2^k with k = eC + 4 at 15; sigma = high * 2^k + low, so that t is added
+  // to the high part without a shift
   logic [1:0][47:0] dq_part;
   logic [24:0] dq_norm;
   logic        g_round_4;
@@ -737,7 +785,8 @@ module mce_engine #(
   logic [46:0]      sigma_high;
 
   assign trace_first_part = compress_rows({96'd0, narrow_rows});
-  assign trace_part = compress_rows({48'($signed(trace_first[1])), 48'($signed(trace_first[0])), narrow_rows});
+  assign trace_part = compress_rows({48'($signed(trace_first[1])), 48'($signed(trace_first[0])),
+                                     narrow_rows});
   assign trace = trace_rows[0] + trace_rows[1];
 
   always_ff @(posedge engine_clk) begin
@@ -876,7 +925,8 @@ module mce_engine #(
       n_high[part] <= {rows[1][39:20], rows[0][39:20]};
     end
 
-    assign n_sum[part] = {n_high[part][0] + n_high[part][1] + 20'(n_low[part][20]), n_low[part][19:0]};
+    assign n_sum[part] = {n_high[part][0] + n_high[part][1] + 20'(n_low[part][20]),
+                          n_low[part][19:0]};
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : n_hold
