@@ -342,16 +342,16 @@ Refresh budget (N = 2). 64 bins at 4 cycles a bin is 256 cycles of engine issue.
      - t0 + 2 + 4b
    * - engine takes bin b
      - t0 + 13 + 4b
-   * - weight write of bin b (engine depth 35)
-     - t0 + 48 + 4b
+   * - weight write of bin b (engine depth 40)
+     - t0 + 53 + 4b
    * - last weight write (bin 63)
-     - t0 + 300
+     - t0 + 305
    * - refresh complete, L
      - t0 + 310
    * - limit
      - t0 + 320
 
-The last write lands 10 cycles before the fixed refresh length, and L leaves 10 cycles
+The last write lands 5 cycles before the fixed refresh length, and L leaves 10 cycles
 against the limit.
 
 Floorplan
