@@ -32,6 +32,12 @@ orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 openroad := openroad -no_init -exit -threads $(flow_threads)
 run_stage = set -o pipefail; mkdir -p $(flow_logs); $(openroad) $(1) 2>&1 | tee $(flow_logs)/$(2).log
 
+# a stage reruns when the content of its scripts and sources changes, not their dates: each rule
+# depends on a stamp that is rewritten only when the hash of those files differs from the one it holds
+stamp_dir := $(FLOW_BUILD)/stamps
+content = $(shell mkdir -p $(stamp_dir); stamp=$(stamp_dir)/$(1); hash=$$(cat $(2) | sha256sum | cut -c1-64); \
+  [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] || echo $$hash > $$stamp; echo $$stamp)
+
 .PHONY: synth floorplan place flow-ci floorplan-check floorplan-check-swapped
 
 synth: $(FLAT_NETLIST)
@@ -39,34 +45,34 @@ floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB) $(pnr_dir)/reports/place_summary.txt floorplan-check
 
 # synthesis
-$(SYNTH_ODB): $(flow_rtl) $(wildcard design.json) flow/config.mk flow/synth_keep.tcl constraints/func.sdc
+$(SYNTH_ODB): $(call content,synth,$(flow_rtl) $(wildcard design.json) flow/config.mk flow/synth_keep.tcl constraints/func.sdc)
 	$(orfs) clean_synth
 	$(orfs) synth
 
-$(FLAT_NETLIST): $(SYNTH_ODB) flow/flatten.tcl flow/report_synth.tcl
+$(FLAT_NETLIST): $(SYNTH_ODB) $(call content,flatten,flow/flatten.tcl flow/report_synth.tcl)
 	mkdir -p $(pnr_dir)
 	FLOW_NETLIST=$(synth_dir)/1_2_yosys.v FLOW_FLAT_NETLIST=$@ FLOW_REGFILE_RECORD=$(pnr_dir)/regfile_instance.txt \
 	  yosys -q -c flow/flatten.tcl
 	$(call run_stage,flow/report_synth.tcl,1_report_synth)
 
 # floorplan, macros, pins, taps and grid
-$(pnr_dir)/2_1_floorplan.odb: $(FLAT_NETLIST) flow/setup.tcl flow/floorplan.tcl
+$(pnr_dir)/2_1_floorplan.odb: $(FLAT_NETLIST) $(call content,floorplan,flow/setup.tcl flow/floorplan.tcl)
 	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
 
-$(FLOORPLAN_ODB): $(pnr_dir)/2_1_floorplan.odb flow/pdn.tcl
+$(FLOORPLAN_ODB): $(pnr_dir)/2_1_floorplan.odb $(call content,pdn,flow/pdn.tcl)
 	$(call run_stage,flow/pdn.tcl,2_2_pdn)
 
 # placement
-$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) flow/global_place.tcl constraints/func.sdc
+$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) $(call content,global_place,flow/global_place.tcl constraints/func.sdc)
 	$(call run_stage,flow/global_place.tcl,3_1_global_place)
 
-$(pnr_dir)/3_2_repair.odb: $(GLOBAL_PLACE_ODB) flow/repair_place.tcl
+$(pnr_dir)/3_2_repair.odb: $(GLOBAL_PLACE_ODB) $(call content,repair,flow/repair_place.tcl)
 	$(call run_stage,flow/repair_place.tcl,3_2_repair)
 
-$(PLACE_ODB): $(pnr_dir)/3_2_repair.odb flow/detail_place.tcl
+$(PLACE_ODB): $(pnr_dir)/3_2_repair.odb $(call content,detail_place,flow/detail_place.tcl)
 	$(call run_stage,flow/detail_place.tcl,3_3_detail_place)
 
-$(pnr_dir)/reports/place_summary.txt: $(PLACE_ODB) flow/report_place.tcl flow/place_image.tcl
+$(pnr_dir)/reports/place_summary.txt: $(PLACE_ODB) $(call content,report_place,flow/report_place.tcl flow/place_image.tcl)
 	export FLOW_IMAGE=$(abspath runs/place.png) QT_QPA_PLATFORM=offscreen; $(call run_stage,flow/report_place.tcl,3_4_report_place)
 
 # floorplan and scan targets held against a placed database
