@@ -504,10 +504,31 @@ def reset_core():
     case.period(channel, 24)
     case.period(channel, 24)
     case.read(case.now + 20, REFRESH_COUNT, expect=(2, 0xFFFFFFFF))
+
+    # core reset inside an X window whose Y window comes late enough to be taken as X: the data
+    # window after it discards that capture, and the next pair is estimated as the first
+    case.data(channel, 8)
+    pattern_x = [case.registers[PILOT_X0 + i] for i in range(4)]
+    pattern_y = [case.registers[PILOT_Y0 + i] for i in range(4)]
+    x_words = case.pilot_words(channel, 'X', pattern_x)
+    case.block(x_words[:10], pilot=1)
+    case.rst_n = 0
+    reset_in_x = case.now
+    case.block(x_words[10:14], pilot=1, first=10)
+    case.rst_n = 1
+    case.block(x_words[14:], pilot=1, first=14)
+    case.idle(350)
+    case.block(case.pilot_words(channel, 'Y', pattern_y), pilot=1)
+    case.data(channel, 14)
+    case.period(channel, 24)
+    case.read(case.now + 20, STATUS, expect=(CORE_CONFIGURED | UNPAIRED_PILOT | VALID_OUTSIDE_BLOCK, 0xFFFFFFFF))
+    case.read(case.now + 20, REFRESH_COUNT, expect=(1, 0xFFFFFFFF))
     case.finish()
     counts = refresh_counts(case)
-    if counts[-3:] != [3, 1, 2]:
+    if counts[-4:] != [3, 1, 2, 1]:
         raise ValueError(f'reset_core: pair counts {counts}')
+    if not [event for event in case.events('unpaired') if event[0] > reset_in_x]:
+        raise ValueError('reset_core: the late Y window was not discarded as an unpaired X')
     return case
 
 
