@@ -94,7 +94,7 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
      - high
      - An X window followed by a window that is not a pilot window is discarded, the lock is
        released and ``unpaired_pilot`` is set.
-     - bench ``stream_errors``
+     - bench ``stream_errors``, ``reset_core`` (core reset inside an X window)
    * - DR-13
      - Integer smoothing of R (k = 5, floor 1) reaches r11 = 97, r22 = 100, r12 = 100, so
        det(R) = -102 after the floor and the weights are wrong.
