@@ -80,12 +80,13 @@ floorplan-check: | $(PLACE_ODB)
 	CHECK_ODB=$(PLACE_ODB) $(openroad) scripts/floorplan_check.tcl
 
 # the check must reject a database whose first two west pins trade places
-floorplan-check-swapped: | $(PLACE_ODB)
-	CHECK_ODB=$(PLACE_ODB) CHECK_BAD_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/swap_west_pins.tcl
-	! CHECK_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/floorplan_check.tcl
+floorplan-check-swapped: $(GLOBAL_PLACE_ODB)
+	CHECK_ODB=$(GLOBAL_PLACE_ODB) CHECK_BAD_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/swap_west_pins.tcl
+	! CHECK_ODB=$(pnr_dir)/swapped_pins.odb CHECK_STAGE=global $(openroad) scripts/floorplan_check.tcl
 
 # continuous integration: through global placement, constraints and floorplan rules checked
 flow-ci: $(GLOBAL_PLACE_ODB)
 	export FLOW_MODE=func; $(call run_stage,flow/ci_checks.tcl,ci_checks_func)
 	export FLOW_MODE=shift; $(call run_stage,flow/ci_checks.tcl,ci_checks_shift)
-	CHECK_ODB=$(GLOBAL_PLACE_ODB) $(openroad) scripts/floorplan_check.tcl
+	CHECK_ODB=$(GLOBAL_PLACE_ODB) CHECK_STAGE=global $(openroad) scripts/floorplan_check.tcl
+	$(MAKE) --no-print-directory floorplan-check-swapped

@@ -93,7 +93,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 check [expr {$overlaps == 0}] "macro overlaps" "$overlaps pairs"
 
-# keep-outs: no row and no standard cell within the halo, a soft blockage over each pin channel
+# keep-outs: no row and no standard cell within the halo, a soft blockage over each pin channel.
+# global placement leaves cells off the rows until legalization, so only rows and blockages are judged there
+set legalized [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
 set halo_x_dbu [ord::microns_to_dbu $halo_x]
 set halo_y_dbu [ord::microns_to_dbu $halo_y]
 set slack_dbu [ord::microns_to_dbu 0.01]
@@ -113,9 +115,11 @@ foreach inst $macros {
     }
   }
   set cells 0
-  foreach other [$block getInsts] {
-    if {![[$other getMaster] isBlock] && [intrudes $x0 $y0 $x1 $y1 [$other getBBox]]} {
-      incr cells
+  if {$legalized} {
+    foreach other [$block getInsts] {
+      if {![[$other getMaster] isBlock] && [intrudes $x0 $y0 $x1 $y1 [$other getBBox]]} {
+        incr cells
+      }
     }
   }
   set channel 0
@@ -127,8 +131,9 @@ foreach inst $macros {
       set channel 1
     }
   }
+  set cell_text [expr {$legalized ? "$cells cells" : "cells not judged before legalization"}]
   check [expr {$rows == 0 && $cells == 0 && $channel}] "macro keep-out [$inst getName]" \
-    "$rows rows and $cells cells inside the halo, pin channel blockage $channel"
+    "$rows rows and $cell_text inside the halo, pin channel blockage $channel"
 }
 
 # pins: sides and the west order
