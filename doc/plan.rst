@@ -354,6 +354,41 @@ Refresh budget (N = 2). 64 bins at 4 cycles a bin is 256 cycles of engine issue.
 The last write lands 5 cycles before the fixed refresh length, and L leaves 10 cycles
 against the limit.
 
+Size and engine count
+---------------------
+
+The first synthesis of the full RTL (two engines) gave about 105,000 cells, against the
+plan's estimate of 47,500 logic cells. The estimate undercounted the engines most: one engine
+needs about 70 multiplications per bin in 8 cycles, so about ten 12 x 17 multipliers with
+their registers, which came to 26,000 to 32,000 cells in a separate synthesis of one engine,
+against 8,000 estimated. ``ENGINES`` is therefore 2, the smallest count the refresh rate
+allows; 3 would move the slice further from its planned size. The pipelining that closed
+placement timing added registers, and the run ``place_04`` (RTL commit e07ee64) has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - synthesized cells
+     - 125,393
+   * - placed standard cells
+     - 133,727
+   * - of which flops, clock gates
+     - 14,899, 76
+   * - of which buffers, inverters
+     - 11,279, 10,013
+   * - of which taps, ties
+     - 5,646, 1,132
+   * - register file (kept as a module through synthesis)
+     - 9,208
+   * - cell area, macro area
+     - 16,771 um2, 3,335 um2
+
+The specification's ceiling of 100,000 cells bounds the synthesized logic (150,000 with the
+size check's allowance for buffers and ties), which the netlist meets. The placed count is
+2.7 times the statement of work's figure of about 50,000 cells, which was an estimate.
+
 Floorplan
 ---------
 
@@ -361,10 +396,10 @@ The macro is a rectangle 1.6 times as tall as wide, sized for 50% starting utili
 cells and macros. ``flow/floorplan.tcl`` derives it from the synthesized netlist: with A the
 cell and macro area, the core (w - 2m) x (1.6 w - 2m) with a margin m of 1.08 um must hold
 A / 0.5, and the die width w is rounded up to a 1.35 um step, which puts both edges on the
-site and row grids. The first synthesis of the full RTL gave 12,553 um2 of cells and
-3,335 um2 of macros, so the core must hold 31,776 um2, and the die is 143.10 x 228.96 um
-with a core of 140.94 x 226.80 um (49.7%). The outline is recomputed from each synthesis
-until RTL freeze.
+site and row grids. The synthesis of run ``place_04`` gave 15,582 um2 of cells (after
+synthesis buffers are removed) and 3,335 um2 of macros, so the core must hold 37,834 um2,
+and the die is 156.60 x 250.56 um with a core of 154.44 x 248.40 um (49.3%). The outline is recomputed from each synthesis until RTL
+freeze.
 
 The floorplan follows the data flow from the west edge, where the FFT and IFFT column abuts.
 
