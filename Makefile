@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/snowfinch_mce.toml
 
-.PHONY: all cases model-test bench mutants ci signoff
+.PHONY: all cases model-test bench mutants ci
 
 all: place
 
@@ -26,6 +26,3 @@ ci: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_ci
 	$(MAKE) flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8 --out build/signoff_early
-
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/snowfinch_mce

@@ -9,44 +9,59 @@ weights within 310 cycles of the last pilot bin. The slice is the flat hard macr
 `snowfinch_mce` in ASAP7 with eight SRAM macros, for a core clock of 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C, and a 250 MHz configuration clock.
 
-![placement](runs/place.png)
+![placement density of run place_04](runs/place_04.png)
 
 The specification is in `doc/plan.rst` (units, arithmetic, floorplan and clocking) and
 `doc/interface.rst` (ports, packets, registers, resets), and the review of the plan in
-`doc/design_review.rst`.
+`doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Targets and results
 
-The slice is **not signed off**. The placed design still misses the clock, and clock tree,
-routing and the full sign-off run are not done. Figures name the run that made them.
+The slice is **not signed off**. It has been taken through synthesis and placement only.
+Scan stitching, clock trees, routing, GDS, the hand-off views and the full `signoff` run are
+not done, so no target that needs them has a figure yet.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 2 bins per cycle | 2.000 | bench `workload` |
-| data latency | at most 392 cycles | 390 | bench `workload` |
-| new weights live | at most 320 cycles after the last pilot bin | 310 | bench `workload` probe pairs |
-| bit-exact against the model | every run | 11 of 11 runs | `signoff run --only design,bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 98.9% lines, 97.6% branches | `signoff run --only coverage` |
-| core clock at SS, placed | 941 ps, setup WNS no worse than -47 ps | see `runs/` | placement |
+| throughput | 2 bins per cycle | 2.000 | bench `workload`, 1bbf3d6 |
+| data latency | at most 392 cycles | 390 | bench `workload`, 1bbf3d6 |
+| new weights live | at most 320 cycles after the last pilot bin | 310 | bench `workload` probe pairs, 1bbf3d6 |
+| bit-exact against the reference model | every bench run | 11 of 11 runs | `signoff run --only design,bench` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, da84200 |
+| coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | `signoff run --only coverage`, 41723b2 |
+| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -26.7 ps (TNS -265 ps) | `place_04`, e07ee64 |
+| hold, placed, ideal clocks | met | +10.9 ps | `place_04`, e07ee64 |
+| SLVT share | at most 25% of cells | 10.9% | `place_04`, e07ee64 |
+| outline | aspect 1.6, 50% starting utilization | 156.60 x 250.56 um, 49.3% | `place_04`, e07ee64 |
+| west pin order, sides, layers | as specified | all pass | floorplan check, `place_04` |
+| global route overflow | none | 0 | `place_04` |
+| placed cells | about 50,000 (estimate) | 133,727 | `place_04` |
+| signoff, every check | SIGNOFF PASS | not run | |
+
+The placed cell count is 2.7 times the estimate; `doc/plan.rst` ("Size and engine count")
+explains why. The refresh length of 310 cycles is the design's fixed count, under the limit
+of 320.
 
 ## Building
 
 Tools the project needs, used where they are installed: the `signoff` command (the project's
-sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and Python 3.11.
+sign-off; only its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
 | `make model-test` | checks of the reference model's arithmetic |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | lock, design and bench checks of `signoff` |
-| `make place` | synthesis, floorplan, grid and placement, with reports and the layout picture |
+| `make mutants` | the mutant check of `signoff` |
+| `make place` | synthesis, floorplan, grid and placement, with reports, the picture and the floorplan check |
 | `make ci` | what continuous integration runs |
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`: the model
 checks, `signoff run signoff/snowfinch_mce.toml --only lock,design,bench,mutants`, the flow
-through global placement with its constraint and floorplan checks, and
+through global placement with its constraint, supply and macro checks in both modes, the
+floorplan check and its run on a database with two west pins swapped (which must fail), and
 `signoff run --early` on the placed database.
 
-`build/` holds every result and is not committed. It can be a link to a folder elsewhere.
+`build/` holds every result and is not committed. It can be a link to a folder elsewhere. A
+flow stage reruns when the content of its sources and scripts changes.
