@@ -68,5 +68,10 @@ Worst path into each unit (``place_unit_paths.txt``, shortened)::
   update_engines.unit[1].core.c_hold[1]        1 failing endpoints, worst     -2.2 ps  26 levels  update_engines.unit[1]
   update_engines.unit[1].core.c_hold[3]        1 failing endpoints, worst     -2.2 ps  26 levels  update_engines.unit[1]
 
+Electrical: 5,192 slew violations remain (``place_electrical.txt``), 5,146 of them inside the register
+file, which synthesis keeps as a module so that its port nets can be found, and the rest on the test enable
+pins of the clock gates, whose net ``repair_design`` leaves alone because case analysis holds it. Neither
+is repaired yet.
+
 Not checked: clock tree, hold at FF with propagated clocks, routing, IR drop, shift-mode timing, scan
 stitching (the database has no scan flops yet).
