@@ -24,3 +24,6 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(project_root)/flow/synth_keep.tcl
+
+# constants on the register file's ports, such as the engines' fixed address bits, are pushed into the kept module
+export SYNTH_OPT_HIER = 1

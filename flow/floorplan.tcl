@@ -104,8 +104,16 @@ set state_y [snap_down [expr {$core_y1 - [um [$state_master getHeight]]}] $macro
 place_macro -macro_name [$state_macro getName] -location [list $state_x $state_y] -orientation R0 -exact
 puts [format "floorplan: %s (%s) at %.3f %.3f" [$state_macro getName] [$state_master getName] $state_x $state_y]
 
-# keep-outs: rows are cut around every macro, and soft blockages keep placement out of the pin channels
+# keep-outs: rows are cut around every macro and the placer is kept out of the halo, soft blockages keep
+# placement out of the pin channels
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+foreach master $sram_masters {
+  foreach inst [macro_instances $master] {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $macro_halo_x]}] [expr {[$box yMin] - [dbu $macro_halo_y]}] \
+      [expr {min([$box xMax] + [dbu $macro_halo_x], [dbu $core_x1])}] [expr {min([$box yMax] + [dbu $macro_halo_y], [dbu $core_y1])}]
+  }
+}
 set pin_channel 2.0
 foreach column [list $delay_macros [concat $weight_macros $pilot_macros] [list $state_macro]] {
   set x1 0

@@ -25,5 +25,8 @@ if {[info exists ::env(FLOW_SCAN_TCL)] && $::env(FLOW_SCAN_TCL) ne ""} {
   source $::env(FLOW_SCAN_TCL)
 }
 
+# legalized already here, so the keep-out and tap checks of CI see every cell on a row
+detailed_placement
+
 global_connect
 write_db $pnr_dir/3_1_global_place.odb

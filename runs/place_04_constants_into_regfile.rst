@@ -1,0 +1,64 @@
+Placement with constants pushed into the register file
+======================================================
+
+The flow rerun on the RTL commit that cut the engine stages still failing after placement (P as two
+carry-save rows, N added as a low half), with one synthesis change: ``SYNTH_OPT_HIER = 1``, so the constants
+that the engines drive onto the register file's address ports are propagated into the kept module. Everything
+else is as in the third placement.
+
+Results
+-------
+
+============================  ======================  ======================
+item                          estimator re-pipelined  constants into regfile
+============================  ======================  ======================
+setup WNS, global placement   -326.7 ps               -98.1 ps
+setup WNS / TNS, placed       -240.6 / -51,249 ps     -32.0 / -270.3 ps
+failing endpoints, repaired   801                     12
+hold WNS (ideal clocks)       13.4 ps                 11.8 ps
+global route overflow         0 (22.8% used)          0 (20.4% used)
+die                           148.50 x 237.60 um      153.90 x 246.24 um
+utilization, placed           54.9%                   52.6%
+synthesized cells             112,825                 118,935
+register file cells           10,476                  4,107
+placed cells                  129,785                 128,777
+buffers / ties / taps         19,680 / 1,072 / 5,057  11,779 / 366 / 5,566
+flops / clock gates           11,682 / 76             14,899 / 76
+cell area                     15,572 um2              16,137 um2
+SLVT share, placed            9.6%                    9.4%
+slew violations, placed       5,671                   76
+============================  ======================  ======================
+
+The placed design meets the placement goal: setup WNS -32.0 ps at SS with 5% OCV and 28 ps uncertainty, within
+the 47 ps (5% of 941 ps) allowed. Repair needed only 1,559 resized cells and 23 buffers.
+
+From the reports::
+
+  setup wns -32.0 ps
+  setup tns -270.3 ps
+  update_engines.unit[0].core.c_hold[0]   3 failing endpoints, worst -32.0 ps 28 levels
+                                part_low[244] -> c_hold[0].value[89]
+  update_engines.unit[0].core            23 failing endpoints, worst -16.3 ps 27 levels
+                                wide_x_held[70] -> part_low[262]
+  update_engines.unit[1].core            25 failing endpoints, worst  -7.1 ps 27 levels
+                                wide_x_held[14] -> part_low[70]
+  region data strip      x    1.1 to   21.1 um:  2353.7 of  4884.0 um2 rows, 48.2%
+  region channel         x   33.5 to   40.5 um:   733.8 of  1708.1 um2 rows, 43.0%
+  region update region   x   52.9 to  152.8 um: 11415.5 of 22700.5 um2 rows, 50.3%
+
+Diagnosis
+---------
+
+With the constants inside, the register file fell from 10,476 to 4,107 cells, its constant-held read
+multiplexers are gone, and its slew violations with them. The remaining failures sit in engine 0 only: the
+last C sum into the four ``c_hold`` registers and the partial products, 27 to 28 levels. Engine 1, which
+carries the same logic, comes within 7 ps, so this is placement spread rather than depth.
+
+The 76 slew violations left are the clock gates' test enable net (``test_mode | scan_en``), which case
+analysis holds constant in func, so ``repair_design`` skips it. After this run, the repair stage runs
+``repair_design`` with the scan controls free. On this run's placed database that inserted 7 buffers on the
+net and left no slew, capacitance or fanout violation. The global placement stage now also ends with a
+legalization (7 s), because CI's floorplan check found up to 88 unlegalized cells inside a macro halo.
+Both changes were checked on this run's databases, not by a full rerun.
+
+Not checked: clock tree, hold at FF, routing, IR drop, the shift mode's timing.
