@@ -88,5 +88,5 @@ floorplan-check-swapped: $(GLOBAL_PLACE_ODB)
 flow-ci: $(GLOBAL_PLACE_ODB)
 	export FLOW_MODE=func; $(call run_stage,flow/ci_checks.tcl,ci_checks_func)
 	export FLOW_MODE=shift; $(call run_stage,flow/ci_checks.tcl,ci_checks_shift)
-	CHECK_ODB=$(GLOBAL_PLACE_ODB) CHECK_STAGE=global $(openroad) scripts/floorplan_check.tcl
+	CHECK_ODB=$(GLOBAL_PLACE_ODB) $(openroad) scripts/floorplan_check.tcl
 	$(MAKE) --no-print-directory floorplan-check-swapped

@@ -1,10 +1,12 @@
 Placement with constants pushed into the register file
 ======================================================
 
-The flow rerun on the RTL commit that cut the engine stages still failing after placement (P as two
+The flow rerun on RTL commit bdf5a06, which cut the engine stages still failing after placement (P as two
 carry-save rows, N added as a low half), with one synthesis change: ``SYNTH_OPT_HIER = 1``, so the constants
 that the engines drive onto the register file's address ports are propagated into the kept module. Everything
-else is as in the third placement.
+else is as in the third placement. The RTL is older than that of ``place_04_engine_stages`` (e07ee64), which
+ran without the synthesis change, so the two runs are compared on the register file and the electrical
+figures rather than on slack.
 
 Results
 -------
