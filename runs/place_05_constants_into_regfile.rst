@@ -63,4 +63,12 @@ net and left no slew, capacitance or fanout violation. The global placement stag
 legalization (7 s), because CI's floorplan check found up to 88 unlegalized cells inside a macro halo.
 Both changes were checked on this run's databases, not by a full rerun.
 
+The early sign-off run on the legalized global placement of this run passed lock, placement (taps, judged on
+all 123,185 cells), constrained, exceptions and sdc in both modes::
+
+  PASS  constrained  19 of 19 items passed, 198 s
+  PASS  exceptions   3 of 3 items passed, 198 s
+  PASS  sdc          21 of 21 items passed, 198 s
+  figures: timed_endpoints=31982 exceptions=17 excepted_endpoints=3918 max_delays_ns=14.941
+
 Not checked: clock tree, hold at FF, routing, IR drop, the shift mode's timing.
