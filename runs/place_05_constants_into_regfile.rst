@@ -1,34 +1,32 @@
 Placement with constants pushed into the register file
 ======================================================
 
-The flow rerun on RTL commit bdf5a06, which cut the engine stages still failing after placement (P as two
-carry-save rows, N added as a low half), with one synthesis change: ``SYNTH_OPT_HIER = 1``, so the constants
-that the engines drive onto the register file's address ports are propagated into the kept module. Everything
-else is as in the third placement. The RTL is older than that of ``place_04_engine_stages`` (e07ee64), which
-ran without the synthesis change, so the two runs are compared on the register file and the electrical
-figures rather than on slack.
+The flow rerun on the RTL of ``place_04_engine_stages`` (the working tree then held the engine changes that
+were committed as 13362f4; both runs synthesized the same flops and clock gates), with one synthesis change:
+``SYNTH_OPT_HIER = 1``, so the constants that the engines drive onto the register file's address ports are
+propagated into the kept module. Everything else is as in ``place_04_engine_stages``.
 
 Results
 -------
 
 ============================  ======================  ======================
-item                          estimator re-pipelined  constants into regfile
+item                          place_04_engine_stages  constants into regfile
 ============================  ======================  ======================
-setup WNS, global placement   -326.7 ps               -98.1 ps
-setup WNS / TNS, placed       -240.6 / -51,249 ps     -32.0 / -270.3 ps
-failing endpoints, repaired   801                     12
-hold WNS (ideal clocks)       13.4 ps                 11.8 ps
-global route overflow         0 (22.8% used)          0 (20.4% used)
-die                           148.50 x 237.60 um      153.90 x 246.24 um
-utilization, placed           54.9%                   52.6%
-synthesized cells             112,825                 118,935
-register file cells           10,476                  4,107
-placed cells                  129,785                 128,777
-buffers / ties / taps         19,680 / 1,072 / 5,057  11,779 / 366 / 5,566
-flops / clock gates           11,682 / 76             14,899 / 76
-cell area                     15,572 um2              16,137 um2
-SLVT share, placed            9.6%                    9.4%
-slew violations, placed       5,671                   76
+setup WNS, global placement   -91.7 ps                -98.1 ps
+setup WNS / TNS, placed       -26.7 / -265 ps         -32.0 / -270 ps
+failing endpoints, placed     36                      60
+hold WNS (ideal clocks)       10.9 ps                 11.8 ps
+global route overflow         0 (22.3% used)          0 (20.4% used)
+die                           156.60 x 250.56 um      153.90 x 246.24 um
+utilization, placed           52.4%                   52.6%
+synthesized cells             125,393                 118,935
+register file cells, placed   9,208                   3,838
+placed cells                  133,727                 128,777
+buffers / ties / taps         11,279 / 1,132 / 5,646  11,779 / 366 / 5,566
+flops / clock gates           14,899 / 76             14,899 / 76
+cell area                     16,771 um2              16,137 um2
+SLVT share, placed            10.9%                   9.4%
+slew violations, placed       5,192                   76
 ============================  ======================  ======================
 
 The placed design meets the placement goal: setup WNS -32.0 ps at SS with 5% OCV and 28 ps uncertainty, within
@@ -51,8 +49,9 @@ From the reports::
 Diagnosis
 ---------
 
-With the constants inside, the register file fell from 10,476 to 4,107 cells, its constant-held read
-multiplexers are gone, and its slew violations with them. The remaining failures sit in engine 0 only: the
+With the constants inside, the register file fell from 10,476 to 4,107 synthesized cells (6,458 fewer cells
+in the whole netlist), its constant-held read multiplexers are gone, and its slew violations with them. The
+outline shrank by 2.7 um in width. Slack is within 5 ps of the run without the change. The remaining failures sit in engine 0 only: the
 last C sum into the four ``c_hold`` registers and the partial products, 27 to 28 levels. Engine 1, which
 carries the same logic, comes within 7 ps, so this is placement spread rather than depth.
 
