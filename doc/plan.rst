@@ -385,9 +385,12 @@ placement timing added registers, and the run ``place_04`` (RTL commit e07ee64) 
    * - cell area, macro area
      - 16,771 um2, 3,335 um2
 
-The specification's ceiling of 100,000 cells bounds the synthesized logic (150,000 with the
-size check's allowance for buffers and ties), which the netlist meets. The placed count is
-2.7 times the statement of work's figure of about 50,000 cells, which was an estimate.
+Run ``place_05`` placed the same RTL with the register file's constant address bits pushed
+into it during synthesis, which took the register file from 9,208 to 3,838 cells and the
+placed count to 128,777. The specification's ceiling of 100,000 cells bounds the synthesized
+logic (150,000 with the size check's allowance for buffers and ties), which the netlist
+meets. The placed count is about 2.6 times the statement of work's figure of about 50,000
+cells, which was an estimate.
 
 Floorplan
 ---------

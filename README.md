@@ -29,16 +29,17 @@ not done, so no target that needs them has a figure yet.
 | bit-exact against the reference model | every bench run | 11 of 11 runs | `signoff run --only design,bench` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, da84200 |
 | coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | `signoff run --only coverage`, 41723b2 |
-| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -26.7 ps (TNS -265 ps) | `place_04`, e07ee64 |
-| hold, placed, ideal clocks | met | +10.9 ps | `place_04`, e07ee64 |
-| SLVT share | at most 25% of cells | 10.9% | `place_04`, e07ee64 |
-| outline | aspect 1.6, 50% starting utilization | 156.60 x 250.56 um, 49.3% | `place_04`, e07ee64 |
-| west pin order, sides, layers | as specified | all pass | floorplan check, `place_04` |
-| global route overflow | none | 0 | `place_04` |
-| placed cells | about 50,000 (estimate) | 133,727 | `place_04` |
+| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -32.0 ps (TNS -270 ps) | `place_05`, flow 6bbbbce, RTL as `place_04` |
+| hold, placed, ideal clocks | met | +11.8 ps | `place_05` |
+| slew violations, placed | none | 76, on the clock gates' test enable net (repaired by the repair stage since, not yet rerun) | `place_05` |
+| SLVT share | at most 25% of cells | 9.4% | `place_05` |
+| outline | aspect 1.6, 50% starting utilization | 153.90 x 246.24 um | `place_05` |
+| west pin order, sides, layers, keep-outs | as specified | all pass | floorplan check, `place_05` and CI |
+| global route overflow | none | 0 | `place_05` |
+| placed cells | about 50,000 (estimate) | 128,777 | `place_05` |
 | signoff, every check | SIGNOFF PASS | not run | |
 
-The placed cell count is 2.7 times the estimate; `doc/plan.rst` ("Size and engine count")
+The placed cell count is about 2.6 times the estimate; `doc/plan.rst` ("Size and engine count")
 explains why. The refresh length of 310 cycles is the design's fixed count, under the limit
 of 320.
 
