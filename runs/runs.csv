@@ -4,3 +4,4 @@ place_02_engine_pipeline,detailed placement,-276.9,-116542.0,11.4,0,not routed,1
 place_03_estimator_pipeline,detailed placement,-240.6,-51248.8,13.4,0,not routed,15572.5,129785,148.50x237.60,place_03_estimator_pipeline.rst
 place_04_engine_stages,detailed placement,-26.7,-265.1,10.9,0,not routed,16771.4,133727,156.60x250.56,place_04_engine_stages.rst
 place_05_constants_into_regfile,detailed placement,-32.0,-270.3,11.8,0,not routed,16136.8,128777,153.90x246.24,place_05_constants_into_regfile.rst
+place_06_committed_flow,detailed placement,-20.7,-161.1,11.8,0,not routed,16139.3,128789,153.90x246.24,place_06_committed_flow.rst
