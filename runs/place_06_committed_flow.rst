@@ -34,5 +34,5 @@ The swapped-pin database of ``floorplan-check-swapped`` was rejected as intended
 
   FAIL  west pin order: position 0 from the south holds ifft_valid, expected fft_valid
 
-The difference in slack from ``place_05`` comes from the legalization before repair, which then works on
-legal positions. Not checked: clock tree, hold at FF, routing, IR drop, the shift mode's timing.
+Both flow changes act before ``repair_timing``, which now starts from legal positions and a buffered test
+enable. Which of the two gained the 11 ps was not separated. Not checked: clock tree, hold at FF, routing, IR drop, the shift mode's timing.
