@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/snowfinch_mce/base/1_synth.v"
+synth = "build/pnr/1_synth_flat.v"
 odb = "build/pnr/final.odb"
 gds = "build/pnr/final.gds"
 

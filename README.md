@@ -9,7 +9,7 @@ weights within 310 cycles of the last pilot bin. The slice is the flat hard macr
 `snowfinch_mce` in ASAP7 with eight SRAM macros, for a core clock of 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C, and a 250 MHz configuration clock.
 
-![placement density of run place_04](runs/place_04.png)
+![placement density of run place_06](runs/place.png)
 
 The specification is in `doc/plan.rst` (units, arithmetic, floorplan and clocking) and
 `doc/interface.rst` (ports, packets, registers, resets), and the review of the plan in
@@ -29,14 +29,14 @@ not done, so no target that needs them has a figure yet.
 | bit-exact against the reference model | every bench run | 11 of 11 runs | `signoff run --only design,bench` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, da84200 |
 | coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | `signoff run --only coverage`, 41723b2 |
-| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -32.0 ps (TNS -270 ps) | `place_05`, flow 6bbbbce, RTL as `place_04` |
-| hold, placed, ideal clocks | met | +11.8 ps | `place_05` |
-| slew violations, placed | none | 76, on the clock gates' test enable net (repaired by the repair stage since, not yet rerun) | `place_05` |
-| SLVT share | at most 25% of cells | 9.4% | `place_05` |
-| outline | aspect 1.6, 50% starting utilization | 153.90 x 246.24 um | `place_05` |
-| west pin order, sides, layers, keep-outs | as specified | all pass | floorplan check, `place_05` and CI |
-| global route overflow | none | 0 | `place_05` |
-| placed cells | about 50,000 (estimate) | 128,777 | `place_05` |
+| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -20.7 ps (TNS -161 ps) | `place_06`, flow b3d757e, RTL 13362f4 |
+| hold, placed, ideal clocks | met | +11.8 ps | `place_06` |
+| slew, capacitance and fanout, placed | none | 0 violations | `place_06` |
+| SLVT share | at most 25% of cells | 10.0% | `place_06` |
+| outline | aspect 1.6, 50% starting utilization | 153.90 x 246.24 um | `place_06` |
+| west pin order, sides, layers, keep-outs | as specified | all pass | floorplan check, `place_06` and CI |
+| global route overflow | none | 0 (20.4% of resources) | `place_06` |
+| placed cells | about 50,000 (estimate) | 128,789 | `place_06` |
 | signoff, every check | SIGNOFF PASS | not run | |
 
 The placed cell count is about 2.6 times the estimate; `doc/plan.rst` ("Size and engine count")
