@@ -112,7 +112,7 @@ flops with asynchronous assertion. The sizing parameter ``ENGINES`` (N) is 2.
 Number formats
 --------------
 
-All arithmetic is on two's-complement integers. The helper operations below are used
+All arithmetic is on two's-complement integers. The operations below are used
 throughout, and the reference model implements exactly these.
 
 .. list-table::

@@ -29,7 +29,7 @@ not done, so no target that needs them has a figure yet.
 | bit-exact against the reference model | every bench run | 11 of 11 runs | `signoff run --only design,bench` |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, da84200 |
 | coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | `signoff run --only coverage`, 41723b2 |
-| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -20.7 ps (TNS -161 ps) | `place_06`, flow b3d757e, RTL 13362f4 |
+| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -20.7 ps (TNS -161 ps) | `place_06`, flow eb9f89f, RTL 13362f4 |
 | hold, placed, ideal clocks | met | +11.8 ps | `place_06` |
 | slew, capacitance and fanout, placed | none | 0 violations | `place_06` |
 | SLVT share | at most 25% of cells | 10.0% | `place_06` |
