@@ -32,5 +32,5 @@ set note [open $views_dir/parasitics.txt w]
 puts $note "The extraction rules ([file tail $rules]) hold one process model, DensityModel 0, at nominal RC."
 puts $note "snowfinch_mce_slow.spef, snowfinch_mce_fast.spef and snowfinch_mce_typical.spef are therefore the same"
 puts $note "extraction under three names. The corners differ only in their Liberty views."
-puts $note "$routed routed nets were extracted from $views_odb."
+puts $note "Extracted from $views_odb, in which $routed nets carry wires."
 close $note
