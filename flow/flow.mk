@@ -38,7 +38,7 @@ stamp_dir := $(FLOW_BUILD)/stamps
 content = $(shell mkdir -p $(stamp_dir); stamp=$(stamp_dir)/$(1); hash=$$(cat $(2) | sha256sum | cut -c1-64); \
   [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] || echo $$hash > $$stamp; echo $$stamp)
 
-.PHONY: synth floorplan place flow-ci floorplan-check floorplan-check-swapped
+.PHONY: synth floorplan place power-sources flow-ci floorplan-check floorplan-check-swapped floorplan-check-broken-chain
 
 synth: $(FLAT_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -62,8 +62,16 @@ $(pnr_dir)/2_1_floorplan.odb: $(FLAT_NETLIST) $(call content,floorplan,flow/setu
 $(FLOORPLAN_ODB): $(pnr_dir)/2_1_floorplan.odb $(call content,pdn,flow/pdn.tcl)
 	$(call run_stage,flow/pdn.tcl,2_2_pdn)
 
+# scan flops in place of plain ones, stitched after global placement
+$(pnr_dir)/2_3_scan.odb: $(FLOORPLAN_ODB) $(call content,scan_swap,flow/scan_swap.tcl)
+	$(call run_stage,flow/scan_swap.tcl,2_3_scan)
+
+# sign-off feed points under the chip's M8 straps, committed as signoff/power_sources.toml
+power-sources: $(FLOORPLAN_ODB)
+	SOURCES_ODB=$(FLOORPLAN_ODB) $(openroad) scripts/power_sources.tcl
+
 # placement
-$(GLOBAL_PLACE_ODB): $(FLOORPLAN_ODB) $(call content,global_place,flow/global_place.tcl constraints/func.sdc)
+$(GLOBAL_PLACE_ODB): $(pnr_dir)/2_3_scan.odb $(call content,global_place,flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc)
 	$(call run_stage,flow/global_place.tcl,3_1_global_place)
 
 $(pnr_dir)/3_2_repair.odb: $(GLOBAL_PLACE_ODB) $(call content,repair,flow/repair_place.tcl)
@@ -84,9 +92,14 @@ floorplan-check-swapped: $(GLOBAL_PLACE_ODB)
 	CHECK_ODB=$(GLOBAL_PLACE_ODB) CHECK_BAD_ODB=$(pnr_dir)/swapped_pins.odb $(openroad) scripts/swap_west_pins.tcl
 	! CHECK_ODB=$(pnr_dir)/swapped_pins.odb CHECK_STAGE=global $(openroad) scripts/floorplan_check.tcl
 
+# and one whose scan chain is cut at one flop
+floorplan-check-broken-chain: $(GLOBAL_PLACE_ODB)
+	CHECK_ODB=$(GLOBAL_PLACE_ODB) CHECK_BAD_ODB=$(pnr_dir)/broken_chain.odb $(openroad) scripts/break_scan_chain.tcl
+	! CHECK_ODB=$(pnr_dir)/broken_chain.odb CHECK_STAGE=global $(openroad) scripts/floorplan_check.tcl
+
 # continuous integration: through global placement, constraints and floorplan rules checked
 flow-ci: $(GLOBAL_PLACE_ODB)
 	export FLOW_MODE=func; $(call run_stage,flow/ci_checks.tcl,ci_checks_func)
 	export FLOW_MODE=shift; $(call run_stage,flow/ci_checks.tcl,ci_checks_shift)
 	CHECK_ODB=$(GLOBAL_PLACE_ODB) $(openroad) scripts/floorplan_check.tcl
-	$(MAKE) --no-print-directory floorplan-check-swapped
+	$(MAKE) --no-print-directory floorplan-check-swapped floorplan-check-broken-chain

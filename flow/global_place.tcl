@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-load_stage $pnr_dir/2_2_pdn.odb
+load_stage $pnr_dir/2_3_scan.odb
 
 # one tie cell per load, and a buffer at every port
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_$primary_vt/L
@@ -20,10 +20,7 @@ if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
 }
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-# scan stitching by location plugs in here once the chains exist
-if {[info exists ::env(FLOW_SCAN_TCL)] && $::env(FLOW_SCAN_TCL) ne ""} {
-  source $::env(FLOW_SCAN_TCL)
-}
+source flow/scan_stitch.tcl
 
 # legalized already here, so the keep-out and tap checks of CI see every cell on a row
 detailed_placement

@@ -2,7 +2,6 @@ set odb_path build/pnr/3_3_place.odb
 if {[info exists ::env(CHECK_ODB)]} {
   set odb_path $::env(CHECK_ODB)
 }
-set require_scan [expr {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) eq "1"}]
 read_db $odb_path
 set block [ord::get_db_block]
 
@@ -263,31 +262,123 @@ foreach bterm [$block getBTerms] {
 check [expr {$high_shapes == 0}] "routing layers" "$high_shapes wire shapes above M$top_layer_number"
 check [expr {[dict keys $supply_pin_layers] eq "M7"}] "supply pins" "layers [dict keys $supply_pin_layers]"
 
-# scan chains
+# scan chains, traced from each scan input through buffers, flops and lockup latches
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master_name] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match DLL* $master_name] && $pin eq "D"} {
+        lappend found [list lockup $inst]
+      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set next [$driver findITerm $pin]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
-set chains 0
-foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[} [$bterm getName]]} {
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-      if {[string match SDF* [[[$iterm getInst] getMaster] getName]] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        incr chains
-        break
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set flops 0
+  set problem ""
+  set domain ""
+  set last ""
+  while {$problem eq ""} {
+    if {$net eq "NULL"} {
+      set problem "broken at [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set problem "[llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$chain\]"} {
+        set problem "ends on $target"
+      } elseif {$last eq "" || [string match "*first_stage*" [$last getName]]} {
+        set problem "ends on [expr {$last eq "" ? "no flop" : "a synchronizer's first stage"}]"
       }
+      break
+    }
+    if {$kind eq "lockup"} {
+      set domain ""
+      set net [[$target findITerm Q] getNet]
+      continue
+    }
+    set flop_domain [clock_port $target]
+    if {$domain ne "" && $flop_domain ne $domain} {
+      set problem "clock changes from $domain to $flop_domain at [$target getName] without a lockup latch"
+      break
+    }
+    set domain $flop_domain
+    incr flops
+    set last $target
+    set net [[$target findITerm QN] getNet]
+    if {$flops > $scan_flops} {
+      set problem "loops"
     }
   }
+  check [expr {$problem eq ""}] "scan chain $chain" "$flops flops[expr {$problem eq "" ? "" : ", $problem"}]"
+  incr chained $flops
+  lappend lengths $flops
 }
-if {$scan_flops == 0} {
-  puts "note  scan chains: not stitched yet, no scan flops in the database"
-  check [expr {!$require_scan}] "scan chains" "0 of $chain_count"
-} else {
-  check [expr {$chains == $chain_count}] "scan chains" "$chains of $chain_count scan inputs reach a chain, $scan_flops scan flops"
-}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+check [expr {$scan_flops > 0 && $chained == $scan_flops}] "scan coverage" "$chained of $scan_flops scan flops on a chain"
+check [expr {$spread <= 1}] "scan balance" "chain lengths $lengths"
 
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
 exit [expr {$failures ? 1 : 0}]

@@ -1,4 +1,4 @@
-include = "signoff/snowfinch_mce.limits.toml"
+include = ["signoff/snowfinch_mce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -33,3 +33,35 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through a two-flop synchronizer in each domain"
+
+# scan is stitched on the placed database
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones before placement and are stitched by location after it; functional mode holds both controls low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the last scan chain passes from clk flops to cfg_clk flops"
+
+[power]
+mode = "func"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_crossing.config_request", "cfg_crossing.status_acknowledge", "core_config.config_acknowledge", "core_config.release_count[5]", "core_config.status_request"]
+reason = "request and acknowledge levels of the configuration and status handshakes, and the core's running flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_crossing.config_held"]
+to = ["core_config.shadow"]
+reason = "configuration words stay stable from the request until the acknowledge, and the core loads its shadow registers only on a change of its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_config.status_held"]
+to = ["cfg_crossing.status_word"]
+reason = "status words stay stable from the request until the acknowledge, and the configuration side loads them only on a change of its synchronized request"
