@@ -101,7 +101,8 @@ Ports
      - 8 each
      -
      - south
-     - scan chains (``scan_out`` is low in functional use)
+     - scan chains; in functional use ``scan_out`` follows the last flop of its chain and
+       carries no meaning
 
 West pin order, from the south corner northward: ``fft_valid``, ``ifft_valid``,
 ``fft_block_start``, ``ifft_block_start``, ``fft_pilot``, ``ifft_pilot``, then for each

@@ -472,9 +472,33 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mce_clock_gate``. Their test enab
 gated registers. Each synchronized reset lasts at least two cycles of its clock. In
 ``test_mode`` the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through.
 
-Scan is full scan in eight chains, stitched by location after placement. A chain stays in
-one clock domain or has a lockup latch where it changes, and no chain ends on a
-synchronizer's first stage.
+Scan is full scan in eight chains. Before placement every ``DFFHQN`` flop becomes the
+``SDFH`` flop of the same drive (``flow/scan_swap.tcl``). The kit's scan flops have only a
+``QN`` output, so the value inverts at every flop along a chain. The four flops of the two
+reset synchronizers have an asynchronous set and no scan twin, and stay out of the chains.
+After global placement ``flow/scan_stitch.tcl`` sorts the flops of each domain into
+horizontal bands, from the south edge upward, and links each band in a serpentine through
+4 um strips. The flop list is written to ``scan_chains.txt`` in the flow's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - contents
+   * - 0 to 6
+     - 1,862 each
+     - ``clk`` flops, in bands from the south edge
+   * - 7
+     - 1,861
+     - the 674 ``cfg_clk`` flops, a lockup latch, then the northernmost ``clk`` flops
+
+The lockup latch (``DLLx1``, open while ``cfg_clk`` is low) holds the last ``cfg_clk``
+flop's value over the ``clk`` edge. Chain 7 ends on a ``clk`` flop, because functional mode
+times ``scan_out`` against ``clk``. No chain ends on a synchronizer's first stage. In shift
+mode both clocks run at 10 ns, ``test_mode`` opens every clock gate and bypasses the reset
+synchronizers, and ``scan_en`` selects the scan input of every flop. ``scan_en`` reaches the
+flops through a buffer tree that placement repair builds.
 
 Verification
 ------------
@@ -516,8 +540,6 @@ point where it takes effect. Read bits that differ between the timing sets are m
      - ``cfg_ready`` and ``cfg_rsp_valid`` are low while ``cfg_rst_n`` is low, ``cfg_ready``
        is low while ``cfg_rsp_valid`` is high, and ``cfg_rsp_valid`` is high only for an
        outstanding read.
-   * - scan
-     - ``scan_out`` stays zero.
 
 .. list-table::
    :header-rows: 1
