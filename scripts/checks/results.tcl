@@ -7,6 +7,9 @@ set result_report_only 0
 proc results_open {name report_only} {
   global result_file result_report_only
   file mkdir build/checks
+  if {[info exists ::env(CHECK_RESULT_NAME)] && $::env(CHECK_RESULT_NAME) ne ""} {
+    set name $::env(CHECK_RESULT_NAME)
+  }
   set result_file build/checks/$name.txt
   file delete -force $result_file
   set result_report_only $report_only
@@ -14,7 +17,7 @@ proc results_open {name report_only} {
 
 proc number {value} {
   if {[string is double -strict $value]} {
-    return [format %.4g $value]
+    return [format [expr {abs($value) >= 100 ? "%.1f" : "%.4g"}] $value]
   }
   return $value
 }

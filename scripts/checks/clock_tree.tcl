@@ -1,0 +1,166 @@
+source scripts/checks/results.tcl
+
+set report_only [expr {[info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY) eq "1"}]
+results_open clock_tree $report_only
+if {![info exists ::env(CHECK_ODB)]} {
+  check_fail clock_tree "CHECK_ODB names no database"
+}
+set odb_path $::env(CHECK_ODB)
+set spef_dir build/pnr/views
+if {[info exists ::env(CHECK_SPEF_DIR)]} {
+  set spef_dir $::env(CHECK_SPEF_DIR)
+}
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+foreach path [list $odb_path constraints/func.sdc $platform_dir/setRC.tcl] {
+  if {![file exists $path]} {
+    check_fail clock_tree "missing $path"
+  }
+}
+
+# views by corner; the SRAMs have a typical view only, which serves every corner
+set corners {slow SS fast FF typical TT}
+set sram_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256}
+read_db $odb_path
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners {*}[dict keys $corners]
+dict for {corner process} $corners {
+  foreach flavour {L R SL} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      set libraries [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_*.lib*]
+      if {[llength $libraries] == 0} {
+        check_fail clock_tree "no $group ${flavour}VT library for $process"
+      }
+      foreach library $libraries {
+        read_liberty -corner $corner $library
+      }
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+  }
+}
+source $platform_dir/setRC.tcl
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Arrivals are nominal: the derates of the SDC would scale every arrival alike and say nothing of the tree.
+unset_timing_derate
+
+# parasitics: extracted when every corner has its SPEF, else estimated from placement
+set missing {}
+dict for {corner process} $corners {
+  if {![file exists $spef_dir/snowfinch_mce_$corner.spef]} {
+    lappend missing $corner
+  }
+}
+if {[llength $missing] == 0} {
+  dict for {corner process} $corners {
+    read_spef -corner $corner $spef_dir/snowfinch_mce_$corner.spef
+  }
+  set parasitics "extracted ($spef_dir)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement (no SPEF in $spef_dir for [join $missing {, }])"
+}
+puts "note   parasitics $parasitics"
+
+# buffers and inverters on the clock network; with none there is no tree yet
+set block [ord::get_db_block]
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName /]] is_clock]} {
+      incr tree_cells
+      break
+    }
+  }
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    check_fail clock_tree "clock $name has no port of its name"
+  }
+  puts "note   clock $name: the port net drives [llength [[$bterm getNet] getITerms]] pins"
+}
+if {$tree_cells == 0} {
+  puts "note   no buffer or inverter on any clock network, so there is no clock tree and the figures are of the unbuffered nets"
+} else {
+  puts "note   $tree_cells buffers and inverters on the clock networks"
+}
+
+# register and macro clock pins
+set sinks [all_registers -clock_pins]
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      lappend sinks $pin
+      incr macro_pins
+    }
+  }
+}
+puts "note   [llength $sinks] clock pins, $macro_pins of them on macros"
+if {$macro_pins == 0} {
+  check_fail clock_tree "no macro clock pin found"
+}
+
+# latest rising arrival at each pin, by clock and corner
+sta::worst_slack -max
+set tags 0
+foreach pin $sinks {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+      set time [sta::time_sta_ui [$path arrival]]
+      set pin_key $clock,$corner,[get_full_name $pin]
+      if {![info exists latest($pin_key)] || $time > $latest($pin_key)} {
+        set latest($pin_key) $time
+      }
+      incr tags
+    }
+  }
+  $paths finish
+}
+if {$tags == 0} {
+  check_fail clock_tree "no clock arrival at any of [llength $sinks] clock pins"
+}
+foreach pin_key [array names latest] {
+  lassign [split $pin_key ,] clock corner
+  lappend arrivals($clock,$corner) $latest($pin_key)
+}
+
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach clock [lsort $clock_names] {
+  foreach corner [dict keys $corners] {
+    if {![info exists arrivals($clock,$corner)]} {
+      check_fail clock_skew_$clock "no arrival for clock $clock at corner $corner"
+    }
+    set values $arrivals($clock,$corner)
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set detail "ps, [llength $values] pins, parasitics [lindex $parasitics 0], [expr {$tree_cells ? "tree built" : "no tree"}]"
+    target clock_skew_${clock}_$corner [expr {$high - $low}] none - $detail
+    target clock_insertion_mean_${clock}_$corner $mean none - $detail
+    target clock_insertion_max_${clock}_$corner $high none - $detail
+  }
+}
+
+results_close
