@@ -13,7 +13,7 @@ if [ $# -ne 2 ]; then
 fi
 script=$1
 odb=$2
-name=$(basename "$script" .tcl)
+name=${CHECK_RESULT_NAME:-$(basename "$script" .tcl)}
 result=build/checks/$name.txt
 time_limit=${CHECK_TIMEOUT:-1800}
 
@@ -30,7 +30,7 @@ fi
 # first and a missing one afterwards means the run broke off.
 mkdir -p build/checks
 rm -f "$result"
-CHECK_ODB=$odb CHECK_REPORT_ONLY=$report_only timeout "$time_limit" \
+CHECK_ODB=$odb CHECK_REPORT_ONLY=$report_only CHECK_RESULT_NAME=$name timeout "$time_limit" \
   openroad -no_init -exit -threads 4 "$script" > "build/checks/$name.log" 2>&1
 status=$?
 grep -E '^(PASS|MISS|REPORT|FAIL|note|result) ' "build/checks/$name.log"
@@ -40,6 +40,7 @@ if [ $status -eq 124 ]; then
   exit 2
 fi
 if [ ! -f "$result" ]; then
+  grep -E '^(Error|\[ERROR)' "build/checks/$name.log" | head -3
   echo "FAIL   $name: openroad ended with $status and wrote no result file, see build/checks/$name.log"
   exit 2
 fi

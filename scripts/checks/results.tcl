@@ -16,6 +16,9 @@ proc results_open {name report_only} {
 }
 
 proc number {value} {
+  if {[string is integer -strict $value]} {
+    return $value
+  }
   if {[string is double -strict $value]} {
     return [format [expr {abs($value) >= 100 ? "%.1f" : "%.4g"}] $value]
   }

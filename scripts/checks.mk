@@ -1,0 +1,65 @@
+# the project's own checks beside the sign-off command; results in build/checks/
+
+CHECKS_ODB ?= build/pnr/final.odb
+CHECKS_PLACED_ODB ?= build/pnr/3_3_place.odb
+CHECKS_BENCH_LOG ?= build/signoff/snowfinch_mce/bench/run.test=workload.log
+CHECKS_REPORT_ONLY ?=
+
+checks_flags := $(if $(filter 1,$(CHECKS_REPORT_ONLY)),--report-only)
+checks_openroad := scripts/checks/openroad_check.sh $(checks_flags)
+
+# a fault run must end in a verdict with the given exit code: 1 for a miss, 2 for a check that cannot run
+expect_exit = status=0; $(2) || status=$$?; \
+  if [ $$status -ne $(1) ]; then echo "FAIL   expected exit $(1), got $$status"; exit 1; fi
+
+.PHONY: checks fourstate fourstate-elaborated layout-figures clock-tree bench-figures
+.PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad bench-figures-bad
+
+checks: fourstate fourstate-elaborated layout-figures clock-tree bench-figures
+
+checks-bad: fourstate-bad layout-figures-bad clock-tree-bad bench-figures-bad
+
+# four-state simulation
+fourstate:
+	tclsh scripts/checks/fourstate.tcl $(checks_flags)
+
+fourstate-elaborated:
+	tclsh scripts/checks/fourstate.tcl --source elaborated $(checks_flags)
+
+fourstate-bad:
+	$(call expect_exit,1,tclsh scripts/checks/fourstate.tcl --source elaborated --fault no_core_reset)
+	$(call expect_exit,1,tclsh scripts/checks/fourstate.tcl --source elaborated --fault x_valid)
+
+# layout figures and clock arrivals
+layout-figures:
+	$(checks_openroad) scripts/checks/layout_figures.tcl $(CHECKS_ODB)
+
+clock-tree:
+	$(checks_openroad) scripts/checks/clock_tree.tcl $(CHECKS_ODB)
+
+# the first two west pins trade places
+layout-figures-bad:
+	mkdir -p build/checks
+	CHECK_ODB=$(CHECKS_PLACED_ODB) CHECK_BAD_ODB=build/checks/swapped_west_pins.odb \
+	  openroad -no_init -exit -threads 4 scripts/swap_west_pins.tcl > build/checks/swapped_west_pins.log 2>&1
+	$(call expect_exit,1,CHECK_RESULT_NAME=layout_figures_bad scripts/checks/openroad_check.sh \
+	  scripts/checks/layout_figures.tcl build/checks/swapped_west_pins.odb)
+	grep -q '^west_pin_order .* MISS$$' build/checks/layout_figures_bad.txt
+
+# parasitics that cannot be read
+clock-tree-bad:
+	mkdir -p build/checks/unreadable_views
+	for corner in slow fast typical; do echo "not a SPEF file" > build/checks/unreadable_views/snowfinch_mce_$$corner.spef; done
+	$(call expect_exit,2,CHECK_RESULT_NAME=clock_tree_bad CHECK_SPEF_DIR=build/checks/unreadable_views \
+	  scripts/checks/openroad_check.sh scripts/checks/clock_tree.tcl $(CHECKS_PLACED_ODB))
+
+# bench figures
+bench-figures:
+	tclsh scripts/checks/bench_figures.tcl $(checks_flags) '$(CHECKS_BENCH_LOG)'
+
+# the workload log without its latency line
+bench-figures-bad:
+	mkdir -p build/checks
+	grep -v '^FIGURE latency_cycles' '$(CHECKS_BENCH_LOG)' > build/checks/workload_without_latency.log
+	$(call expect_exit,2,CHECK_RESULT_NAME=bench_figures_bad tclsh scripts/checks/bench_figures.tcl \
+	  build/checks/workload_without_latency.log)
