@@ -1,4 +1,4 @@
-# the project's own checks beside the sign-off command; results in build/checks/
+# own checks beside the sign-off command, results in build/checks/
 
 CHECKS_ODB ?= build/pnr/final.odb
 CHECKS_PLACED_ODB ?= build/pnr/3_3_place.odb
