@@ -52,6 +52,10 @@ set_input_delay {*}$core_edge -max 2000 $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
 set_output_delay {*}$core_edge -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out[*]]
+# scan_in reaches only the flops' scan inputs, which scan_en deselects in functional mode, so no data takes these paths
+set_false_path -setup -from [get_ports scan_in[*]]
+# scan_out has no function outside shift mode, where the chains are timed at 10 ns
+set_false_path -setup -to [get_ports scan_out[*]]
 
 # resets
 # rst_n and cfg_rst_n are asynchronous and reach only the reset synchronizers, so their paths are bounded to one period of the clock they are released into

@@ -151,8 +151,22 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# port buffers sit at their pins, so that the long wire into the core is an inner net that repair can buffer
+proc place_at_port {inst port} {
+  set block [ord::get_db_block]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+  place_near $inst $x $y
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set scan_net [port_net "scan_in\[$chain\]"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  place_at_port $in_buffer "scan_in\[$chain\]"
+  [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  set scan_net [new_net "scan_in_buffered_$chain"]
+  [$in_buffer findITerm Y] connect $scan_net
   set elements {}
   set previous ""
   foreach part {config_part order} {
@@ -200,8 +214,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  lassign $previous previous_inst x y
-  place_near $out_buffer $x $y
+  place_at_port $out_buffer "scan_out\[$chain\]"
   [$out_buffer findITerm A] connect $scan_net
   [$out_buffer findITerm Y] connect $out_net
 
@@ -214,8 +227,3 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_file
 
-# input buffers on the scan inputs, now that they have loads
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  insert_buffer -net [get_nets "scan_in\[$chain\]"] -buffer_cell BUFx4_ASAP7_75t_$primary_vt \
-    -buffer_name input_scan_in_$chain
-}
