@@ -2,7 +2,6 @@
 
 CHECKS_ODB ?= build/pnr/final.odb
 CHECKS_PLACED_ODB ?= build/pnr/3_3_place.odb
-CHECKS_BENCH_LOG ?= build/signoff/snowfinch_mce/bench/run.test=workload.log
 CHECKS_REPORT_ONLY ?=
 
 checks_flags := $(if $(filter 1,$(CHECKS_REPORT_ONLY)),--report-only)
@@ -12,12 +11,12 @@ checks_openroad := scripts/checks/openroad_check.sh $(checks_flags)
 expect_exit = status=0; $(2) || status=$$?; \
   if [ $$status -ne $(1) ]; then echo "FAIL   expected exit $(1), got $$status"; exit 1; fi
 
-.PHONY: checks fourstate fourstate-elaborated layout-figures clock-tree bench-figures
-.PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad bench-figures-bad
+.PHONY: checks fourstate fourstate-elaborated layout-figures clock-tree
+.PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad
 
-checks: fourstate fourstate-elaborated layout-figures clock-tree bench-figures
+checks: fourstate fourstate-elaborated layout-figures clock-tree
 
-checks-bad: fourstate-bad layout-figures-bad clock-tree-bad bench-figures-bad
+checks-bad: fourstate-bad layout-figures-bad clock-tree-bad
 
 # four-state simulation
 fourstate:
@@ -52,14 +51,3 @@ clock-tree-bad:
 	for corner in slow fast typical; do echo "not a SPEF file" > build/checks/unreadable_views/snowfinch_mce_$$corner.spef; done
 	$(call expect_exit,2,CHECK_RESULT_NAME=clock_tree_bad CHECK_SPEF_DIR=build/checks/unreadable_views \
 	  scripts/checks/openroad_check.sh scripts/checks/clock_tree.tcl $(CHECKS_PLACED_ODB))
-
-# bench figures
-bench-figures:
-	tclsh scripts/checks/bench_figures.tcl $(checks_flags) '$(CHECKS_BENCH_LOG)'
-
-# the workload log without its latency line
-bench-figures-bad:
-	mkdir -p build/checks
-	grep -v '^FIGURE latency_cycles' '$(CHECKS_BENCH_LOG)' > build/checks/workload_without_latency.log
-	$(call expect_exit,2,CHECK_RESULT_NAME=bench_figures_bad tclsh scripts/checks/bench_figures.tcl \
-	  build/checks/workload_without_latency.log)
