@@ -192,45 +192,24 @@ def run_yosys(script_lines, work, name, timeout):
         raise CannotRun(f'yosys stopped (exit {code}), see {log_path}:\n{tail(log_path)}')
 
 
-# the scan flop's liberty function carries a consensus term that keeps D alive with SE held high,
-# so its model is minimised; the full netlist then reduces to what shift mode can observe
-def build_design(args, masters, work):
+# the scan flop's liberty function carries a consensus term that keeps D in use with SE held high, and
+# with it every functional cone, which Verilator then cannot prune; abc minimises those models first
+def build_models(args, masters, work):
     hand = os.path.join(work, 'cells_latch.sv')
     with open(hand, 'w') as handle:
         handle.write('\n'.join(hand_models(args.platform_dir)))
     stubs, physical = physical_stubs(masters, work)
-    macros = sorted(glob.glob(os.path.join(args.macro_models, '*.sv')))
-    netlist = os.path.abspath(args.netlist)
-    core = os.path.join(HERE, 'scan_shift_core.sv')
-
+    cells = os.path.join(work, 'cells.v')
     script = [f'read_liberty -ignore_miss_func {path}' for path in liberty_files(args.platform_dir)]
     script += ['delete ICG* DLL* DHL*',
                f'read_verilog -sv {hand} {stubs}',
                'proc',
                'opt_clean -purge',
                'abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX SDF*',
-               'opt_clean -purge']
-    if args.full:
-        cells = os.path.join(work, 'cells.v')
-        run_yosys(script + [f'write_verilog -noattr {cells}'], work, 'cells', args.yosys_timeout)
-        return physical, [cells, *macros, netlist, core]
-
-    reduced = os.path.join(work, 'shift_core.v')
-    script += [f'read_verilog -sv {" ".join(macros)} {core}',
-               f'read_verilog {netlist}',
-               'hierarchy -check -top scan_shift_core',
-               'proc',
-               'flatten',
-               'opt -purge',
-               f'tee -q -o {work}/shift_core_stat.txt stat',
-               f'write_verilog -noattr {reduced}']
-    run_yosys(script, work, 'shift_core', args.yosys_timeout)
-    with open(os.path.join(work, 'shift_core_stat.txt')) as handle:
-        counts = {cell: int(count) for count, cell in re.findall(r'^\s*(\d+)\s+(\$\w+)\s*$', handle.read(), re.M)}
-    flops = sum(count for cell, count in counts.items() if 'FF' in cell)
-    latches = sum(count for cell, count in counts.items() if 'LATCH' in cell.upper())
-    log(f'scan sim: shift-mode core keeps {flops} flops, {latches} latches, {sum(counts.values())} cells')
-    return physical, [reduced]
+               'opt_clean -purge',
+               f'write_verilog -noattr {cells}']
+    run_yosys(script, work, 'cells', args.yosys_timeout)
+    return physical, cells
 
 
 # simulation
@@ -298,7 +277,6 @@ def main():
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--margin', type=int, default=256)
     parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('--full', action='store_true', help='simulate every cell, without the shift-mode reduction')
     parser.add_argument('--yosys-timeout', type=int, default=600)
     parser.add_argument('--compile-timeout', type=int, default=900)
     parser.add_argument('--sim-timeout', type=int, default=300)
@@ -318,11 +296,13 @@ def main():
             return FAIL
 
         log(f'scan sim: {len(masters)} instances of {len(set(masters.values()))} cell types')
-        physical, sources = build_design(args, masters, args.work)
+        physical, cells = build_models(args, masters, args.work)
         if physical:
             log(f'scan sim: no function for {", ".join(physical)}, modelled as empty cells')
 
-        sources.append(os.path.join(HERE, 'scan_shift_tb.sv'))
+        macros = sorted(glob.glob(os.path.join(args.macro_models, '*.sv')))
+        sources = [cells, *macros, os.path.abspath(args.netlist), os.path.join(HERE, 'scan_shift_core.sv'),
+                   os.path.join(HERE, 'scan_shift_tb.sv')]
         binary = compile_bench(args, sources, args.work)
         results = simulate(args, binary, chains, args.work)
     except CannotRun as error:
