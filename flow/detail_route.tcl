@@ -1,0 +1,25 @@
+source flow/setup.tcl
+
+read_db $pnr_dir/5_1_grt.odb
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+file delete -force $report_dir/route_drc.rpt
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# the marker count of the last pass
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set report [open $report_dir/route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+puts "route: $violations violations left by the detailed router"
+set summary [open $report_dir/route_summary.txt w]
+puts $summary "violations $violations"
+close $summary
+
+check_antennas -report_file $report_dir/route_antennas.txt
+
+global_connect
+write_db $pnr_dir/5_2_route.odb

@@ -1,0 +1,60 @@
+source flow/setup.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+load_corner_stage $pnr_dir/4_1_cts.odb
+set block [ord::get_db_block]
+
+set summary [open $report_dir/grt_summary.txt w]
+proc note {text} {
+  global summary
+  puts $text
+  puts $summary $text
+}
+
+# M1 carries cell pins only, M8 and M9 are the chip's
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# the placer leaves M3 the busiest layer and M4 nearly empty, so the lower layers give up more of their
+# tracks and the router moves longer nets up, which leaves detailed routing room for pin access
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -congestion_report_file $report_dir/grt_congestion.rpt -congestion_iterations 50 -verbose
+
+estimate_parasitics -global_routing
+note "grt: after global routing"
+report_corner_slack note
+
+# repair only where the routed parasitics open a miss
+if {[sta::worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -repair_tns 100 -max_passes 4
+}
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 5
+}
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ASAP7 has no antenna rules, the call keeps the step for kits that do
+repair_antennas
+
+# moved and new cells routed again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+note "grt: after repair"
+report_corner_slack note
+report_clock_arrivals note
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_electrical.txt
+close $summary
+
+global_connect
+write_db $pnr_dir/5_1_grt.odb

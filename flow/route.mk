@@ -1,0 +1,32 @@
+# clock trees, routing and the finished layout, after placement
+
+CTS_ODB := $(pnr_dir)/4_1_cts.odb
+GRT_ODB := $(pnr_dir)/5_1_grt.odb
+ROUTE_ODB := $(pnr_dir)/5_2_route.odb
+FINAL_ODB := $(pnr_dir)/final.odb
+FINAL_GDS := $(pnr_dir)/final.gds
+
+.PHONY: cts grt route final gds
+
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB) $(pnr_dir)/reports/route_paths.txt
+gds: $(FINAL_GDS)
+
+$(CTS_ODB): $(PLACE_ODB) $(call content,cts,flow/corners.tcl flow/cts.tcl constraints/func.sdc)
+	$(call run_stage,flow/cts.tcl,4_1_cts)
+
+$(GRT_ODB): $(CTS_ODB) $(call content,global_route,flow/corners.tcl flow/global_route.tcl)
+	$(call run_stage,flow/global_route.tcl,5_1_global_route)
+
+$(ROUTE_ODB): $(GRT_ODB) $(call content,detail_route,flow/detail_route.tcl)
+	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
+
+# the database, DEF, netlist and GDS come from one session
+$(FINAL_ODB) $(FINAL_GDS) &: $(ROUTE_ODB) $(call content,finish,flow/corners.tcl flow/finish.tcl)
+	$(call run_stage,flow/finish.tcl,6_finish)
+
+$(pnr_dir)/reports/route_paths.txt: $(FINAL_ODB) $(call content,report_route,flow/report_route.tcl)
+	export FLOW_IMAGE=$(abspath runs/route.png) FLOW_CONGESTION_IMAGE=$(abspath runs/route_congestion.png) \
+	  QT_QPA_PLATFORM=offscreen; $(call run_stage,flow/report_route.tcl,6_report_route)
