@@ -3,9 +3,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/snowfinch_mce.toml
 
-.PHONY: all cases model-test bench mutants ci
+.PHONY: all cases model-test bench mutants ci signoff
 
-all: place
+all: final views
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -20,9 +20,20 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
 
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/scan_sim.mk
+
+# the whole sign-off: layout and views, the sign-off command, then the project's own checks;
+# every part runs even when an earlier one fails, and the target fails if any did
+signoff: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_REPORT_ONLY=1 || status=1; \
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad || status=1; \
+	exit $$status
 
 # continuous integration: function checks, flow through global placement, early sign-off, floorplan rules
 ci: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
 	$(MAKE) flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j 8 --out build/signoff_early

@@ -103,3 +103,6 @@ flow-ci: $(GLOBAL_PLACE_ODB)
 	export FLOW_MODE=shift; $(call run_stage,flow/ci_checks.tcl,ci_checks_shift)
 	CHECK_ODB=$(GLOBAL_PLACE_ODB) $(openroad) scripts/floorplan_check.tcl
 	$(MAKE) --no-print-directory floorplan-check-swapped floorplan-check-broken-chain
+
+include flow/route.mk
+include flow/views.mk
