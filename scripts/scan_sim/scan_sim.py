@@ -9,7 +9,6 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 HERE = os.path.dirname(os.path.abspath(__file__))
-TOP = 'snowfinch_mce'
 CHAINS = 8
 PASS, FAIL, ERROR = 0, 1, 2
 
@@ -17,7 +16,6 @@ PASS, FAIL, ERROR = 0, 1, 2
 FLAVOURS = {'L': 'LVT', 'R': 'RVT', 'SL': 'SLVT'}
 LIBERTY_GROUPS = ['INVBUF', 'SIMPLE', 'AO', 'OA', 'SEQ']
 PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|R|SL)$')
-HAND_MODELLED = re.compile(r'^(ICG|DLL|DHL)\w*_ASAP7_75t_(L|R|SL)$')
 
 INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
 CHAIN_HEADER = re.compile(r'^chain (\d+) (\S+) (\S+) (?:flops (\d+) lockups (\d+)|length (\d+))\s*$')
@@ -233,7 +231,8 @@ def tail(path, lines=30):
 def compile_bench(args, sources, work):
     binary_dir = os.path.join(work, 'obj')
     # dataflow optimisation took most of the conversion time on the full netlist
-    command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-Wno-MULTIDRIVEN', '-fno-dfg',
+    command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style', '-fno-dfg',
+               '--timescale', '1ns/1ps',
                '--top-module', 'scan_shift_tb', '--Mdir', binary_dir, '-o', 'scan_shift_tb',
                '--x-initial', 'unique', '--x-assign', 'unique',
                '-j', str(args.threads), '--build-jobs', str(args.threads),
@@ -313,6 +312,8 @@ def main():
     for problem in problems:
         log(f'scan sim: {problem}')
     failed = bool(problems)
+    listed_wrong = {int(match.group(1)) for match in (re.match(r'chain (\d+)\b', problem) for problem in problems)
+                    if match}
     for chain in chains:
         index = chain['index']
         if index not in results:
@@ -320,6 +321,8 @@ def main():
             failed = True
             continue
         detail, verdict = results[index]
+        if index in listed_wrong:
+            detail, verdict = detail + ', chain list inconsistent', 'FAIL'
         log(f'chain {index}: {detail} {verdict}')
         failed |= verdict != 'PASS'
     log('SCAN SIM FAIL' if failed else 'SCAN SIM PASS')
