@@ -39,6 +39,11 @@ if {[sta::worst_slack -min] < 0} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# hold buffers lengthen some setup paths that share their endpoints, so setup is repaired once more
+if {[sta::worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -max_passes 4
+}
+
 # ASAP7 has no antenna rules, the call keeps the step for kits that do
 repair_antennas
 
