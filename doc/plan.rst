@@ -10,7 +10,7 @@ combiner applies to every later block. The slice is the flat hard macro
 ``snowfinch_mce`` in ASAP7, closed at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
 The ports, packets and registers are specified in the Snowfinch-MCE interface
-specification (``doc/interface.rst``). This document covers the units, their pipelines
+specification. This document covers the units, their pipelines
 and memories, the arithmetic, the floorplan and the clocking.
 
 Block diagram
