@@ -3,14 +3,16 @@
 CTS_ODB := $(pnr_dir)/4_1_cts.odb
 GRT_ODB := $(pnr_dir)/5_1_grt.odb
 ROUTE_ODB := $(pnr_dir)/5_2_route.odb
+ECO_ODB := $(pnr_dir)/5_3_eco.odb
 FINAL_ODB := $(pnr_dir)/final.odb
 FINAL_GDS := $(pnr_dir)/final.gds
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB) $(pnr_dir)/reports/route_paths.txt
 gds: $(FINAL_GDS)
 
@@ -23,8 +25,12 @@ $(GRT_ODB): $(CTS_ODB) $(call content,global_route,flow/corners.tcl flow/global_
 $(ROUTE_ODB): $(GRT_ODB) $(call content,detail_route,flow/detail_route.tcl)
 	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
 
+# the last timing misses, mended on the routed database
+$(ECO_ODB): $(ROUTE_ODB) $(call content,eco,flow/corners.tcl flow/eco.tcl constraints/func.sdc)
+	$(call run_stage,flow/eco.tcl,5_3_eco)
+
 # the database, DEF, netlist and GDS come from one session
-$(FINAL_ODB) $(FINAL_GDS) &: $(ROUTE_ODB) $(call content,finish,flow/corners.tcl flow/finish.tcl)
+$(FINAL_ODB) $(FINAL_GDS) &: $(ECO_ODB) $(call content,finish,flow/corners.tcl flow/finish.tcl)
 	$(call run_stage,flow/finish.tcl,6_finish)
 
 $(pnr_dir)/reports/route_paths.txt: $(FINAL_ODB) $(call content,report_route,flow/report_route.tcl)
