@@ -154,7 +154,7 @@ foreach path_end [failing_endpoints slow max] {
   if {![llength $cell] || ![llength [get_cells -quiet -of_objects [get_property $path_end startpoint]]]} {
     continue
   }
-  set inst [$block findInst [get_full_name $cell]]
+  set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] || [clock_iterm $inst] eq "NULL"} {
     continue
   }
@@ -164,11 +164,13 @@ foreach path_end [failing_endpoints slow max] {
 set skew_count 0
 foreach leaf [lsort [array names skew_loads]] {
   set flops {}
+  set endpoints {}
   foreach entry $skew_loads($leaf) {
     lassign $entry inst pin
     set need [expr {$skew_margin - [get_property $pin slack_max]}]
     if {[launch_slack [list $inst]] > $need + $skew_margin && [get_property $pin slack_min] > $need + $skew_margin} {
       lappend flops $inst
+      lappend endpoints $pin
     }
   }
   set flops [lsort -unique $flops]
@@ -191,14 +193,16 @@ foreach leaf [lsort [array names skew_loads]] {
   set arrival [get_property [lindex $pins 0] arrival_max_rise]
   set before [capture_slack $flops]
 
-  # a buffer at a time until the worst flop passes; one that fails the launched paths is taken out again
+  # a buffer at a time until the worst flop passes; one that fails the launched paths or the hold
+  # check at the endpoint is taken out again
   set added 0
   while {$added < $skew_limit} {
     set source [[lindex $clock_iterms 0] getNet]
     insert_buffer -buffer_cell $skew_buffer -load_pins $pins -location $location -buffer_name eco_skew_$skew_count \
       -net_name eco_skew_clk_$skew_count
     incr skew_count
-    if {[launch_slack $flops] < $skew_margin} {
+    set hold [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_min}]]
+    if {[launch_slack $flops] < $skew_margin || $hold < $skew_margin} {
       set buffer [net_driver [[lindex $clock_iterms 0] getNet]]
       set buffered [[lindex $clock_iterms 0] getNet]
       foreach iterm $clock_iterms {
@@ -215,7 +219,7 @@ foreach leaf [lsort [array names skew_loads]] {
     }
   }
   if {!$added} {
-    note "eco: no skew on $leaf, one buffer already fails the launched paths"
+    note "eco: no skew on $leaf, one buffer already fails the launched paths or hold"
     continue
   }
   note [format "eco: %d flops on %s delayed by %.1f ps with %d %s, capture slack %.1f -> %.1f ps, launch slack %.1f ps" \
