@@ -399,10 +399,13 @@ The macro is a rectangle 1.6 times as tall as wide, sized for 50% starting utili
 cells and macros. ``flow/floorplan.tcl`` derives it from the synthesized netlist: with A the
 cell and macro area, the core (w - 2m) x (1.6 w - 2m) with a margin m of 1.08 um must hold
 A / 0.5, and the die width w is rounded up to a 1.35 um step, which puts both edges on the
-site and row grids. The synthesis of run ``place_04`` gave 15,582 um2 of cells (after
-synthesis buffers are removed) and 3,335 um2 of macros, so the core must hold 37,834 um2,
-and the die is 156.60 x 250.56 um with a core of 154.44 x 248.40 um (49.3%). The outline is recomputed from each synthesis until RTL
-freeze.
+site and row grids.
+
+The RTL is frozen at commit 13362f4, and the outline with it. Its synthesis gives 14,929 um2 of
+cells (after synthesis buffers are removed) and 3,335 um2 of macros, so the core must hold
+36,528 um2. The die is 153.90 x 246.24 um, and the core 151.74 x 244.08 um (49.3% at the
+start). Scan, the clock trees and repair then raise the utilization, which the run records
+give for each stage.
 
 The floorplan follows the data flow from the west edge, where the FFT and IFFT column abuts.
 
@@ -620,8 +623,35 @@ by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k =
      - ``det_r`` is read only at feed + 12, and the early load at feed + 11 takes the same
        bin's values, because one engine's feeds are always 8 edges apart.
 
-Coverage over all runs is 98.8% of lines and 97.7% of branches (``signoff run --only
-coverage`` on the re-pipelined RTL). The branches not reached are the saturation of a + f at
+Coverage over all runs is 98.8% of lines and 97.6% of branches (``signoff run --only
+coverage`` on the frozen RTL, 13362f4), and CI runs the same check. No code is excluded. The branches not reached are the saturation of a + f at
 65535 in the engine, an eD of exactly 1, the low and high clamps of the weight shift, two
 arms of the pilot capture's state decode, and the ``test_mode`` bypass of the reset
 synchronizers, which the functional bench holds low.
+
+Four-state simulation. ``tb/fourstate`` holds both resets, releases them and runs idle
+cycles, configuration words, a pilot pair and data blocks in Icarus Verilog, and fails if a
+control output (``ifft_valid``, ``ifft_block_start``, ``ifft_pilot``, ``scan_out``,
+``cfg_ready``, ``cfg_rsp_valid``) is unknown after reset. Icarus 13.0 cannot elaborate three
+units as written (a loop variable that indexes a packed multi-dimensional array ahead of a
+further select, in ``mce_combiner``, ``mce_smoothing`` and ``mce_engine``), so the run on the
+RTL fails to compile. The same bench passes on the processes Yosys reads from the RTL. That
+form turns every ``if`` into a multiplexer, which is more pessimistic about unknown selects
+than the RTL.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 13362f4. Every later change needs a reason from a report, a review
+row or a failing test, named in its commit. Two such reasons stand open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - reason
+   * - ``mce_engine``, the clamp t = max(0, trace)
+     - A 27-bit carry-propagate add and its sign fan out to the 27 ``t_value`` flops in one
+       stage, which misses setup by 92 ps after placement (run ``place_08_scan``).
+   * - ``mce_combiner``, ``mce_smoothing``, ``mce_engine``
+     - The four-state run cannot compile them in Icarus 13.0.
