@@ -623,11 +623,12 @@ by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k =
      - ``det_r`` is read only at feed + 12, and the early load at feed + 11 takes the same
        bin's values, because one engine's feeds are always 8 edges apart.
 
-Coverage over all runs is 98.8% of lines and 97.6% of branches (``signoff run --only
-coverage`` on the frozen RTL, 13362f4), and CI runs the same check. No code is excluded. The branches not reached are the saturation of a + f at
-65535 in the engine, an eD of exactly 1, the low and high clamps of the weight shift, two
-arms of the pilot capture's state decode, and the ``test_mode`` bypass of the reset
-synchronizers, which the functional bench holds low.
+Coverage over all runs is 98.2% of lines and 96.9% of branches (``signoff run --only
+coverage`` on the frozen RTL, 13362f4), and CI runs the same check. No code is excluded. The
+branches not reached are the saturation of a + f at 65535 in the engine, an eD of exactly 1,
+the low and high clamps of the weight shift, two arms of the pilot capture's state decode, the
+saturation of the smoothed sample in ``mce_smoothing``, and the ``test_mode`` bypass of the
+reset synchronizers, which the functional bench holds low.
 
 Four-state simulation. ``tb/fourstate`` holds both resets, releases them and runs idle
 cycles, configuration words, a pilot pair and data blocks in Icarus Verilog, and fails if a
