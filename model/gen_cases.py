@@ -851,13 +851,16 @@ def arith_limits():
     channel = Channel(case.rng, noise=0, matrices=[[[complex(v) for v in row] for row in m] for m in matrices])
     case.data(channel, 12)
 
-    # bin 20 follows the raw estimates that drive det(R) below zero at the fifth pair
+    # bin 20 follows the raw estimates that drive det(R) below zero at the fifth pair. Bin 22, on
+    # the same engine, takes them with row 2 turned by a quarter, so that its r12 is -100j there:
+    # the carry-save bits of a negative Im r12 then reach bit 32 of |r12|^2.
     steps = [0, (6, 8, 6, 8), (5, 7, 6, 8), (5, 7, 6, 8), (5, 7, 6, 8), (0, 0, 0, 0)]
     base = [[complex(20, 10), complex(-30, 5)], [complex(10, -25), complex(35, 0)]]
     for index in range(6):
         step = steps[index] if index else (0, 0, 0, 0)
         base = [[base[0][0] + step[0], base[0][1] + step[1]], [base[1][0] + step[2], base[1][1] + step[3]]]
         channel.matrices[20] = base
+        channel.matrices[22] = [base[0], [1j * value for value in base[1]]]
         case.pair(channel)
         case.data(channel, 14, full_scale=True) if index % 2 else case.data(channel, 14)
 
@@ -890,6 +893,10 @@ def arith_limits():
     r, stages = detail[3], detail[4]
     if r != (97, 100, (100, 0)) or stages['q'] > 0 or stages['b'] != (0, 0):
         raise ValueError(f'arith_limits: bin 20 at the fifth pair has R {r} q {stages["q"]}')
+    detail = {entry[0]: entry for entry in refreshes[4][4]}[22]
+    r, stages = detail[3], detail[4]
+    if r != (97, 100, (0, -100)) or stages['q'] > 0 or stages['b'] != (0, 0):
+        raise ValueError(f'arith_limits: bin 22 at the fifth pair has R {r} q {stages["q"]}')
     saturated = sum(1 for _, _, word in case.outputs.values() for lane in model.word_lanes(word)
                     if lane in (127, -128))
     if saturated < 100:
