@@ -595,7 +595,9 @@ control logic. The last run (``signoff run --only mutants``, default draw) caugh
 and 16 of 20. Every survivor was examined, and those that a better test could kill were killed
 by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k = 15 in
 ``restart_k``, status reads during a core reset, and more than 2^11 windows in
-``cfg_packets``). The six left cannot change an output:
+``cfg_packets``). A later run, with a bin in ``arith_limits`` whose q is not positive and
+whose Im r12 is negative, caught 29 of 30 and 16 of 20, and its five survivors cannot change
+an output:
 
 .. list-table::
    :header-rows: 1
@@ -605,10 +607,9 @@ by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k =
    * - estimation clock gate enable without ``core_reset``
      - The smoothing stage flags and ``feed_valid`` are non-zero only during a refresh. At the
        first reset edge in a refresh ``refresh_active`` is still high, so the gated clock
-       ticks and clears them. Outside a refresh they are already zero.
-   * - engine ``sigma_high[45]`` stuck at 0
-     - The bit can never be set: ``gd_sum`` has 47 bits and is shifted by at most 18, and t
-       is below 2^27, so ``sigma_high`` stays below 2^44.
+       ticks and clears them. Outside a refresh they are already zero. This assumes that they
+       start at zero, since a power-up state with flags set and ``refresh_cycle`` at zero would
+       keep them through the first reset.
    * - smoothing settings loaded in every refresh cycle
      - ``pair_count`` and ``active_k`` change only at a refresh start, a restart or an X
        window, and none of these can happen during a refresh, because the lock lasts until
@@ -616,12 +617,17 @@ by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k =
    * - estimator Y reads past refresh cycle 256
      - The extra pilot reads change only the read data and symbol registers, which the
        estimator no longer loads into its columns after cycle 255.
-   * - pilot write enable stuck at 1
-     - While idle the held word is written again to its own row, and a word left from a
-       reset is overwritten by the next X or Y capture before any refresh reads it.
-   * - engine ``det_r`` loaded one edge early
-     - ``det_r`` is read only at feed + 12, and the early load at feed + 11 takes the same
-       bin's values, because one engine's feeds are always 8 edges apart.
+   * - engine ``sigma_length`` loaded at every engine edge
+     - ``sigma_length`` is read only at feed + 22 and feed + 23. The extra load at feed + 22
+       takes the same count, because ``sigma_high`` and ``gd_low`` last change at feed + 20,
+       and the engine's next bin, fed 8 edges later at the earliest, loads ``gd_low`` at this
+       bin's feed + 23. A core reset in between drops the bin. Every later load is replaced
+       at the next bin's feed + 21, before that bin reads it.
+   * - pilot write enable high in every cycle out of core reset
+     - The held word is written again to its own row in every cycle. It was already written,
+       except where a core reset fell between its capture and its write, and such a word is
+       overwritten before any refresh reads it, because a refresh follows a complete X and Y
+       block, whose 64 words rewrite every row.
 
 Coverage over all runs is 98.2% of lines and 96.9% of branches (``signoff run --only
 coverage`` on the frozen RTL, 13362f4), and CI runs the same check. No code is excluded. The
