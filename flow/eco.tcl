@@ -146,7 +146,7 @@ proc capture_slack {flops} {
 
 set skew_buffer BUFx2_ASAP7_75t_$primary_vt
 set skew_margin 5.0
-set skew_limit 3
+set skew_limit 6
 array set skew_loads {}
 foreach path_end [failing_endpoints slow max] {
   set pin [get_property $path_end endpoint]
