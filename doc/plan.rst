@@ -591,13 +591,12 @@ both X windows differs between the two banks and is checked bit-exactly, so the 
 shown from the ports to complete by t0 + 310 and not by t0 + 309.
 
 Mutants and coverage. The bars are 26 of 30 mutants caught over all modules and 14 of 20 in
-control logic. The last run (``signoff run --only mutants``, default draw) caught 28 of 30
-and 16 of 20. Every survivor was examined, and those that a better test could kill were killed
-by new stimulus (the output scale sweep with exact ties in ``arith_limits``, k = 15 in
-``restart_k``, status reads during a core reset, and more than 2^11 windows in
-``cfg_packets``). A later run, with a bin in ``arith_limits`` whose q is not positive and
-whose Im r12 is negative, caught 29 of 30 and 16 of 20, and its five survivors cannot change
-an output:
+control logic. Every survivor of earlier runs was examined, and those that a better test could
+kill were killed by new stimulus (the output scale sweep with exact ties in ``arith_limits``,
+k = 15 in ``restart_k``, status reads during a core reset, more than 2^11 windows in
+``cfg_packets``, and a bin in ``arith_limits`` whose q is not positive and whose Im r12 is
+negative). The last run on the frozen RTL (``signoff run --only mutants``, default draw)
+caught 29 of 30 and 16 of 20, and its five survivors cannot change an output:
 
 .. list-table::
    :header-rows: 1
