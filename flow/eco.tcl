@@ -91,7 +91,10 @@ set start_buffers [count_buffers]
 
 global_route -start_incremental
 
-repair_timing -setup -repair_tns 100 -max_passes 4
+# sizing and pin swaps only: the global router's routes, read back from the guides, don't always reach
+# the pins, so removing a buffer, which merges two routes, stops the repair with GRT-0703
+set setup_moves {-skip_buffering -skip_buffer_removal}
+repair_timing -setup -repair_tns 100 -max_passes 4 {*}$setup_moves
 set setup_buffers [expr {[count_buffers] - $start_buffers}]
 note "eco: after setup repair"
 report_corner_slack note
@@ -150,11 +153,10 @@ set skew_limit 6
 array set skew_loads {}
 foreach path_end [failing_endpoints slow max] {
   set pin [get_property $path_end endpoint]
-  set cell [get_cells -quiet -of_objects $pin]
-  if {![llength $cell] || ![llength [get_cells -quiet -of_objects [get_property $path_end startpoint]]]} {
+  if {[$pin is_top_level_port] || [[get_property $path_end startpoint] is_top_level_port]} {
     continue
   }
-  set inst [sta::sta_to_db_inst $cell]
+  set inst [sta::sta_to_db_inst [$pin instance]]
   if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] || [clock_iterm $inst] eq "NULL"} {
     continue
   }
@@ -239,7 +241,7 @@ set_case_analysis 0 [get_ports scan_en]
 set hold_buffers [expr {[count_buffers] - $start_buffers - $setup_buffers - $skew_buffers}]
 
 if {[sta::worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -max_passes 4
+  repair_timing -setup -max_passes 4 {*}$setup_moves
 }
 note "eco: buffers added: setup $setup_buffers, skew $skew_buffers, hold $hold_buffers, total [expr {[count_buffers] - $start_buffers}]"
 
