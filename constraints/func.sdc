@@ -47,9 +47,12 @@ set_output_delay {*}$config_edge -max 1800 $config_outputs
 set_output_delay {*}$config_edge -min 0 $config_outputs
 
 # test ports
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_edge -max 2000 $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
+# chain 7 starts on cfg_clk flops
+set_input_delay {*}$config_edge -max 2000 [get_ports scan_in[7]]
+set_input_delay {*}$config_edge -min 0 [get_ports scan_in[7]]
 set_output_delay {*}$core_edge -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out[*]]
 # scan_in reaches only the flops' scan inputs, which scan_en deselects in functional mode, so no data takes these paths
