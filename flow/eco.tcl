@@ -100,7 +100,8 @@ note "eco: after setup repair"
 report_corner_slack note
 
 # useful skew: a capturing flop whose setup miss sizing cannot close gets its clock delayed by buffers on
-# its clock pin, as long as the paths it launches and the hold check at its input can give up that delay
+# its clock pin, as far as the paths it launches and the hold check at its input can give up that delay;
+# the new clock nets carry no parasitics yet, hence the margin
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -148,7 +149,7 @@ proc capture_slack {flops} {
 }
 
 set skew_buffer BUFx2_ASAP7_75t_$primary_vt
-set skew_margin 5.0
+set skew_margin 10.0
 set skew_limit 6
 array set skew_loads {}
 foreach path_end [failing_endpoints slow max] {
@@ -169,8 +170,7 @@ foreach leaf [lsort [array names skew_loads]] {
   set endpoints {}
   foreach entry $skew_loads($leaf) {
     lassign $entry inst pin
-    set need [expr {$skew_margin - [get_property $pin slack_max]}]
-    if {[launch_slack [list $inst]] > $need + $skew_margin && [get_property $pin slack_min] > $need + $skew_margin} {
+    if {[launch_slack [list $inst]] > $skew_margin && [get_property $pin slack_min] > $skew_margin} {
       lappend flops $inst
       lappend endpoints $pin
     }
