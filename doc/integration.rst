@@ -1,0 +1,85 @@
+Snowfinch-MCE integration notes
+===============================
+
+``snowfinch_mce`` is one flat ASAP7 hard macro with eight SRAM macros inside. It abuts the FFT
+and IFFT column on its west edge and takes its configuration stream on the north edge. The
+ports and their protocols are specified in the Snowfinch-MCE interface specification, and the
+floorplan and clocking in the Snowfinch-MCE design plan.
+
+Views
+-----
+
+``make views`` writes the hand-off views into the flow's build folder (``pnr/views``) from the
+routed database. Every view comes from the committed scripts; none is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``snowfinch_mce.gds``
+     - layout, streamed with the kit's layer map; the SRAM cells are empty, because the kit's
+       SRAM abstracts have no layout
+   * - ``snowfinch_mce.lef``
+     - abstract, with VDD and VSS as M7 pins
+   * - ``snowfinch_mce_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing models at SS, FF and TT, each written in a session of its own with the clock tree
+       propagated, from the functional constraints without input drivers
+   * - ``snowfinch_mce_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - parasitics; the kit's extraction rules hold one model, so the three files are one
+       extraction
+   * - ``snowfinch_mce.v``
+     - netlist without taps and fill, for integration
+   * - ``snowfinch_mce_physical.v``
+     - netlist of every cell with its supply connections
+   * - ``snowfinch_mce_func.sdc``, ``_shift.sdc``
+     - constraints of both modes as read after the clock tree
+   * - ``snowfinch_mce_pins.csv``
+     - every signal pin with its edge, layer, centre and width, in order along each edge
+
+The SRAM macros have a typical view only, which each timing model uses at its own corner. The
+timing models list VDD and VSS as inputs without arcs.
+
+Outline and pins
+----------------
+
+The die is 153.90 um wide and 246.24 um tall, with the origin at its south-west corner. The 134
+data pins are on M4 along the west edge, the 68 configuration pins on M5 along the north edge,
+and the 22 clock, reset and test pins on M5 along the south edge. The east edge has no pins.
+Signals route on M1 to M7 and nothing of the block is above M7, so M8 and M9 are free for the
+chip.
+
+Power
+-----
+
+VDD and VSS are vertical M7 straps 0.544 um wide, one pair every 10.8 um over the whole core.
+The chip's grid is expected to cross them with horizontal M8 straps. Sign-off feeds the block
+where M8 straps at a pitch of 21.6 um for each net cross the M7 straps of that net: VDD straps
+centred at y = 5.4 + 21.6 n um and VSS straps at y = 16.2 + 21.6 n um. The feed points are
+written by ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``. A chip grid of
+another pitch needs those points written again and the drop measured again.
+
+The static drop inside the block, at the workload's power and fed at these points, has not
+been measured yet. The specification's 3% per rail covers the block's own drop; the chip's
+share above M7 comes on top.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
+The timing models carry the insertion delay, so the chip's tree balances to the latency they give.
+
+After global routing (run ``grt_01``, estimated parasitics) ``clk`` reaches its 14,238 sinks
+between 432 and 565 ps at SS (mean 476 ps) and between 265 and 363 ps at FF (mean 295 ps), and
+``cfg_clk`` its 677 sinks between 368 and 430 ps at SS (mean 406 ps). The port registers are
+timed against the mean arrival of their clock, so the port budgets of the interface
+specification count from the clock pin plus that mean.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold 1,862 flops each on
+``clk``; chain 7 holds the 674 ``cfg_clk`` flops, a lockup latch and 1,187 ``clk`` flops. Every
+flop inverts along its chain. In shift mode ``test_mode`` and ``scan_en`` are high and both clocks
+run at 10 ns; ``rst_n`` and ``cfg_rst_n`` then act directly and must be held high. In functional
+use both controls are low and ``scan_out`` carries no meaning.
