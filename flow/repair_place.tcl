@@ -13,7 +13,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_tns -digits 1
-repair_timing -setup -repair_tns 100 -max_passes 4
+# worst path only: with -repair_tns 100 the repair traded the worst path (-57.6 to -91.7 ps) for TNS
+repair_timing -setup -repair_tns 0 -max_passes 10
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
