@@ -10,3 +10,4 @@ place_08_scan,detailed placement,-91.6,-2012.4,19.9,not run,not routed,17206.7,1
 cts_01_scan,clock tree,-96.5,-2207.1,8.8,not run,not routed,not recorded,142964,153.90x246.24,cts_01.rst
 grt_01,global route,-121.2,-3052.5,5.0,0,not routed,not recorded,not recorded,153.90x246.24,grt_01.rst
 place_09_scan_repair,detailed placement,-27.5,-434.6,19.9,not run,not routed,17193.3,127578,153.90x246.24,place_09_scan_repair.rst
+route_01,detailed routing (stopped),not routed,not routed,not routed,0,6885 at pass 1 (partial),not recorded,not recorded,153.90x246.24,route_01.rst

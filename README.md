@@ -9,37 +9,51 @@ weights within 310 cycles of the last pilot bin. The slice is the flat hard macr
 `snowfinch_mce` in ASAP7 with eight SRAM macros, for a core clock of 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C, and a 250 MHz configuration clock.
 
-![placement density of run place_06](runs/place.png)
+![placement density of run place_09_scan_repair](runs/place.png)
 
-The specification is in `doc/plan.rst` (units, arithmetic, floorplan and clocking) and
-`doc/interface.rst` (ports, packets, registers, resets), and the review of the plan in
-`doc/design_review.rst`. Runs and their records are in `runs/`.
+The design plan (the specification, with the floorplan and clocking), the interface
+specification, the integration notes and the design review are in `doc/`. Runs and their
+records are in `runs/`.
+
+## Status
+
+The slice is **not signed off**. The RTL is frozen (commit 13362f4). The flow has taken it
+through scan insertion, placement, clock trees and global routing. Detailed routing was
+started on the first global route and stopped after its second pass (`runs/route_01.rst`), so
+there is no routed database, GDS or hand-off view yet, and the full `signoff run` has not been
+made. The layout checks of the sign-off
+command therefore have no figure. Setup at SS misses by about 120 ps after global routing,
+mostly from clock skew between the register file's and the engines' clock branches
+(`runs/grt_01.rst`). After placement with ideal clocks it misses by 27.5 ps, inside the aim of
+-47 ps for that stage, on a carry chain in the engines (`runs/place_09_scan_repair.rst`).
 
 ## Targets and results
 
-The slice is **not signed off**. It has been taken through synthesis and placement only.
-Scan stitching, clock trees, routing, GDS, the hand-off views and the full `signoff` run are
-not done, so no target that needs them has a figure yet.
-
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 2 bins per cycle | 2.000 | bench `workload`, 1bbf3d6 |
-| data latency | at most 392 cycles | 390 | bench `workload`, 1bbf3d6 |
-| new weights live | at most 320 cycles after the last pilot bin | 310 | bench `workload` probe pairs, 1bbf3d6 |
+| throughput | 2 bins per cycle | 2.000 | bench `workload`, 13362f4 |
+| data latency | at most 392 cycles | 390 | bench `workload`, 13362f4 |
+| new weights live | at most 320 cycles after the last pilot bin | 310 | bench `workload` probe pairs, 13362f4 |
 | bit-exact against the reference model | every bench run | 11 of 11 runs | `signoff run --only design,bench` |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff run --only mutants`, da84200 |
-| coverage | 90% of lines and branches | 98.8% lines, 97.7% branches | `signoff run --only coverage`, 41723b2 |
-| core clock, placed, SS, func, ideal clocks | setup WNS no worse than -47 ps at this stage | -20.7 ps (TNS -161 ps) | `place_06`, flow eb9f89f, RTL 13362f4 |
-| hold, placed, ideal clocks | met | +11.8 ps | `place_06` |
-| slew, capacitance and fanout, placed | none | 0 violations | `place_06` |
-| SLVT share | at most 25% of cells | 10.0% | `place_06` |
-| outline | aspect 1.6, 50% starting utilization | 153.90 x 246.24 um | `place_06` |
-| west pin order, sides, layers, keep-outs | as specified | all pass | floorplan check, `place_06` and CI |
-| global route overflow | none | 0 (20.4% of resources) | `place_06` |
-| placed cells | about 50,000 (estimate) | 128,789 | `place_06` |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `signoff run --only mutants`, a742ef5 |
+| coverage | 90% of lines and branches | 98.2% lines, 96.9% branches | `signoff run --only coverage`, 13362f4 |
+| synthesized cells | at most 150,000 | 118,940 | `signoff run --only size` |
+| core clock, placed with scan, SS, func, ideal clocks | setup WNS no worse than -47 ps | -27.5 ps (TNS -435 ps) | `place_09_scan_repair`, flow a6344f6 |
+| setup after clock trees, SS | met | -96.5 ps (TNS -2,207 ps) | `cts_01_scan` (from `place_08_scan`), flow 470bc7d |
+| setup after global routing, SS | met | -121.2 ps (TNS -3,053 ps) | `grt_01`, flow 0bb7cd8 |
+| hold after global routing, SS and FF | met | +12.3 ps, +5.0 ps | `grt_01` |
+| clock arrival spread, `clk` at SS | not specified | 132.8 ps (mean insertion 476 ps) | `grt_01` |
+| global route overflow | none | 0 (25.0% of resources) | `grt_01` |
+| SLVT share | at most 25% of cells | 9.2% | `place_09_scan_repair` |
+| outline | aspect 1.6, 50% starting utilization | 153.90 x 246.24 um, 49.3% | frozen RTL |
+| west pin order, sides, layers, keep-outs, scan chains | as specified | all pass | floorplan check, `place_09_scan_repair` and CI |
+| scan chains | 8, near-equal, lockup at a domain change | 7 x 1,862 and 1,861 flops, one lockup | floorplan check and scan shift simulation on `place_08_scan` |
+| placed cells | about 50,000 (estimate) | 127,578 (142,964 after the clock trees of `cts_01_scan`) | `place_09_scan_repair` |
+| four-state simulation, no unknown control output after reset | pass | RTL does not compile in Icarus 13.0; passes on the Yosys form | `make fourstate`, `make fourstate-elaborated` |
+| detailed routing, GDS, views, IR drop, DRC, LVS | clean | not reached | |
 | signoff, every check | SIGNOFF PASS | not run | |
 
-The placed cell count is about 2.6 times the estimate; `doc/plan.rst` ("Size and engine count")
+The placed cell count is about 2.6 times the estimate; the plan ("Size and engine count")
 explains why. The refresh length of 310 cycles is the design's fixed count, under the limit
 of 320.
 
@@ -55,14 +69,18 @@ sign-off; only its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flo
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench` | lock, design and bench checks of `signoff` |
 | `make mutants` | the mutant check of `signoff` |
-| `make place` | synthesis, floorplan, grid and placement, with reports, the picture and the floorplan check |
+| `make place` | synthesis, floorplan, grid, scan, placement, reports and the floorplan check |
+| `make final` | clock trees, global and detailed routing, fill, the final database and GDS |
+| `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin list) |
+| `make signoff` | all of the above, the full `signoff run`, the project's own checks and the scan shift simulation |
 | `make ci` | what continuous integration runs |
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`: the model
-checks, `signoff run signoff/snowfinch_mce.toml --only lock,design,bench,mutants`, the flow
-through global placement with its constraint, supply and macro checks in both modes, the
-floorplan check and its run on a database with two west pins swapped (which must fail), and
-`signoff run --early` on the placed database.
+checks, `signoff run signoff/snowfinch_mce.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement with scan stitched and its constraint, supply and macro
+checks in both modes, the floorplan check and its runs on a database with two west pins
+swapped and on one with a scan chain cut (both must fail), and `signoff run --early` on the
+placed database.
 
 `build/` holds every result and is not committed. It can be a link to a folder elsewhere. A
 flow stage reruns when the content of its sources and scripts changes.
