@@ -27,3 +27,9 @@ and 1,861 in chain 7).
 
 The clock-tree and routing runs ``cts_01_scan`` and ``grt_01`` were made from ``place_08_scan``, before this
 change, and were not repeated on this placement.
+
+Two sign-off checks that read only the netlist were run on this database, through a scratch copy of the sign-off
+configuration whose ``files.odb`` names it: ``crossings`` passed 6 of 6 items (the synchroniser, qualified and reset
+entries in the configuration) and ``structure`` 7 of 7 (one listed latch, the scan lockup). The scan shift simulation
+(``make scan-sim`` on a netlist written from this database) measured every chain at its listed length and
+inversion: 1,862 flops in chains 0 to 6 and 1,861 in chain 7, SCAN SIM PASS.
