@@ -47,7 +47,8 @@ mostly from clock skew between the register file's and the engines' clock branch
 | SLVT share | at most 25% of cells | 9.2% | `place_09_scan_repair` |
 | outline | aspect 1.6, 50% starting utilization | 153.90 x 246.24 um, 49.3% | frozen RTL |
 | west pin order, sides, layers, keep-outs, scan chains | as specified | all pass | floorplan check, `place_09_scan_repair` and CI |
-| scan chains | 8, near-equal, lockup at a domain change | 7 x 1,862 and 1,861 flops, one lockup | floorplan check and scan shift simulation on `place_08_scan` |
+| scan chains | 8, near-equal, lockup at a domain change | 7 x 1,862 and 1,861 flops, one lockup | floorplan check and scan shift simulation on `place_09_scan_repair` |
+| clock-domain crossings and netlist structure | every crossing listed with its scheme | pass (6 of 6, 7 of 7) | `signoff --only crossings,structure` on `place_09_scan_repair` |
 | placed cells | about 50,000 (estimate) | 127,578 (142,964 after the clock trees of `cts_01_scan`) | `place_09_scan_repair` |
 | four-state simulation, no unknown control output after reset | pass | RTL does not compile in Icarus 13.0; passes on the Yosys form | `make fourstate`, `make fourstate-elaborated` |
 | detailed routing, GDS, views, IR drop, DRC, LVS | clean | not reached | |
