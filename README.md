@@ -24,7 +24,7 @@ there is no routed database, GDS or hand-off view yet, and the full `signoff run
 made. The layout checks of the sign-off
 command therefore have no figure. Setup at SS misses by about 120 ps after global routing,
 mostly from clock skew between the register file's and the engines' clock branches
-(run `grt_01`). After placement with ideal clocks it misses by 27.5 ps, inside the aim of
+(runs `grt_01` and `grt_02`). After placement with ideal clocks it misses by 27.5 ps, inside the aim of
 -47 ps for that stage, on a carry chain in the engines (run `place_09_scan_repair`).
 
 ## Targets and results
@@ -40,10 +40,10 @@ mostly from clock skew between the register file's and the engines' clock branch
 | synthesized cells | at most 150,000 | 118,940 | `signoff run --only size` |
 | core clock, placed with scan, SS, func, ideal clocks | setup WNS no worse than -47 ps | -27.5 ps (TNS -435 ps) | `place_09_scan_repair`, flow a6344f6 |
 | setup after clock trees, SS | met | -96.5 ps (TNS -2,207 ps) | `cts_01_scan` (from `place_08_scan`), flow 470bc7d |
-| setup after global routing, SS | met | -121.2 ps (TNS -3,053 ps) | `grt_01`, flow 0bb7cd8 |
-| hold after global routing, SS and FF | met | +12.3 ps, +5.0 ps | `grt_01` |
-| clock arrival spread, `clk` at SS | not specified | 132.8 ps (mean insertion 476 ps) | `grt_01` |
-| global route overflow | none | 0 (25.0% of resources) | `grt_01` |
+| setup after global routing, SS | met | -119.9 ps (TNS -4,218 ps) | `grt_02` (from `place_09_scan_repair`), flow a6344f6 |
+| hold after global routing, SS and FF | met | +17.4 ps, +5.0 ps | `grt_02` |
+| clock arrival spread, `clk` at SS | not specified | 130.6 ps (mean insertion 477 ps) | `grt_02` |
+| global route overflow | none | 0 (25.0% of resources) | `grt_02` |
 | SLVT share | at most 25% of cells | 9.2% | `place_09_scan_repair` |
 | outline | aspect 1.6, 50% starting utilization | 153.90 x 246.24 um, 49.3% | frozen RTL |
 | west pin order, sides, layers, keep-outs, scan chains | as specified | all pass | floorplan check, `place_09_scan_repair` and CI |
