@@ -20,12 +20,14 @@ records are in `runs/`.
 The slice is **not signed off**. The RTL is frozen (commit 13362f4). The flow has taken it
 through scan insertion, placement, clock trees and global routing. Detailed routing was
 started on the first global route and stopped after its second pass (run `route_01`), so
-there is no routed database, GDS or hand-off view yet, and the full `signoff run` has not been
-made. The layout checks of the sign-off
-command therefore have no figure. Setup at SS misses by about 120 ps after global routing,
-mostly from clock skew between the register file's and the engines' clock branches
-(runs `grt_01` and `grt_02`). After placement with ideal clocks it misses by 27.5 ps, inside the aim of
--47 ps for that stage, on a carry chain in the engines (run `place_09_scan_repair`).
+there is no routed database, GDS or hand-off view yet, and the full `signoff run` has not
+been made. The layout checks of the sign-off command therefore have no figure.
+
+After placement with ideal clocks, setup at SS misses by 27.5 ps, inside the aim of -47 ps for
+that stage, on a carry chain in the engines (run `place_09_scan_repair`). After the clock trees
+and global routing it misses by about 120 ps, because the tree spreads `clk` over 131 ps
+between its clock-gate branches and clocks some capturing flops well before the flops that
+launch into them (runs `grt_01` and `grt_02`).
 
 ## Targets and results
 
