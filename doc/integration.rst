@@ -69,9 +69,9 @@ Clocks
 ``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
 The timing models carry the insertion delay, so the chip's tree balances to the latency they give.
 
-After global routing (run ``grt_01``, estimated parasitics) ``clk`` reaches its 14,238 sinks
-between 432 and 565 ps at SS (mean 476 ps) and between 265 and 363 ps at FF (mean 295 ps), and
-``cfg_clk`` its 677 sinks between 368 and 430 ps at SS (mean 406 ps). The port registers are
+After global routing (run ``grt_02``, estimated parasitics) ``clk`` reaches its 14,238 sinks
+between 433 and 564 ps at SS (mean 477 ps) and between 266 and 357 ps at FF (mean 297 ps), and
+``cfg_clk`` its 677 sinks between 367 and 430 ps at SS (mean 407 ps). The port registers are
 timed against the mean arrival of their clock, so the port budgets of the interface
 specification count from the clock pin plus that mean.
 
