@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 file delete -force $report_dir/route_drc.rpt
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# passes after the twentieth move few markers at this size: the stage ends there and lists what is left,
+# so that a database is written within the session's time
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # the marker count of the last pass
 set violations 0
