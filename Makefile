@@ -2,6 +2,9 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/snowfinch_mce.toml
+SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv after a run whose figures are meant to move
+SIGNOFF_FLAGS ?=
 
 .PHONY: all cases model-test bench mutants ci signoff
 
@@ -27,7 +30,7 @@ include scripts/scan_sim.mk
 # every part runs even when an earlier one fails, and the target fails if any did
 signoff: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_REPORT_ONLY=1 || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad || status=1; \
 	exit $$status
