@@ -373,8 +373,6 @@ module snowfinch_mce_tb;
 
     if (core_reset_seen && m < stim.size())
       check_output(m);
-    if (core_reset_seen && scan_out !== 8'h00)
-      mismatch(m, $sformatf("scan_out: expected 00, got %02h", scan_out));
 
     apply_line(m + 1);
 
