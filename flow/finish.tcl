@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_corner_stage $pnr_dir/5_3_eco.odb
+load_corner_stage $::env(FLOW_FINISH_INPUT)
 set block [ord::get_db_block]
 
 # fill, no decaps: cells added after routing can break spacing to the wires already there

@@ -37,6 +37,9 @@ run_stage = set -o pipefail; mkdir -p $(flow_logs); $(openroad) $(1) 2>&1 | tee 
 stamp_dir := $(FLOW_BUILD)/stamps
 content = $(shell mkdir -p $(stamp_dir); stamp=$(stamp_dir)/$(1); hash=$$(cat $(2) | sha256sum | cut -c1-64); \
   [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] || echo $$hash > $$stamp; echo $$stamp)
+# the same for a make setting that picks a stage's input
+setting = $(shell mkdir -p $(stamp_dir); stamp=$(stamp_dir)/$(1); \
+  [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$(2)" ] || echo "$(2)" > $$stamp; echo $$stamp)
 
 .PHONY: synth floorplan place power-sources flow-ci floorplan-check floorplan-check-swapped floorplan-check-broken-chain
 

@@ -29,9 +29,13 @@ $(ROUTE_ODB): $(GRT_ODB) $(call content,detail_route,flow/detail_route.tcl)
 $(ECO_ODB): $(ROUTE_ODB) $(call content,eco,flow/corners.tcl flow/eco.tcl constraints/func.sdc)
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 
-# the database, DEF, netlist and GDS come from one session
-$(FINAL_ODB) $(FINAL_GDS) &: $(ECO_ODB) $(call content,finish,flow/corners.tcl flow/finish.tcl)
-	$(call run_stage,flow/finish.tcl,6_finish)
+# the database, DEF, netlist and GDS come from one session, on the routed database or, with FLOW_ECO=1,
+# on the ECO stage's
+FLOW_ECO ?= 0
+FINISH_INPUT := $(if $(filter 1,$(FLOW_ECO)),$(ECO_ODB),$(ROUTE_ODB))
+$(FINAL_ODB) $(FINAL_GDS) &: $(FINISH_INPUT) $(call content,finish,flow/corners.tcl flow/finish.tcl) \
+  $(call setting,finish_input,$(FINISH_INPUT))
+	export FLOW_FINISH_INPUT=$(FINISH_INPUT); $(call run_stage,flow/finish.tcl,6_finish)
 
 $(pnr_dir)/reports/route_paths.txt: $(FINAL_ODB) $(call content,report_route,flow/report_route.tcl)
 	export FLOW_IMAGE=$(abspath runs/route.png) FLOW_CONGESTION_IMAGE=$(abspath runs/route_congestion.png) \
