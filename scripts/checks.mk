@@ -11,12 +11,12 @@ checks_openroad := scripts/checks/openroad_check.sh $(checks_flags)
 expect_exit = status=0; $(2) || status=$$?; \
   if [ $$status -ne $(1) ]; then echo "FAIL   expected exit $(1), got $$status"; exit 1; fi
 
-.PHONY: checks fourstate fourstate-elaborated layout-figures clock-tree
-.PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad
+.PHONY: checks fourstate fourstate-elaborated layout-figures clock-tree regfile-ports
+.PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad
 
-checks: fourstate fourstate-elaborated layout-figures clock-tree
+checks: fourstate fourstate-elaborated layout-figures clock-tree regfile-ports
 
-checks-bad: fourstate-bad layout-figures-bad clock-tree-bad
+checks-bad: fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad
 
 # four-state simulation
 fourstate:
@@ -51,3 +51,21 @@ clock-tree-bad:
 	for corner in slow fast typical; do echo "not a SPEF file" > build/checks/unreadable_views/snowfinch_mce_$$corner.spef; done
 	$(call expect_exit,2,CHECK_RESULT_NAME=clock_tree_bad CHECK_SPEF_DIR=build/checks/unreadable_views \
 	  scripts/checks/openroad_check.sh scripts/checks/clock_tree.tcl $(CHECKS_PLACED_ODB))
+
+# worst slack through each register file port, by mode and corner
+regfile-ports:
+	$(checks_openroad) scripts/checks/regfile_ports.tcl $(CHECKS_ODB)
+
+# parasitics that are missing, then parasitics that cannot be read
+regfile-ports-bad:
+	rm -rf build/checks/regfile_ports_views
+	mkdir -p build/checks/regfile_ports_views
+	$(call expect_exit,2,CHECK_RESULT_NAME=regfile_ports_bad CHECK_ESTIMATE_PARASITICS=0 \
+	  CHECK_SPEF_DIR=build/checks/regfile_ports_views \
+	  scripts/checks/openroad_check.sh scripts/checks/regfile_ports.tcl $(CHECKS_PLACED_ODB))
+	grep -q '^regfile_ports_slow - - FAIL$$' build/checks/regfile_ports_bad.txt
+	for corner in slow fast typical; do echo "not a SPEF file" > build/checks/regfile_ports_views/snowfinch_mce_$$corner.spef; done
+	$(call expect_exit,2,CHECK_RESULT_NAME=regfile_ports_bad CHECK_ESTIMATE_PARASITICS=0 \
+	  CHECK_SPEF_DIR=build/checks/regfile_ports_views \
+	  scripts/checks/openroad_check.sh scripts/checks/regfile_ports.tcl $(CHECKS_PLACED_ODB))
+	grep -q '^regfile_ports_func_slow - - FAIL$$' build/checks/regfile_ports_bad.txt
