@@ -65,3 +65,8 @@ scheme = "qualified"
 from = ["core_config.status_held"]
 to = ["cfg_crossing.status_word"]
 reason = "status words stay stable from the request until the acknowledge, and the configuration side loads them only on a change of its synchronized request"
+
+# the check pairs registers by name, and a merged pair across these two vectors leaves it without partners
+[[retimed]]
+registers = ["delay_ring.write_macro", "delay_ring.read_macro"]
+reason = "synthesis merges write and read macro select bits whose next states are equal (opt_merge), so read_macro[2] survives as write_macro[1]; the pointers then rest on the random runs"
