@@ -645,6 +645,45 @@ RTL fails to compile. The same bench passes on the processes Yosys reads from th
 form turns every ``if`` into a multiplexer, which is more pessimistic about unknown selects
 than the RTL.
 
+Layout checks. Beside the sign-off command, ``make signoff`` runs the project's own checks
+on the finished layout. Their results are written to ``build/checks/`` and each one fails when
+it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it reports
+     - bound
+   * - ``layout-figures``
+     - share of SLVT cells, utilization of cells and macros over the core, west pin order,
+       pins on the east edge
+     - SLVT at most 25%, order as in the interface specification, no east pin
+   * - ``clock-tree``
+     - spread, mean and largest insertion delay of each clock at every register and macro
+       clock pin, per corner, from the hand-off SPEF
+     - reported only
+   * - ``regfile-ports``
+     - worst setup and hold slack through each of the register file's 8 read and 4 write
+       ports, in both modes at the slow, fast and typical corners, from the hand-off SPEF
+     - not negative in ``func``; in ``shift`` the ports carry no captured path and are
+       reported as untimed
+   * - ``scan-sim``
+     - a pattern flushed through every chain of the final netlist, and each chain's length
+     - every chain at its listed length
+   * - ``fourstate``, ``fourstate-elaborated``
+     - unknown control outputs after reset
+     - none
+
+Synthesis merges equal engine registers, so write ports 1 and 3 share their enable and
+address nets with ports 0 and 2, and read ports 1 and 2 (and 5 and 6) share address bits. A
+shared net is reported under the port whose name it kept, so the write 1 and write 3 figures
+cover their data paths only.
+
+Each check has a run on a bad input that must fail (``make checks-bad`` and
+``make scan-sim-bad``). The throughput and both latencies are judged by the sign-off
+command's goals, from the ``FIGURE`` lines of the workload run.
+
 RTL freeze
 ----------
 
