@@ -31,7 +31,7 @@ include scripts/scan_sim.mk
 signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks CHECKS_REPORT_ONLY=1 || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECKS_REPORT_ONLY=1 || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad || status=1; \
 	exit $$status
 
