@@ -69,17 +69,37 @@ if {[llength $missing] == 0} {
 }
 puts "note   parasitics $parasitics"
 
-# buffers and inverters on the clock network; with none there is no tree yet
+# buffers and inverters on the clock networks, followed from each clock port through buffers,
+# inverters and clock gates; with none there is no tree yet
 set block [ord::get_db_block]
 set tree_cells 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
-    continue
+set pending {}
+foreach clock [all_clocks] {
+  set bterm [$block findBTerm [get_name $clock]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName /]] is_clock]} {
+}
+array set seen {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [info exists seen([$inst getName])]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|CKINV|ICG)} $master_name]} {
+      continue
+    }
+    set seen([$inst getName]) 1
+    if {![string match ICG* $master_name]} {
       incr tree_cells
-      break
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
     }
   }
 }
