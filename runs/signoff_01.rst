@@ -2,9 +2,10 @@ First full sign-off run on the routed layout
 =============================================
 
 ``signoff run signoff/snowfinch_mce.toml -j 10 --record`` on the finished layout of ``route_02`` (commit
-3988282), every group in both modes at SS, TT and FF. The run took 51 minutes. The verdict was SIGNOFF FAIL: 24 groups passed, four failed (``slack``, ``electrical``,
-``clocks``, ``ir``), and six had nothing to judge. Each failure now has its row in ``signoff/pending``, which
-turns the same results into SIGNOFF OPEN. The run wrote ``runs/signoff.csv``.
+3988282), every group in both modes at SS, TT and FF. The run took 51 minutes. The verdict was SIGNOFF FAIL:
+24 groups passed, four failed (``slack``, ``electrical``, ``clocks``, ``ir``), and six had nothing to judge.
+Each failure now has its row in ``signoff/pending``, written after the run, and the run wrote
+``runs/signoff.csv``.
 
 =============  =======  ==============================================================================
 group          result   figure or cause
