@@ -88,7 +88,7 @@ sign-off; only its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flo
 | `make place` | synthesis, floorplan, grid, scan, placement, reports and the floorplan check |
 | `make final` | clock trees, global and detailed routing, fill, the final database and GDS; `FLOW_ECO=1` puts the ECO stage (`make eco`) between routing and the finish |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin list) |
-| `make signoff` | all of the above, the full `signoff run` (`SIGNOFF_JOBS`, and `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`), the project's own checks (`make checks`, `make checks-bad`) and the scan shift simulation |
+| `make signoff` | all of the above, the full `signoff run` (`SIGNOFF_JOBS`, and `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`), the project's own checks (`make checks`) and the scan shift simulation; `make checks-bad` runs each own check on a bad input, where it must fail |
 | `make ci` | what continuous integration runs |
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`: the model
@@ -99,8 +99,10 @@ swapped and on one with a scan chain cut (both must fail), and `signoff run --ea
 placed database.
 
 The results of `signoff_01` were made by the parts of `make signoff` run one by one: `make
-final`, `make -j2 views`, `signoff run signoff/snowfinch_mce.toml -j 10 --record`, `make -k
-checks CHECKS_REPORT_ONLY=1` and `make scan-sim scan-sim-bad`. The whole `make signoff` from a
+final`, `make -j2 views`, `signoff run signoff/snowfinch_mce.toml -j 10 --record`, `make -j3
+checks CHECKS_REPORT_ONLY=1` (which stopped after the four-state run failed, so its
+`clock-tree` and `regfile-ports` targets were run again with `-k`, and `clock-tree` once more
+after a fix to its tree detection) and `make scan-sim scan-sim-bad`. The whole `make signoff` from a
 clean checkout takes about seven hours on 15 cores (detailed routing alone about 2.5 hours) and
 has not been run as one command.
 
