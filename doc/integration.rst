@@ -59,9 +59,11 @@ centred at y = 5.4 + 21.6 n um and VSS straps at y = 16.2 + 21.6 n um. The feed 
 written by ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``. A chip grid of
 another pitch needs those points written again and the drop measured again.
 
-The static drop inside the block, at the workload's power and fed at these points, has not
-been measured yet. The specification's 3% per rail covers the block's own drop; the chip's
-share above M7 comes on top.
+Fed at these points, the block's own static drop at the workload's power (95.2 mW at TT, of
+which 69.2 mW are the SRAM macros) is 3.08% on VSS and 3.01% on VDD (run ``signoff_01``),
+over the specification's 3% per rail. The worst points lie on the delay-ring macro
+``ring_macro[1]`` and the weight macro ``bank_macro[2]``, which draw their current through
+their own M4 rails and the M5 straps over them. The chip's share above M7 comes on top.
 
 Clocks
 ------
@@ -69,11 +71,12 @@ Clocks
 ``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
 The timing models carry the insertion delay, so the chip's tree balances to the latency they give.
 
-After global routing (run ``grt_02``, estimated parasitics) ``clk`` reaches its 14,238 sinks
-between 433 and 564 ps at SS (mean 477 ps) and between 266 and 357 ps at FF (mean 297 ps), and
-``cfg_clk`` its 677 sinks between 367 and 430 ps at SS (mean 407 ps). The port registers are
-timed against the mean arrival of their clock, so the port budgets of the interface
-specification count from the clock pin plus that mean.
+On the routed layout (run ``route_02``, extracted parasitics) ``clk`` reaches its 14,238
+register and macro clock pins between 371 and 498 ps at SS (mean 412 ps) and between 228 and
+307 ps at FF (mean 255 ps), and ``cfg_clk`` its 677 pins with a mean of 335 ps at SS and 219 ps
+at FF (``make clock-tree``). The port registers are timed against the mean arrival of their
+clock, so the port budgets of the interface specification count from the clock pin plus that
+mean. The port registers of ``clk`` lie within 42 ps of that mean at SS.
 
 Scan
 ----
