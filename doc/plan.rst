@@ -475,6 +475,12 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mce_clock_gate``. Their test enab
 gated registers. Each synchronized reset lasts at least two cycles of its clock. In
 ``test_mode`` the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through.
 
+The block is one flat level with no hardened partition inside it, so the flat timing that a
+hierarchy would need is the sign-off command's own timing of the whole block: both modes at
+SS, TT and FF, on parasitics extracted from the final layout. The hand-off timing models are
+written from the same layout, one corner to a session, for the chip's own flat or
+hierarchical timing.
+
 Scan is full scan in eight chains. Before placement every ``DFFHQN`` flop becomes the
 ``SDFH`` flop of the same drive (``flow/scan_swap.tcl``). The kit's scan flops have only a
 ``QN`` output, so the value inverts at every flop along a chain. The four flops of the two
