@@ -703,6 +703,8 @@ row or a failing test, named in its commit. Two such reasons stand open:
      - reason
    * - ``mce_engine``, the clamp t = max(0, trace)
      - A 27-bit carry-propagate add and its sign fan out to the 27 ``t_value`` flops in one
-       stage, which misses setup by 92 ps after placement (run ``place_08_scan``).
+       stage, which misses setup by 92 ps after placement (run ``place_08_scan``) and by
+       90.1 ps on the routed layout (run ``signoff_01``). Synthesis maps the add as a ripple
+       of 24 ``MAJx2`` cells, about 985 ps of logic.
    * - ``mce_combiner``, ``mce_smoothing``, ``mce_engine``
      - The four-state run cannot compile them in Icarus 13.0.
