@@ -15,3 +15,4 @@ cts_02,clock tree,-133.3,-3583.7,8.7,not run,not routed,not recorded,142625,153.
 grt_02,global route,-119.9,-4217.7,5.0,0,not routed,not recorded,not recorded,153.90x246.24,grt_02.rst
 route_02,detailed routing and finish,-90.1,-2551.1,-5.6,0,0 (router),18638.1,137675,153.90x246.24,route_02.rst
 signoff_01,full sign-off,-90.1,-2551.1,-3.4,0,0 judged,18475.8,137675,153.90x246.24,signoff_01.rst
+eco_01,ECO on the routed layout (stopped),-68.0 (before routing),-184 (before routing),repaired (before routing),not run,not routed,not recorded,not recorded,153.90x246.24,eco_01.rst
