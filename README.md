@@ -31,8 +31,9 @@ figure and cause:
 - the IR drop at the SRAM columns is 3.08% (VSS) and 3.01% (VDD) against 3%.
 
 The layout was finished from the routed database without the ECO stage (`FLOW_ECO=0`, the
-default), because that stage had not run at full size when the layout was needed. Hold, slew
-and clock slew were therefore not repaired on the routed parasitics. The project's own
+default). The stage's first full-size run (`eco_01`) took setup to -68.0 ps and repaired hold
+before routing, but its incremental route grew into a full routing pass and was stopped, so
+hold, slew and clock slew are not yet repaired on the routed parasitics. The project's own
 checks add two misses, read ports 3 and 7 of the register file (-75.5 and -34.4 ps at SS),
 and the four-state run of the RTL, which Icarus cannot compile.
 
