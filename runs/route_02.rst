@@ -46,3 +46,5 @@ ps). These are what the ECO stage is meant to mend; it has not yet run at full s
 
 The layout picture is ``route.png``; ``route_congestion.png`` is the congestion of a global route made
 again on the finished database by the report stage.
+
+The end-point summary of the worst setup and hold paths is in ``route_02_paths.txt``.
