@@ -75,7 +75,8 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
      - Pilot macro in column W2, channel 7 um, update region 58 um, fakeram7 in a corner,
        register file between the engine areas.
      - runs ``place_08_scan`` and ``place_09_scan_repair``: rows filled to 48.7 to 53.5% in
-       every region
+       every region; run ``route_02``: routed with no violation after seven passes, congestion
+       map in ``runs/route_congestion.png``
    * - DR-10
      - About 830 SRAM input nets need 50 ps of hold each, about 4,100 buffers not in the
        estimate.
@@ -83,7 +84,9 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
      - SRAM clock pins joined to the register tree after clock tree synthesis.
      - run ``cts_01_scan``: the SRAM clock pins arrive at 466 to 494 ps against a register
        mean of 451 ps at SS, and hold is met; the 13,192 hold buffers are mostly on scan
-       shift paths across a clock spread of 148 ps, so the SRAM share was not separated
+       shift paths across a clock spread of 148 ps, so the SRAM share was not separated;
+       run ``signoff_01``: no SRAM input among the hold misses of the routed layout, but the
+       register leaves that carry SRAM clock pins break the clock slew limit at TT
    * - DR-11
      - At N = 3 the write ports split by engine cannot take the intermediates of a bin.
      - medium
