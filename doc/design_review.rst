@@ -86,7 +86,7 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
        mean of 451 ps at SS, and hold is met; the 13,192 hold buffers are mostly on scan
        shift paths across a clock spread of 148 ps, so the SRAM share was not separated;
        run ``signoff_01``: no SRAM input among the hold misses of the routed layout, but the
-       register leaves that carry SRAM clock pins break the clock slew limit at TT
+       register leaf that carries the worst clock-slew pin also drives two SRAM clock pins, and that pin breaks the clock slew limit at TT
    * - DR-11
      - At N = 3 the write ports split by engine cannot take the intermediates of a bin.
      - medium
