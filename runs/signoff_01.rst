@@ -5,7 +5,9 @@ First full sign-off run on the routed layout
 3988282), every group in both modes at SS, TT and FF. The run took 51 minutes. The verdict was SIGNOFF FAIL:
 24 groups passed, four failed (``slack``, ``electrical``, ``clocks``, ``ir``), and six had nothing to judge.
 Each failure now has its row in ``signoff/pending``, written after the run, and the run wrote
-``runs/signoff.csv``.
+``runs/signoff.csv``. A second full run on the same layout with those rows (commit 1ffe016, ``-j 8``, 59
+minutes) gave SIGNOFF OPEN: 25 groups passed, the record among them, and ``ir``, ``slack``, ``clocks`` and
+``electrical`` stood open on the pending list.
 
 =============  =======  ==============================================================================
 group          result   figure or cause

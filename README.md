@@ -22,7 +22,7 @@ routed, filled layout with GDS and every hand-off view (run `route_02`), and the
 `signoff run` has been made on it in both modes at SS, TT and FF (run `signoff_01`). The
 verdict was SIGNOFF FAIL: 24 groups pass, among them bench, gatesim, equiv, rtl, crossings,
 routing, DRC, LVS and power, and four fail. Each failure stands in `signoff/pending` with its
-figure and cause:
+figure and cause, and a second run with those rows gave SIGNOFF OPEN:
 
 - setup misses by 90.1 ps at SS on the engines' 27-bit trace add, which synthesis maps as a
   ripple carry of about 985 ps in one stage;
@@ -68,7 +68,7 @@ and the four-state run of the RTL, which Icarus cannot compile.
 | clock-domain crossings and netlist structure | every crossing listed with its scheme | pass | `signoff_01` |
 | placed cells | about 50,000 (estimate) | 137,675 | `signoff_01` placement |
 | four-state simulation, no unknown control output after reset | pass | **RTL does not compile in Icarus 13.0**; passes on the Yosys form | `make fourstate`, `make fourstate-elaborated`, pending |
-| signoff, every check | SIGNOFF PASS | **SIGNOFF FAIL**, four groups on the pending list | `signoff_01`, 3988282 |
+| signoff, every check | SIGNOFF PASS | **SIGNOFF FAIL**; SIGNOFF OPEN with the four failing groups on the pending list | `signoff_01`, 3988282 and 1ffe016 |
 
 The placed cell count is about 2.8 times the estimate; the plan ("Size and engine count")
 explains why. The refresh length of 310 cycles is the design's fixed count, under the limit
