@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 placed cells; ceiling at twice that estimate
+# planned size: first estimate 47,500 logic cells, ceiling at about twice that;
+# the first synthesis at ENGINES = 2 gave 118,935 cells, inside the size check's 1.5 times
 cells = 100000
 
 [limits]
@@ -83,3 +84,9 @@ max = 392
 [[goal]]
 figure = "bench_weight_live_cycles"
 max = 320
+
+# outline fixed at RTL freeze: 153.90 x 246.24 um, aspect 1.6, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37896.0
+max = 37897.0
