@@ -21,6 +21,7 @@
     "rtl/mce_estimation.sv",
     "rtl/mce_reciprocal.sv",
     "rtl/mce_regfile.sv",
+    "rtl/mce_fast_add.sv",
     "rtl/mce_engine.sv",
     "rtl/mce_weight_writer.sv",
     "rtl/mce_update_engines.sv",

@@ -13,3 +13,13 @@ if {[llength $regfile_modules] == 1} {
   yosys rename $elaborated mce_regfile
   chtype -map $elaborated mce_regfile
 }
+
+# the wide adds are mapped alone, so that the mapper keeps their parallel-prefix carry network
+# (see rtl/mce_fast_add.sv); flow/flatten.tcl flattens them after synthesis
+set adder_modules [tee -q -s result.string select -list-mod mce_fast_add*]
+if {[llength $adder_modules] == 0} {
+  error "no mce_fast_add module in the design"
+}
+foreach module $adder_modules {
+  setattr -mod -set keep_hierarchy 1 $module
+}

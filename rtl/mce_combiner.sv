@@ -139,16 +139,15 @@ module mce_combiner (
   endfunction
 
   // products of a part: bin, output polarization, then re, im; each part adds four products
-  logic [7:0][7:0][19:0] product_terms;
+  // a net driven slice by slice from generate loops, so that the indices are constants (Icarus needs that)
+  wire [7:0][7:0][19:0] product_terms;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int in_pol = 0; in_pol < 2; in_pol++) begin
-        product_terms[2*lane][4*in_pol + 2 +: 2] = multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol]);
-        product_terms[2*lane][4*in_pol +: 2] = multiply(weight_negated[4*lane + 2*in_pol + 1], weight_values[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol + 1]);
-        product_terms[2*lane + 1][4*in_pol + 2 +: 2] = multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol + 1]);
-        product_terms[2*lane + 1][4*in_pol +: 2] = multiply(weight_values[4*lane + 2*in_pol + 1], weight_negated[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol]);
-      end
+  for (genvar lane = 0; lane < 4; lane++) begin : product_lanes
+    for (genvar in_pol = 0; in_pol < 2; in_pol++) begin : product_inputs
+      assign product_terms[2*lane][4*in_pol + 2 +: 2] = multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol]);
+      assign product_terms[2*lane][4*in_pol +: 2] = multiply(weight_negated[4*lane + 2*in_pol + 1], weight_values[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol + 1]);
+      assign product_terms[2*lane + 1][4*in_pol + 2 +: 2] = multiply(weight_values[4*lane + 2*in_pol], weight_negated[4*lane + 2*in_pol], sample_digits[4*(lane/2) + 2*in_pol + 1]);
+      assign product_terms[2*lane + 1][4*in_pol +: 2] = multiply(weight_values[4*lane + 2*in_pol + 1], weight_negated[4*lane + 2*in_pol + 1], sample_digits[4*(lane/2) + 2*in_pol]);
     end
   end
 
@@ -195,10 +194,14 @@ module mce_combiner (
   logic [7:0][19:0] sums;
   logic [7:0]       shift_onehot;
 
-  always_ff @(posedge pipeline_clk) begin
-    for (int part = 0; part < 8; part++) begin
+  // a generate loop, so that the part index is a constant ahead of the row select (Icarus needs that)
+  for (genvar part = 0; part < 8; part++) begin : sum_parts
+    always_ff @(posedge pipeline_clk) begin
       sums[part] <= pairs[part][0] + pairs[part][1];
     end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
     shift_onehot <= 8'd1 << scale_stage4;
   end
 

@@ -395,8 +395,9 @@ module mce_engine #(
   logic [5:0][22:0] wide_low;
   logic [5:0][20:0] wide_high;
 
-  always_ff @(posedge engine_clk) begin
-    for (int unit = 0; unit < 6; unit++) begin
+  // a generate loop, so that the unit index is a constant ahead of the bit selects (Icarus needs that)
+  for (genvar unit = 0; unit < 6; unit++) begin : wide_units
+    always_ff @(posedge engine_clk) begin
       wide_x_held[unit] <= wide_negate[unit] ? -13'($signed(wide_x[unit]))
                                              : 13'($signed(wide_x[unit]));
       wide_y_held[unit] <= wide_y[unit];
@@ -459,8 +460,9 @@ module mce_engine #(
   logic [3:0][18:0] narrow_high;
 
   // each product leaves as two partial products split at bit 6 of y
-  always_ff @(posedge engine_clk) begin
-    for (int unit = 0; unit < 4; unit++) begin
+  // a generate loop, so that the unit index is a constant ahead of the bit selects (Icarus needs that)
+  for (genvar unit = 0; unit < 4; unit++) begin : narrow_units
+    always_ff @(posedge engine_clk) begin
       narrow_x_held[unit] <= narrow_negate[unit] ? -13'($signed(narrow_x[unit]))
                                                  : 13'($signed(narrow_x[unit]));
       narrow_y_held[unit] <= narrow_y[unit];
@@ -740,13 +742,17 @@ module mce_engine #(
   logic [46:0] gd_high;
   logic [21:0] gd_low;
 
+  logic [24:0] dq_sum;
+
   assign dq_part = compress_rows({288'd0, narrow_rows[3:0]});
+  // the wide adds of this file are kept modules, mapped alone (see mce_fast_add)
+  mce_fast_add #(.WIDTH(25)) dq_add (.a(dq_part[0][24:0]), .b(dq_part[1][24:0]), .sum(dq_sum));
   assign g_round_4 = dq_norm[3] & ((|dq_norm[2:0]) | dq_norm[4]);
   assign g_round_2 = dq_norm[1] & (dq_norm[0] | dq_norm[2]);
   assign gd_aligned = 69'(gd_sum) << (5'd18 - exponent_c);
 
   always_ff @(posedge engine_clk) begin
-    dq_norm <= 25'(dq_part[0] + dq_part[1]);
+    dq_norm <= dq_sum;
     if (exponent_d == 5'd0) begin
       g_value <= 46'(dq_norm[24:4]) + {45'd0, g_round_4};
     end else if (exponent_d == 5'd1) begin
@@ -787,13 +793,17 @@ module mce_engine #(
   assign trace_first_part = compress_rows({96'd0, narrow_rows});
   assign trace_part = compress_rows({48'($signed(trace_first[1])), 48'($signed(trace_first[0])),
                                      narrow_rows});
-  assign trace = trace_rows[0] + trace_rows[1];
+  logic [27:0]      sigma_low_next;
+
+  mce_fast_add #(.WIDTH(27)) trace_add (.a(trace_rows[0]), .b(trace_rows[1]), .sum(trace));
+  mce_fast_add #(.WIDTH(28)) sigma_low_add (.a({1'b0, gd_high[26:0]}), .b({1'b0, t_value}),
+                                            .sum(sigma_low_next));
 
   always_ff @(posedge engine_clk) begin
     trace_first <= {trace_first_part[1][26:0], trace_first_part[0][26:0]};
     trace_rows <= {trace_part[1][26:0], trace_part[0][26:0]};
     t_value <= trace[26] ? 27'd0 : trace;
-    sigma_low_sum <= {1'b0, gd_high[26:0]} + {1'b0, t_value};
+    sigma_low_sum <= sigma_low_next;
     if (stage[19]) begin
       sigma_low <= sigma_low_sum[26:0];
       sigma_top <= gd_high[46:27] + 20'(sigma_low_sum[27]);
@@ -906,9 +916,10 @@ module mce_engine #(
   assign n_product = stage[18] | stage[21] ? {p_rows_23, p_rows_01}
                    : stage[19] ? {p_rows_01, p_rows_45_late} : {p_rows_45_late, p_rows_23_late};
 
-  always_ff @(posedge engine_clk) begin
-    for (int part = 0; part < 2; part++) begin
-      for (int row = 0; row < 2; row++) begin
+  // a generate loop, so that the indices are constants ahead of the row select (Icarus needs that)
+  for (genvar part = 0; part < 2; part++) begin : n_scale
+    for (genvar row = 0; row < 2; row++) begin : n_scale_rows
+      always_ff @(posedge engine_clk) begin
         n_scaled[part][row] <= n_product[part][row] << exponent_d_late;
       end
     end
@@ -920,8 +931,12 @@ module mce_engine #(
     assign rows = compress(48'(n_scaled[part][0]), 48'(n_scaled[part][1]),
                            48'(40'($signed(cq_port_3[12*part +: 12])) << cq_shift));
 
+    logic [20:0] low_sum;
+
+    mce_fast_add #(.WIDTH(21)) low_add (.a(21'(rows[0][19:0])), .b(21'(rows[1][19:0])), .sum(low_sum));
+
     always_ff @(posedge engine_clk) begin
-      n_low[part] <= 21'(rows[0][19:0]) + 21'(rows[1][19:0]);
+      n_low[part] <= low_sum;
       n_high[part] <= {rows[1][39:20], rows[0][39:20]};
     end
 

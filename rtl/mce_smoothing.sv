@@ -230,24 +230,30 @@ module mce_smoothing (
   logic [3:0][18:0] sample;
   logic [3:0][15:0] saturated;
 
-  always_ff @(posedge clk) begin
-    if (stage[7]) begin
-      for (int part = 0; part < 4; part++) begin
+  // generate loops, so that the part index is a constant ahead of the bit selects (Icarus needs that)
+  for (genvar part = 0; part < 4; part++) begin : sample_parts
+    always_ff @(posedge clk) begin
+      if (stage[7]) begin
         sample[part] <= partial_sum[part][18:0] + partial_sum[part][37:19];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage[8]) begin
-      for (int part = 0; part < 2; part++) begin
+  for (genvar part = 0; part < 2; part++) begin : unsigned_parts
+    always_ff @(posedge clk) begin
+      if (stage[8]) begin
         if (sample[part][18:16] != 3'd0) begin
           saturated[part] <= 16'hffff;
         end else begin
           saturated[part] <= sample[part][15:0];
         end
       end
-      for (int part = 2; part < 4; part++) begin
+    end
+  end
+
+  for (genvar part = 2; part < 4; part++) begin : signed_parts
+    always_ff @(posedge clk) begin
+      if (stage[8]) begin
         if (!sample[part][18] && sample[part][17:15] != 3'd0) begin
           saturated[part] <= 16'h7fff;
         end else if (sample[part][18] && sample[part][17:15] != 3'b111) begin
