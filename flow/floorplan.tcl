@@ -18,29 +18,29 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set target_utilization 0.50
 set aspect 1.6
 set core_margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 
-# the core (w - 2m) x (1.6 w - 2m) must hold core_area, solved for the die width w
-set quadratic_b [expr {-2.0 * $core_margin * (1.0 + $aspect)}]
-set quadratic_c [expr {4.0 * $core_margin * $core_margin - $core_area}]
-set exact_width [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $aspect * $quadratic_c)) / (2.0 * $aspect)}]
-
-# a die width on a 1.35 um step puts both edges on the site (0.054) and row (0.27) grids at aspect 1.6
-set die_width [expr {ceil($exact_width / 1.35) * 1.35}]
+# the outline was frozen with the RTL: 153.90 x 246.24 um (the specification's die area goal). It was
+# first derived from the synthesized area at 50% utilization, aspect 1.6, with a die width on a 1.35 um
+# step, which puts both edges on the site (0.054) and row (0.27) grids; now it is held fixed, and a
+# netlist that no longer fits at the starting utilization limit stops the stage
+set die_width 153.90
 set die_height [expr {$die_width * $aspect}]
+set maximum_start_utilization 0.55
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set core_real_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 puts "floorplan: standard cells $cell_area um2, macros $macro_area um2"
-puts [format "floorplan: core area needed %.1f um2 at %.0f%% utilization" $core_area [expr {100 * $target_utilization}]]
-puts [format "floorplan: die width %.3f um exact, %.3f um on the grid" $exact_width $die_width]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, margin %.2f um" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_margin]
-puts [format "floorplan: starting utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_real_area}]]
+set start_utilization [expr {($cell_area + $macro_area) / $core_real_area}]
+puts [format "floorplan: starting utilization %.1f%%" [expr {100 * $start_utilization}]]
+if {$start_utilization > $maximum_start_utilization} {
+  error [format "floorplan: the netlist needs %.1f%% of the frozen core, more than %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $maximum_start_utilization}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
