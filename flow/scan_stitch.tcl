@@ -1,7 +1,8 @@
-# scan chains stitched by placed location, eight of near-equal length
+# scan chains stitched by clock-gate group and placed location, eight of near-equal length
 
 set scan_chains 8
 set scan_strip_um 4.0
+set scan_group_strip_um 30.0
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -103,14 +104,63 @@ if {$config_count > $length($last)} {
   error "scan: $config_count cfg_clk flops do not fit in one chain of $length($last)"
 }
 
+# the clock gate behind a flop's clock pin, or "free" for a flop on the ungated tree
+proc gate_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return free
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return free
+    }
+    set source [$driver getInst]
+    set master_name [[$source getMaster] getName]
+    if {[string match "ICG*" $master_name]} {
+      return [$source getName]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return free
+}
+
+# the clk flops in one order: clock-gate group by clock-gate group, each group by location inside it,
+# so that consecutive flops share a branch of the clock tree and a shift link sees no spread between
+# branches; the groups follow a serpentine over their centres, and the chains are consecutive pieces
 set strip_dbu [ord::microns_to_dbu $scan_strip_um]
-set core_by_height [lsort -integer -index 2 $domain_flops(clk)]
+set group_strip_dbu [ord::microns_to_dbu $scan_group_strip_um]
+set group_names {}
+foreach record $domain_flops(clk) {
+  set group [gate_group [lindex $record 0]]
+  if {![info exists group_flops($group)]} {
+    set group_flops($group) {}
+    lappend group_names $group
+  }
+  lappend group_flops($group) $record
+}
+set group_records {}
+foreach group $group_names {
+  set sum_x 0
+  set sum_y 0
+  foreach record $group_flops($group) {
+    incr sum_x [lindex $record 1]
+    incr sum_y [lindex $record 2]
+  }
+  set count [llength $group_flops($group)]
+  lappend group_records [list $group [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set core_order {}
+foreach group_record [serpentine $group_records $group_strip_dbu] {
+  lappend core_order {*}[serpentine $group_flops([lindex $group_record 0]) $strip_dbu]
+}
+set free_count [expr {[info exists group_flops(free)] ? [llength $group_flops(free)] : 0}]
+puts "scan: [llength $group_names] clock-gate groups among the clk flops, $free_count flops ungated"
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set core_length [expr {$chain == $last ? $length($chain) - $config_count : $length($chain)}]
-  set band [lrange $core_by_height $start [expr {$start + $core_length - 1}]]
+  set order($chain) [lrange $core_order $start [expr {$start + $core_length - 1}]]
   incr start $core_length
-  set order($chain) [serpentine $band $strip_dbu]
   set config_part($chain) {}
   if {$chain == $last} {
     set config_part($chain) [serpentine $domain_flops(cfg_clk) $strip_dbu]
@@ -140,7 +190,7 @@ set enable_net [buffered_input scan_en]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_$primary_vt]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_$primary_vt]
 set chain_file [open $pnr_dir/scan_chains.txt w]
-puts $chain_file "# scan chains by placed location, scan_in\[i\] to scan_out\[i\]; every flop inverts (SI to QN)"
+puts $chain_file "# scan chains by clock-gate group and placed location, scan_in\[i\] to scan_out\[i\]; every flop inverts (SI to QN)"
 
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
