@@ -83,8 +83,11 @@ $(pnr_dir)/3_2_repair.odb: $(GLOBAL_PLACE_ODB) $(call content,repair,flow/repair
 $(PLACE_ODB): $(pnr_dir)/3_2_repair.odb $(call content,detail_place,flow/detail_place.tcl)
 	$(call run_stage,flow/detail_place.tcl,3_3_detail_place)
 
-$(pnr_dir)/reports/place_summary.txt: $(PLACE_ODB) $(call content,report_place,flow/report_place.tcl flow/place_image.tcl)
+$(pnr_dir)/reports/place_summary.txt: $(PLACE_ODB) \
+  $(call content,report_place,flow/report_place.tcl flow/place_image.tcl flow/unit_image.tcl)
 	export FLOW_IMAGE=$(abspath runs/place.png) QT_QPA_PLATFORM=offscreen; $(call run_stage,flow/report_place.tcl,3_4_report_place)
+	export FLOW_UNIT_IMAGE=$(abspath runs/place_units.png) FLOW_UNIT_IMAGE_ODB=$(PLACE_ODB) QT_QPA_PLATFORM=offscreen; \
+	  $(call run_stage,flow/unit_image.tcl,3_4_unit_image)
 
 # floorplan and scan targets held against a placed database
 floorplan-check: | $(PLACE_ODB)
