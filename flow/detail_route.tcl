@@ -1,5 +1,8 @@
 source flow/setup.tcl
 
+# detailed routing runs alone, so it takes 14 of the 15 cores
+set_thread_count 14
+
 read_db $pnr_dir/5_1_grt.odb
 set block [ord::get_db_block]
 
