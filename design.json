@@ -22,6 +22,7 @@
     "rtl/mce_reciprocal.sv",
     "rtl/mce_regfile.sv",
     "rtl/mce_fast_add.sv",
+    "rtl/mce_fast_mul.sv",
     "rtl/mce_engine.sv",
     "rtl/mce_weight_writer.sv",
     "rtl/mce_update_engines.sv",

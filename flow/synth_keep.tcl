@@ -14,12 +14,12 @@ if {[llength $regfile_modules] == 1} {
   chtype -map $elaborated mce_regfile
 }
 
-# the wide adds are mapped alone, so that the mapper keeps their parallel-prefix carry network
-# (see rtl/mce_fast_add.sv); flow/flatten.tcl flattens them after synthesis
-set adder_modules [tee -q -s result.string select -list-mod mce_fast_add*]
-if {[llength $adder_modules] == 0} {
-  error "no mce_fast_add module in the design"
+# the wide adds and the engines' multiplies are mapped alone, so that the mapper keeps their
+# parallel-prefix carry networks (see rtl/mce_fast_add.sv); flow/flatten.tcl flattens them after synthesis
+set arithmetic_modules [tee -q -s result.string select -list-mod mce_fast_add* mce_fast_mul*]
+if {[llength $arithmetic_modules] == 0} {
+  error "no mce_fast_add or mce_fast_mul module in the design"
 }
-foreach module $adder_modules {
+foreach module $arithmetic_modules {
   setattr -mod -set keep_hierarchy 1 $module
 }

@@ -397,12 +397,20 @@ module mce_engine #(
 
   // a generate loop, so that the unit index is a constant ahead of the bit selects (Icarus needs that)
   for (genvar unit = 0; unit < 6; unit++) begin : wide_units
+    logic [22:0] low_product;
+    logic [20:0] high_product;
+
+    mce_fast_mul #(.A_WIDTH(13), .B_WIDTH(10), .P_WIDTH(23)) low_mul (
+      .a(wide_x_held[unit]), .b({1'b0, wide_y_held[unit][8:0]}), .product(low_product));
+    mce_fast_mul #(.A_WIDTH(13), .B_WIDTH(8), .P_WIDTH(21)) high_mul (
+      .a(wide_x_held[unit]), .b(wide_y_held[unit][16:9]), .product(high_product));
+
     always_ff @(posedge engine_clk) begin
       wide_x_held[unit] <= wide_negate[unit] ? -13'($signed(wide_x[unit]))
                                              : 13'($signed(wide_x[unit]));
       wide_y_held[unit] <= wide_y[unit];
-      wide_low[unit] <= 23'($signed(wide_x_held[unit]) * $signed({1'b0, wide_y_held[unit][8:0]}));
-      wide_high[unit] <= 21'($signed(wide_x_held[unit]) * $signed(wide_y_held[unit][16:9]));
+      wide_low[unit] <= low_product;
+      wide_high[unit] <= high_product;
     end
   end
 
@@ -462,13 +470,20 @@ module mce_engine #(
   // each product leaves as two partial products split at bit 6 of y
   // a generate loop, so that the unit index is a constant ahead of the bit selects (Icarus needs that)
   for (genvar unit = 0; unit < 4; unit++) begin : narrow_units
+    logic [19:0] low_product;
+    logic [18:0] high_product;
+
+    mce_fast_mul #(.A_WIDTH(13), .B_WIDTH(7), .P_WIDTH(20)) low_mul (
+      .a(narrow_x_held[unit]), .b({1'b0, narrow_y_held[unit][5:0]}), .product(low_product));
+    mce_fast_mul #(.A_WIDTH(13), .B_WIDTH(6), .P_WIDTH(19)) high_mul (
+      .a(narrow_x_held[unit]), .b(narrow_y_held[unit][11:6]), .product(high_product));
+
     always_ff @(posedge engine_clk) begin
       narrow_x_held[unit] <= narrow_negate[unit] ? -13'($signed(narrow_x[unit]))
                                                  : 13'($signed(narrow_x[unit]));
       narrow_y_held[unit] <= narrow_y[unit];
-      narrow_low[unit] <= 20'($signed(narrow_x_held[unit])
-                           * $signed({1'b0, narrow_y_held[unit][5:0]}));
-      narrow_high[unit] <= 19'($signed(narrow_x_held[unit]) * $signed(narrow_y_held[unit][11:6]));
+      narrow_low[unit] <= low_product;
+      narrow_high[unit] <= high_product;
     end
   end
 
@@ -555,8 +570,9 @@ module mce_engine #(
     assign first = compress(part_low[3*part], part_high[3*part], part_high[3*part + 2]);
     assign second = compress(first[0], first[1], mixed[0]);
     assign third = compress(second[0], second[1], mixed[1]);
-    assign kept = 30'(third[0] + third[1]);
-    assign dropped = 30'(part_low[3*part] + part_high[3*part]);
+    mce_fast_add #(.WIDTH(30)) kept_add (.a(third[0][29:0]), .b(third[1][29:0]), .sum(kept));
+    mce_fast_add #(.WIDTH(30)) dropped_add (.a(part_low[3*part][29:0]), .b(part_high[3*part][29:0]),
+                                            .sum(dropped));
     assign c_sum[part] = {dropped, kept};
   end
 
@@ -985,13 +1001,29 @@ module mce_engine #(
   logic [1:0][19:0] w_high;
   logic [1:0][28:0] w_product;
 
+  for (genvar part = 0; part < 2; part++) begin : w_parts
+    logic [21:0] low_product;
+    logic [19:0] high_product;
+
+    mce_fast_mul #(.A_WIDTH(12), .B_WIDTH(10), .P_WIDTH(22)) low_mul (
+      .a(w_operand[12*part +: 12]), .b({1'b0, reciprocal[8:0]}), .product(low_product));
+    mce_fast_mul #(.A_WIDTH(12), .B_WIDTH(8), .P_WIDTH(20)) high_mul (
+      .a(w_operand[12*part +: 12]), .b({1'b0, reciprocal[15:9]}), .product(high_product));
+
+    logic [28:0] product_sum;
+
+    mce_fast_add #(.WIDTH(29)) product_add (.a(29'($signed(w_high[part])) << 9), .b(29'($signed(w_low[part]))),
+                                            .sum(product_sum));
+
+    always_ff @(posedge engine_clk) begin
+      w_low[part] <= low_product;
+      w_high[part] <= high_product;
+      w_product[part] <= product_sum;
+    end
+  end
+
   always_ff @(posedge engine_clk) begin
     w_operand <= read_data_0;
-    for (int part = 0; part < 2; part++) begin
-      w_low[part] <= 22'($signed(w_operand[12*part +: 12]) * $signed({1'b0, reciprocal[8:0]}));
-      w_high[part] <= 20'($signed(w_operand[12*part +: 12]) * $signed({1'b0, reciprocal[15:9]}));
-      w_product[part] <= (29'($signed(w_high[part])) << 9) + 29'($signed(w_low[part]));
-    end
     weight_data <= {round_to_10(w_product[1], weight_shift), round_to_10(w_product[0], weight_shift),
                     weight_data[79:20]};
   end

@@ -1,18 +1,19 @@
-run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,die_um,record
-place_01_first_rtl,detailed placement,-611.0,-372984.2,10.8,0,not routed,15272.0,136194,143.10x228.96,place_01_first_rtl.rst
-place_02_engine_pipeline,detailed placement,-276.9,-116542.0,11.4,0,not routed,15041.0,127506,144.45x231.12,place_02_engine_pipeline.rst
-place_03_estimator_pipeline,detailed placement,-240.6,-51248.8,13.4,0,not routed,15572.5,129785,148.50x237.60,place_03_estimator_pipeline.rst
-place_04_engine_stages,detailed placement,-26.7,-265.1,10.9,0,not routed,16771.4,133727,156.60x250.56,place_04_engine_stages.rst
-place_05_constants_into_regfile,detailed placement,-32.0,-270.3,11.8,0,not routed,16136.8,128777,153.90x246.24,place_05_constants_into_regfile.rst
-place_06_committed_flow,detailed placement,-20.7,-161.1,11.8,0,not routed,16139.3,128789,153.90x246.24,place_06_committed_flow.rst
-place_07_scan_ports_timed,detailed placement,-1614.5,-22797.6,6.5,not run,not routed,17367.5,129715,153.90x246.24,place_07_scan_ports_timed.rst
-place_08_scan,detailed placement,-91.6,-2012.4,19.9,not run,not routed,17206.7,127714,153.90x246.24,place_08_scan.rst
-cts_01_scan,clock tree,-96.5,-2207.1,8.8,not run,not routed,not recorded,142964,153.90x246.24,cts_01.rst
-grt_01,global route,-121.2,-3052.5,5.0,0,not routed,not recorded,not recorded,153.90x246.24,grt_01.rst
-place_09_scan_repair,detailed placement,-27.5,-434.6,19.9,not run,not routed,17193.3,127578,153.90x246.24,place_09_scan_repair.rst
-route_01,detailed routing (stopped),not routed,not routed,not routed,0,6885 at pass 1 (partial),not recorded,not recorded,153.90x246.24,route_01.rst
-cts_02,clock tree,-133.3,-3583.7,8.7,not run,not routed,not recorded,142625,153.90x246.24,grt_02.rst
-grt_02,global route,-119.9,-4217.7,5.0,0,not routed,not recorded,not recorded,153.90x246.24,grt_02.rst
-route_02,detailed routing and finish,-90.1,-2551.1,-5.6,0,0 (router),18638.1,137675,153.90x246.24,route_02.rst
-signoff_01,full sign-off,-90.1,-2551.1,-3.4,0,0 judged,18475.8,137675,153.90x246.24,signoff_01.rst
-eco_01,ECO on the routed layout (stopped),-68.0 (before routing),-184 (before routing),repaired (before routing),not run,not routed,not recorded,not recorded,153.90x246.24,eco_01.rst
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,die_um,wall_time,record
+place_01_first_rtl,detailed placement,-611.0,-372984.2,10.8,0,not routed,15272.0,136194,143.10x228.96,not recorded,place_01_first_rtl.rst
+place_02_engine_pipeline,detailed placement,-276.9,-116542.0,11.4,0,not routed,15041.0,127506,144.45x231.12,not recorded,place_02_engine_pipeline.rst
+place_03_estimator_pipeline,detailed placement,-240.6,-51248.8,13.4,0,not routed,15572.5,129785,148.50x237.60,not recorded,place_03_estimator_pipeline.rst
+place_04_engine_stages,detailed placement,-26.7,-265.1,10.9,0,not routed,16771.4,133727,156.60x250.56,not recorded,place_04_engine_stages.rst
+place_05_constants_into_regfile,detailed placement,-32.0,-270.3,11.8,0,not routed,16136.8,128777,153.90x246.24,not recorded,place_05_constants_into_regfile.rst
+place_06_committed_flow,detailed placement,-20.7,-161.1,11.8,0,not routed,16139.3,128789,153.90x246.24,not recorded,place_06_committed_flow.rst
+place_07_scan_ports_timed,detailed placement,-1614.5,-22797.6,6.5,not run,not routed,17367.5,129715,153.90x246.24,not recorded,place_07_scan_ports_timed.rst
+place_08_scan,detailed placement,-91.6,-2012.4,19.9,not run,not routed,17206.7,127714,153.90x246.24,not recorded,place_08_scan.rst
+cts_01_scan,clock tree,-96.5,-2207.1,8.8,not run,not routed,not recorded,142964,153.90x246.24,not recorded,cts_01.rst
+grt_01,global route,-121.2,-3052.5,5.0,0,not routed,not recorded,not recorded,153.90x246.24,not recorded,grt_01.rst
+place_09_scan_repair,detailed placement,-27.5,-434.6,19.9,not run,not routed,17193.3,127578,153.90x246.24,not recorded,place_09_scan_repair.rst
+route_01,detailed routing (stopped),not routed,not routed,not routed,0,6885 at pass 1 (partial),not recorded,not recorded,153.90x246.24,not recorded,route_01.rst
+cts_02,clock tree,-133.3,-3583.7,8.7,not run,not routed,not recorded,142625,153.90x246.24,not recorded,grt_02.rst
+grt_02,global route,-119.9,-4217.7,5.0,0,not routed,not recorded,not recorded,153.90x246.24,not recorded,grt_02.rst
+route_02,detailed routing and finish,-90.1,-2551.1,-5.6,0,0 (router),18638.1,137675,153.90x246.24,2 h 25 min detailed route at 8 threads,route_02.rst
+signoff_01,full sign-off,-90.1,-2551.1,-3.4,0,0 judged,18475.8,137675,153.90x246.24,51 min at -j 10,signoff_01.rst
+eco_01,ECO on the routed layout (stopped),-68.0 (before routing),-184 (before routing),repaired (before routing),not run,not routed,not recorded,not recorded,153.90x246.24,stopped after 13 min of routing,eco_01.rst
+place_10_fast_add,detailed placement,-58.2,-3152.2,20.1,not run,not routed,17413.1,130171,153.90x246.24,"synthesis 11 min, placement 22 min at 8 threads",place_10_fast_add.rst
