@@ -76,59 +76,43 @@ proc net_driver {net} {
   return NULL
 }
 
-# latest arrival of the rising clock edge at a pin
-proc clock_arrival {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set arrival 1e9
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {\^ \(clock prop\)} [$path tag]]} {
-      set time [sta::time_sta_ui [$path arrival]]
-      set arrival [expr {$arrival == 1e9 ? $time : max($arrival, $time)}]
-    }
-  }
-  $paths finish
-  return $arrival
-}
-
-# each SRAM clock pin joins the register tree at a leaf near it; of the leaves up to 15 um further than
-# the nearest one the earliest is taken, since the SRAM inputs need about 50 ps of hold
+# each SRAM clock pin gets a buffer of its own just outside the macro's halo, fed from the nearest leaf
+# of the register tree; the balance below then sets its arrival as planned, sram_lead ahead of the registers
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-sta::worst_slack -max
+set sram_index 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found pin_x pin_y
   set candidates {}
   foreach net [tree_leaf_nets [$block findNet $root_name]] {
     set driver [net_driver $net]
-    if {$driver ne "NULL"} {
+    if {$driver ne "NULL" && ![string match sram_clock_* [$net getName]]} {
       lassign [$driver getAvgXY] found x y
-      lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $driver]
+      lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$net getName] $net]
     }
   }
   if {![llength $candidates]} {
     error "no leaf net of $root_name found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  set candidates [lsort -real -index 0 $candidates]
-  set radius [expr {[lindex $candidates 0 0] + [dbu 15.0]}]
-  set best {}
-  foreach candidate $candidates {
-    lassign $candidate distance net driver
-    if {$distance > $radius} {
-      break
-    }
-    set arrival [clock_arrival $driver]
-    if {![llength $best] || $arrival < [lindex $best 0]} {
-      set best [list $arrival $net $distance]
-    }
-  }
-  lassign $best arrival net distance
-  $iterm connect $net
-  note [format "cts: %s/%s on %s, %.1f um from its driver, %.1f ps at the driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$net getName] [um $distance] $arrival]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $candidates]] 0] distance leaf_name leaf
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt] sram_clock_buffer_$sram_index]
+  set pin_net [odb::dbNet_create $block sram_clock_$sram_index]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  $buffer setLocation [expr {$pin_x - [dbu [expr {$macro_halo_x + 1.0}]]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+  note [format "cts: %s/%s on its own buffer %s, fed from %s %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] $leaf_name [um $distance]]
 }
+
+# the tree is balanced by delay, branch by branch (flow/clock_balance.tcl)
+source flow/clock_balance.tcl
+balance_clock clk
+balance_clock cfg_clk
 
 # port budgets now follow the built tree
 set ::clock_tree_built 1

@@ -17,3 +17,6 @@ route_02,detailed routing and finish,-90.1,-2551.1,-5.6,0,0 (router),18638.1,137
 signoff_01,full sign-off,-90.1,-2551.1,-3.4,0,0 judged,18475.8,137675,153.90x246.24,51 min at -j 10,signoff_01.rst
 eco_01,ECO on the routed layout (stopped),-68.0 (before routing),-184 (before routing),repaired (before routing),not run,not routed,not recorded,not recorded,153.90x246.24,stopped after 13 min of routing,eco_01.rst
 place_10_fast_add,detailed placement,-58.2,-3152.2,20.1,not run,not routed,17413.1,130171,153.90x246.24,"synthesis 11 min, placement 22 min at 8 threads",place_10_fast_add.rst
+place_11_fast_mul,detailed placement,8.1,0.0,20.0,not run,not routed,17492.7,129080,153.90x246.24,"synthesis 14 min, placement 26 min at 8 threads",place_11_fast_mul.rst
+cts_03,clock tree,-12.6,-12.6,7.5,not run,not routed,not recorded,137844,153.90x246.24,37 min at 8 threads,cts_03.rst
+grt_03,global route,3.0,0.0,4.9,0,not routed,not recorded,not recorded,153.90x246.24,13 min at 8 threads,grt_03.rst

@@ -163,6 +163,10 @@ foreach pin_key [array names latest] {
   lappend arrivals($clock,$corner) $latest($pin_key)
 }
 
+# the tree's targets: clk spread at the slow corner, and clock transitions at the typical one
+set clk_spread_limit 50.0
+set clock_slew_limit 60.0
+
 set clock_names {}
 foreach clock [all_clocks] {
   lappend clock_names [get_name $clock]
@@ -177,10 +181,54 @@ foreach clock [lsort $clock_names] {
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set detail "ps, [llength $values] pins, parasitics [lindex $parasitics 0], [expr {$tree_cells ? "tree built" : "no tree"}]"
-    target clock_skew_${clock}_$corner [expr {$high - $low}] none - $detail
+    if {$clock eq "clk" && $corner eq "slow"} {
+      target clock_skew_${clock}_$corner [expr {$high - $low}] max $clk_spread_limit $detail
+    } else {
+      target clock_skew_${clock}_$corner [expr {$high - $low}] none - $detail
+    }
     target clock_insertion_mean_${clock}_$corner $mean none - $detail
     target clock_insertion_max_${clock}_$corner $high none - $detail
   }
 }
+
+# clock transitions at the typical corner, on every pin of the clock networks: the limit is set on the
+# clock paths, and the pins of the networks that break it are counted
+set clock_network_pins {}
+foreach pin $sinks {
+  lappend clock_network_pins [get_full_name $pin]
+}
+foreach name [array names seen] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      lappend clock_network_pins [$iterm getName]
+    }
+  }
+}
+array set network_pin {}
+foreach name $clock_network_pins {
+  set network_pin([string map {\\ ""} $name]) 1
+}
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+file mkdir build/checks
+set slew_report build/checks/clock_slew_typical.txt
+report_check_types -max_slew -corner typical -violators > $slew_report
+set report [open $slew_report]
+set over 0
+set worst 0.0
+set parsed 0
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+    incr parsed
+    if {[info exists network_pin([string map {\\ ""} $pin])] && $slew > $clock_slew_limit} {
+      incr over
+      set worst [expr {max($worst, $slew)}]
+    }
+  } elseif {[regexp {^\S+\s+[0-9.]} $line]} {
+    check_fail clock_slew "unparsed line in $slew_report: $line"
+  }
+}
+close $report
+target clock_slew_pins_over_typical $over max 0 \
+  [format "pins of the clock networks over %.0f ps at TT (worst %.1f ps), %d violator lines read" $clock_slew_limit $worst $parsed]
 
 results_close

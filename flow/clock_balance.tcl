@@ -1,0 +1,313 @@
+# the tree builder balances gated against free branches by levels, not by delay, which left one tight
+# group of arrivals per clock gate and groups up to 80 ps apart; each branch (a clock gate's clock pin,
+# a free leaf buffer's input, an SRAM clock buffer's input) is therefore moved as a whole. The target is
+# the centre that 95% of the branches reach. A later branch moves once to an earlier net of its own
+# domain, so that no register leaves its clock gate, and every earlier one is delayed by buffers. The
+# moves are few and come first, since each loads a net above other branches
+
+set balance_buffer BUFx2_ASAP7_75t_$primary_vt
+set balance_step_estimate 16.0
+set balance_quantile 0.95
+set balance_tolerance 6.0
+set balance_rounds 6
+set retap_radius [dbu 80.0]
+set retap_window 150.0
+set sram_lead 20.0
+set balance_count 0
+
+proc iterm_pin {iterm} {
+  return [sta::find_pin [$iterm getName]]
+}
+
+proc iterm_arrival {iterm} {
+  set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    error "clock balance: no clock arrival at [$iterm getName]"
+  }
+  return $arrival
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# walks the tree of one clock from its port: every net gets the domain it lies in (the port's name,
+# or the clock gate that feeds it); registers, clock gates and SRAM clock pins are recorded per net
+proc walk_clock_tree {port_name} {
+  global tree_domain tree_sinks tree_gates tree_macros tree_driver domain_parent
+  array unset tree_domain
+  array unset tree_sinks
+  array unset tree_gates
+  array unset tree_macros
+  array unset tree_driver
+  array unset domain_parent
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port_name] getNet]
+  set pending [list [list $root $port_name]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net domain
+    set name [$net getName]
+    if {[info exists tree_domain($name)]} {
+      continue
+    }
+    set tree_domain($name) $domain
+    set tree_sinks($name) {}
+    set tree_gates($name) {}
+    set tree_macros($name) {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal]} {
+        set tree_driver($name) $inst
+        continue
+      }
+      set master_name [$master getName]
+      if {[$master isBlock]} {
+        lappend tree_macros($name) $iterm
+      } elseif {[string match ICG* $master_name]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend tree_gates($name) $iterm
+          set domain_parent([$inst getName]) $domain
+          set gated [[$inst findITerm GCLK] getNet]
+          if {$gated ne "NULL"} {
+            lappend pending [list $gated [$inst getName]]
+          }
+        }
+      } elseif {[regexp {^(BUF|HB)} $master_name]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $domain]
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend tree_sinks($name) $iterm
+      }
+    }
+  }
+}
+
+# the registers under each domain, nested clock gates included
+proc domain_sinks {} {
+  global tree_domain tree_sinks domain_parent
+  array set found {}
+  foreach name [array names tree_domain] {
+    set domain $tree_domain($name)
+    while {1} {
+      lappend found($domain) {*}$tree_sinks($name)
+      if {![info exists domain_parent($domain)]} {
+        break
+      }
+      set domain $domain_parent($domain)
+    }
+  }
+  return [array get found]
+}
+
+# the branches of one clock: {kind pin sinks target_offset}
+proc clock_branches {port_name} {
+  global tree_domain tree_sinks tree_gates tree_macros tree_driver sram_lead
+  walk_clock_tree $port_name
+  array set sinks_of [domain_sinks]
+  set branches {}
+  set skipped 0
+  foreach name [lsort [array names tree_domain]] {
+    foreach gate $tree_gates($name) {
+      set gate_name [[$gate getInst] getName]
+      if {[info exists sinks_of($gate_name)] && [llength $sinks_of($gate_name)]} {
+        lappend branches [list gate $gate $sinks_of($gate_name) 0.0]
+      }
+    }
+    foreach macro_pin $tree_macros($name) {
+      if {[info exists tree_driver($name)] && [string match sram_clock_buffer_* [$tree_driver($name) getName]]} {
+        lappend branches [list sram [$tree_driver($name) findITerm A] [list $macro_pin] [expr {-$sram_lead}]]
+      }
+    }
+    if {$tree_domain($name) ne $port_name || ![llength $tree_sinks($name)] || ![info exists tree_driver($name)]} {
+      continue
+    }
+    if {[llength $tree_gates($name)] || [llength $tree_macros($name)]} {
+      incr skipped
+      continue
+    }
+    lappend branches [list leaf [$tree_driver($name) findITerm A] $tree_sinks($name) 0.0]
+  }
+  return [list $branches $skipped]
+}
+
+proc branch_centre {sinks} {
+  set arrivals [lmap iterm $sinks {iterm_arrival $iterm}]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [list [expr {($low + $high) / 2.0}] $low $high]
+}
+
+# a delay buffer between a branch pin and the net that feeds it, placed at the pin; made in the database
+# directly, since the resizer's buffer insertion loses track of parasitics after the moves
+proc add_delay_buffer {iterm} {
+  global balance_buffer balance_count
+  set block [ord::get_db_block]
+  set source [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_balance_$balance_count]
+  set net [odb::dbNet_create $block clock_balance_net_$balance_count]
+  $net setSigType CLOCK
+  lassign [iterm_xy $iterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  incr balance_count
+}
+
+# arrival at the output of each net's driver in the tree, read before a round changes anything
+proc driver_arrivals {} {
+  global tree_domain tree_driver driver_arrival driver_xy
+  array unset driver_arrival
+  array unset driver_xy
+  foreach name [array names tree_domain] {
+    if {![info exists tree_driver($name)]} {
+      continue
+    }
+    set driver [$tree_driver($name) findITerm Y]
+    if {$driver eq "NULL"} {
+      set driver [$tree_driver($name) findITerm GCLK]
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_arrival($name) [iterm_arrival $driver]
+    set driver_xy($name) [iterm_xy $driver]
+  }
+}
+
+# moves a branch pin to the net of the same domain near it whose driver gives the latest arrival not
+# after the wanted one; returns the arrival gained
+proc move_branch {iterm now wanted} {
+  global tree_domain driver_arrival driver_xy retap_radius retap_window
+  set current [[$iterm getNet] getName]
+  set domain $tree_domain($current)
+  lassign [iterm_xy $iterm] x y
+  set best {}
+  foreach name [array names driver_arrival] {
+    if {$tree_domain($name) ne $domain || $name eq $current || [regexp {^(clock_balance|sram_clock)} $name]} {
+      continue
+    }
+    set arrival $driver_arrival($name)
+    if {$arrival > $wanted || $arrival < $wanted - $retap_window} {
+      continue
+    }
+    lassign $driver_xy($name) driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $retap_radius} {
+      continue
+    }
+    if {![llength $best] || $arrival > [lindex $best 0] ||
+        ($arrival == [lindex $best 0] && [string compare $name [lindex $best 1]] < 0)} {
+      set best [list $arrival $name]
+    }
+  }
+  if {![llength $best]} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect [[ord::get_db_block] findNet [lindex $best 1]]
+  return 1
+}
+
+proc clock_spread {port_name} {
+  lassign [clock_branches $port_name] branches skipped
+  set arrivals {}
+  foreach branch $branches {
+    if {[lindex $branch 0] ne "sram"} {
+      foreach iterm [lindex $branch 2] {
+        lappend arrivals [iterm_arrival $iterm]
+      }
+    }
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  return [list [expr {$high - $low}] $low $high [llength $arrivals]]
+}
+
+proc branch_errors {port_name target} {
+  global balance_tolerance
+  lassign [clock_branches $port_name] branches skipped
+  set errors {}
+  foreach branch $branches {
+    lassign $branch kind pin sinks offset
+    lassign [branch_centre $sinks] middle low high
+    lappend errors [list $pin [expr {$middle - ($target + $offset)}] [iterm_arrival $pin]]
+  }
+  return $errors
+}
+
+# the target: the centre below which balance_quantile of the branches lie
+proc balance_target {port_name} {
+  global balance_quantile
+  lassign [clock_branches $port_name] branches skipped
+  set centres {}
+  foreach branch $branches {
+    lassign $branch kind pin sinks offset
+    if {$kind ne "sram"} {
+      lappend centres [lindex [branch_centre $sinks] 0]
+    }
+  }
+  set centres [lsort -real $centres]
+  set index [expr {min([llength $centres] - 1, int($balance_quantile * [llength $centres]))}]
+  return [list [lindex $centres $index] [llength $branches] $skipped]
+}
+
+proc balance_clock {port_name} {
+  global balance_rounds balance_tolerance balance_step_estimate balance_count
+  estimate_parasitics -placement
+  lassign [balance_target $port_name] target branch_count skipped
+  lassign [clock_spread $port_name] spread low high count
+  note [format "clock balance %s: %d branches (%d leaves that also feed gates or SRAMs stay), registers %d from %.1f to %.1f ps, spread %.1f ps, target %.1f ps" \
+    $port_name $branch_count $skipped $count $low $high $spread $target]
+
+  # late branches, once
+  driver_arrivals
+  set moved 0
+  set unmoved 0
+  foreach entry [branch_errors $port_name $target] {
+    lassign $entry pin error now
+    if {$error > $balance_tolerance} {
+      if {[move_branch $pin $now [expr {$now - $error}]]} {
+        incr moved
+      } else {
+        incr unmoved
+      }
+    }
+  }
+  estimate_parasitics -placement
+  lassign [clock_spread $port_name] spread low high count
+  note [format "clock balance %s: %d late branches moved to an earlier net, %d with no net in reach; spread %.1f ps, target %.1f ps" \
+    $port_name $moved $unmoved $spread $target]
+
+  # early branches, by delay buffers, towards the target fixed above
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set delayed 0
+    set before $balance_count
+    foreach entry [branch_errors $port_name $target] {
+      lassign $entry pin error now
+      if {$error < -$balance_tolerance} {
+        set count [expr {max(1, int(0.7 * -$error / $balance_step_estimate))}]
+        for {set index 0} {$index < $count} {incr index} {
+          add_delay_buffer $pin
+        }
+        incr delayed
+      }
+    }
+    estimate_parasitics -placement
+    lassign [clock_spread $port_name] spread low high count
+    note [format "clock balance %s round %d: %d branches delayed with %d buffers; registers from %.1f to %.1f ps, spread %.1f ps" \
+      $port_name $round $delayed [expr {$balance_count - $before}] $low $high $spread]
+    if {!$delayed} {
+      break
+    }
+  }
+}
