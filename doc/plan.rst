@@ -395,17 +395,17 @@ cells, which was an estimate.
 Floorplan
 ---------
 
-The macro is a rectangle 1.6 times as tall as wide, sized for 50% starting utilization of
-cells and macros. ``flow/floorplan.tcl`` derives it from the synthesized netlist: with A the
-cell and macro area, the core (w - 2m) x (1.6 w - 2m) with a margin m of 1.08 um must hold
-A / 0.5, and the die width w is rounded up to a 1.35 um step, which puts both edges on the
-site and row grids.
-
-The RTL is frozen at commit 13362f4, and the outline with it. Its synthesis gives 14,929 um2 of
-cells (after synthesis buffers are removed) and 3,335 um2 of macros, so the core must hold
-36,528 um2. The die is 153.90 x 246.24 um, and the core 151.74 x 244.08 um (49.3% at the
-start). Scan, the clock trees and repair then raise the utilization, which the run records
-give for each stage.
+The macro is a rectangle 1.6 times as tall as wide, 153.90 x 246.24 um, with a core of
+151.74 x 244.08 um inside a 1.08 um margin. The outline was derived from the synthesized netlist
+of the frozen RTL (commit 13362f4) at 50% starting utilization of cells and macros: with A the
+cell and macro area, the core (w - 2m) x (1.6 w - 2m) must hold A / 0.5, and the die width w is
+rounded up to a 1.35 um step, which puts both edges on the site and row grids. That synthesis
+gave 14,929 um2 of cells (after synthesis buffers are removed) and 3,335 um2 of macros. The
+outline is now fixed in ``flow/floorplan.tcl`` (the specification's die-area goal), and the stage
+stops if a netlist needs more than 55% of the core at the start. The RTL change of the wide
+adds (see RTL freeze) gives 15,585 um2 of cells before buffer removal and 49.5% at the start.
+Scan, the clock trees and repair then raise the utilization, which the run records give for
+each stage.
 
 The floorplan follows the data flow from the west edge, where the FFT and IFFT column abuts.
 
@@ -443,9 +443,22 @@ along the north edge, and clocks, resets and scan along the south edge with ``cl
 
 Power grid. Rails on M1 and M2 follow the rows, a mesh of M5 and M6 at a 5.4 um pitch covers
 the core, and M7 straps 0.544 um wide at a 10.8 um pitch are the block's supply pins, where
-the chip's M8 straps connect. The SRAMs' M4 rails tie to the M5 mesh over them. The V6 cut
-arrays get an explicit pitch of 0.34 um, because the grid generator's default packs them
-below the layout rules' spacing.
+the chip's M8 straps connect. The V6 cut arrays get an explicit pitch of 0.34 um, because the
+grid generator's default packs them below the layout rules' spacing.
+
+The SRAMs draw most of the block's current (69.2 of 95.2 mW at TT on the workload in run
+``signoff_01``, about 99 mA at 0.7 V, so 12 mA a macro on average) through horizontal M4
+rails. The core's M5 pairs cross an 8.36 um wide register-file macro only once or twice, so a
+macro's rails reached M5 at 44 to 88 cuts a net, and the drop peaked there (3.08% on VSS at
+``ring_macro[1]``, 3.01% on VDD at ``bank_macro[2]``, against a limit of 3%). The macro grid
+therefore has its own M5 pairs (0.12 um wide) at a quarter of the core pitch, 1.35 um, which
+replace the core's M5 over each macro and tie down to every M4 rail and up to the core's M6.
+On a delay-ring macro that gives six pairs and 246 cuts a net instead of one or two pairs,
+which divides the share of the drop in the rail-to-M5 path by about five. The aim is 2.7% or
+less on each rail. The macro grid has no halo above and below the macros, because the macros
+of a column abut and overlapping macro grids cut each other's M5 short of the end rails. The
+power-grid stage counts the M4 to M5 cuts on every M4 rail of every macro and stops if a rail
+has fewer than three (six on every register-file rail and 25 on the state macro's).
 
 Configuration and clocking
 --------------------------
@@ -475,6 +488,51 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mce_clock_gate``. Their test enab
 gated registers. Each synchronized reset lasts at least two cycles of its clock. In
 ``test_mode`` the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through.
 
+Clock tree. ``flow/cts.tcl`` builds the ``clk`` and ``cfg_clk`` trees from ``BUFx12`` cells on the
+placed design, with clock wires estimated on M5. The SRAM clock pins leave the clock nets before the
+build, since the builder would otherwise give them a macro tree of their own about 150 ps ahead of
+the registers. Each then gets a ``BUFx12`` of its own just outside its macro's halo, fed from the
+nearest register leaf.
+
+The builder balances the branches behind the clock gates against the ungated ones by levels, not
+by delay. On the first routed layout the registers of each of the 64 clock-gate groups arrived
+within 3 to 45 ps of each other, but the group centres lay between 436 and 513 ps at SS, and the
+834 ungated registers between 352 and 543 ps. ``flow/clock_balance.tcl`` therefore moves whole
+branches. A branch is the clock pin of a clock gate, the input of an ungated leaf buffer or the
+input of an SRAM's clock buffer. The target is the centre that 95% of the branches reach. A
+later branch is moved once to an earlier net of its own domain within 80 um, so that no register
+leaves its clock gate, and every earlier branch gets ``BUFx2`` delay cells in front of it, in up
+to six rounds that measure again after each and add 70% of the estimated need. The SRAM branches
+are aimed 20 ps ahead of the target, because an SRAM input needs 50 ps of hold and the flops
+that drive it launch at the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - ``clk`` spread at SS, register and SRAM clock pins
+     - 50 ps or less
+     - the spread adds to every path between groups; 50 ps is what the largest groups' own spread
+       (25 to 45 ps) leaves room for, and it keeps the shift links between groups to a buffer or
+       two of hold repair
+   * - clock transition at TT, every pin of the clock networks
+     - 60 ps or less
+     - the specification's limit
+   * - mean ``clk`` insertion at SS
+     - reported
+     - the balance raises it by about the spread it removes; the port timing follows the built tree
+
+``make clock-tree`` reports the spread and insertion of both clocks at every corner, judges the
+``clk`` spread at SS and counts the clock-network pins over 60 ps at TT.
+
+In run ``cts_03`` the balance took the registers' spread at SS from 136.3 to 66.5 ps with 343
+delay buffers, and the ``cfg_clk`` spread from 49.8 to 19.9 ps, while the mean ``clk`` insertion
+rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole and the largest
+groups' own spread lifts the latest arrival once their centres reach the target. Hold repair
+after the tree needed 6,577 buffers, against 12,945 on the first routed layout.
+
 The block is one flat level with no hardened partition inside it, so the flat timing that a
 hierarchy would need is the sign-off command's own timing of the whole block: both modes at
 SS, TT and FF, on parasitics extracted from the final layout. The hand-off timing models are
@@ -485,9 +543,14 @@ Scan is full scan in eight chains. Before placement every ``DFFHQN`` flop become
 ``SDFH`` flop of the same drive (``flow/scan_swap.tcl``). The kit's scan flops have only a
 ``QN`` output, so the value inverts at every flop along a chain. The four flops of the two
 reset synchronizers have an asynchronous set and no scan twin, and stay out of the chains.
-After global placement ``flow/scan_stitch.tcl`` sorts the flops of each domain into
-horizontal bands, from the south edge upward, and links each band in a serpentine through
-4 um strips. The flop list is written to ``scan_chains.txt`` in the flow's build folder.
+After global placement ``flow/scan_stitch.tcl`` orders the ``clk`` flops clock-gate group by
+clock-gate group, and each group by location in a serpentine through 4 um strips. The groups
+follow a serpentine over their centres through 30 um strips, and each chain is a consecutive
+piece of that order. Consecutive flops then share a branch of the clock tree, so a shift link
+sees the small spread inside a group rather than the spread between groups (on the first
+routed layout the chains ran in location bands across all groups, and hold repair added
+12,945 buffers, most of them on shift links). The ``cfg_clk`` flops follow a serpentine of
+their own. The flop list is written to ``scan_chains.txt`` in the flow's build folder.
 
 .. list-table::
    :header-rows: 1
@@ -495,12 +558,15 @@ horizontal bands, from the south edge upward, and links each band in a serpentin
    * - chain
      - flops
      - contents
-   * - 0 to 6
-     - 1,862 each
-     - ``clk`` flops, in bands from the south edge
+   * - 0
+     - 1,869
+     - ``clk`` flops, the first piece of the group order
+   * - 1 to 6
+     - 1,868 each
+     - ``clk`` flops, consecutive pieces of the group order
    * - 7
-     - 1,861
-     - the 674 ``cfg_clk`` flops, a lockup latch, then the northernmost ``clk`` flops
+     - 1,868
+     - the 674 ``cfg_clk`` flops, a lockup latch, then the last ``clk`` flops of the order
 
 The lockup latch (``DLLx1``, open while ``cfg_clk`` is low) holds the last ``cfg_clk``
 flop's value over the ``clk`` edge. Chain 7 ends on a ``clk`` flop, because functional mode
@@ -694,17 +760,30 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 13362f4. Every later change needs a reason from a report, a review
-row or a failing test, named in its commit. Two such reasons stand open:
+row or a failing test, named in its commit. Two reasons led to the changes of commits 9e90123
+and 0fcfea5, which leave every cycle of the engine schedule as it was:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - reason
-   * - ``mce_engine``, the clamp t = max(0, trace)
-     - A 27-bit carry-propagate add and its sign fan out to the 27 ``t_value`` flops in one
-       stage, which misses setup by 92 ps after placement (run ``place_08_scan``) and by
-       90.1 ps on the routed layout (run ``signoff_01``). Synthesis maps the add as a ripple
-       of 24 ``MAJx2`` cells, about 985 ps of logic.
+     - change
+   * - ``mce_engine``, the clamp t = max(0, trace) and the read of register-file ports 3 and 7
+     - The 27-bit add of the trace misses setup by 92 ps after placement (run
+       ``place_08_scan``) and by 90.1 ps on the routed layout (run ``signoff_01``), and the
+       20-bit add behind read ports 3 and 7 into ``n_low`` by 75.5 and 34.4 ps. Synthesis
+       mapped the trace add as a ripple of 24 ``MAJx2`` cells, about 985 ps of logic, because
+       the mapper recovers area on every cone shorter than the engine's deepest one.
+     - The adds of the trace, of sigma's low half, of ``dq`` and of the ``n_low`` halves are
+       instances of ``mce_fast_add``, a module that synthesis keeps and maps alone and then
+       flattens. The synthesized trace add is 9 cells deep (153 cells), the ``n_low`` add 8.
+       After that change (run ``place_10``) the multiplies missed by up to 58.2 ps for the same
+       reason, so the wide, narrow and W multiplies are ``mce_fast_mul`` instances and the C
+       entries' and the W product's adds ``mce_fast_add`` instances as well (commit 0fcfea5,
+       run ``place_11``: +8.1 ps at SS after placement).
    * - ``mce_combiner``, ``mce_smoothing``, ``mce_engine``
-     - The four-state run cannot compile them in Icarus 13.0.
+     - The four-state run cannot compile them in Icarus 13.0 (a loop variable that indexes a
+       packed array ahead of a further select).
+     - Those loops are generate loops, so that the index is a constant. ``make fourstate``
+       passes on the RTL.
