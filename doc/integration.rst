@@ -49,6 +49,60 @@ and the 22 clock, reset and test pins on M5 along the south edge. The east edge 
 Signals route on M1 to M7 and nothing of the block is above M7, so M8 and M9 are free for the
 chip.
 
+Column
+------
+
+The chip places 64 unchanged instances of ``snowfinch_mce`` in one column beside the FFT and
+IFFT column. Every slice is placed in R0 with its west edge on the west edge of the column, and
+slice n has its origin at y = 246.24 n um, the height of the die. The slices therefore abut
+edge to edge in a column 153.90 um wide and 15,759.36 um tall, and each west pin repeats every
+246.24 um at the same x. Along the column the data pins follow the pin order of the interface
+specification once per slice, from slice 0 at the south end.
+
+The slices share no signal with each other. ``clk`` and ``cfg_clk`` of every slice come from the
+chip's two clocks, and every other port of a slice is wired at the chip level on its own.
+
+``make column-check`` builds a netlist of that column, with both clocks shared and every other
+port of each slice on a top-level port of its own. It reads the netlist with the abstract and
+the three timing models from the views folder (``VIEWS_DIR``, ``build/pnr/views`` by default),
+places the slices as above and reports the following items in ``build/checks/column_check.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - ``undefined_pins``
+     - every pin of the abstract is a port of each timing model and the reverse, and every
+       connection of the netlist lands on its pin after ``link_design``
+   * - ``unconnected_pins``
+     - every signal pin of a slice has a net, VDD and VSS are on the column's VDD and VSS nets,
+       and every top-level port reaches a slice
+   * - ``column_slices``
+     - the column holds 64 slices
+   * - ``slice_overlaps``, ``slices_outside_die``, ``slice_seams_not_abutted``
+     - no two slices overlap, every slice lies inside the column, and each slice starts at the
+       north edge of the one below it with the same west and east edges
+   * - ``west_pins_misaligned``
+     - every west pin has the x of the same pin in the slice below and lies exactly 246.24 um
+       above it
+   * - ``west_pin_order``
+     - the west pins of the whole column, sorted from the south, are the order of the interface
+       specification repeated for slices 0 to 63
+   * - ``setup_paths_clk``, ``setup_paths_cfg_clk``
+     - ``report_checks`` finds a setup path of each clock at SS
+
+The setup report puts the port budgets of the interface specification on the top-level ports
+and keeps the top clocks ideal. OpenSTA then leaves the clock tree delay carried by each timing
+model out of the slice arcs, so the reported slack shows that the column links and times, not
+that the chip meets its port budgets. The check reads abstracts only, so the layout across the
+seams is left to the chip's own DRC.
+
+``make column-check-bad`` moves ``fft_valid`` 2.736 um north in a copy of the abstract, between
+``ifft_valid`` and ``fft_block_start``, and expects ``west_pin_order`` to miss. On the views of
+run ``route_02`` every item passes, with a worst setup slack at SS of 358.5 ps on ``clk`` and
+1,341.4 ps on ``cfg_clk``.
+
 Power
 -----
 

@@ -14,9 +14,9 @@ expect_exit = status=0; $(2) || status=$$?; \
 .PHONY: checks fourstate fourstate-elaborated layout-figures clock-tree regfile-ports
 .PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad
 
-checks: fourstate fourstate-elaborated layout-figures clock-tree regfile-ports
+checks: fourstate fourstate-elaborated layout-figures clock-tree regfile-ports column-check
 
-checks-bad: fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad
+checks-bad: fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad column-check-bad
 
 # four-state simulation
 fourstate:
@@ -69,3 +69,29 @@ regfile-ports-bad:
 	  CHECK_SPEF_DIR=build/checks/regfile_ports_views \
 	  scripts/checks/openroad_check.sh scripts/checks/regfile_ports.tcl $(CHECKS_PLACED_ODB))
 	grep -q '^regfile_ports_func_slow - - FAIL$$' build/checks/regfile_ports_bad.txt
+
+# 64 slices in one column, from the hand-off views
+# The column check runs at one thread and keeps the verdict rules of openroad_check.sh: a run that
+# leaves no result file, or a FAIL line in it, exits 2.
+column_check = ( mkdir -p build/checks; rm -f build/checks/$(1).txt; status=0; \
+  CHECK_RESULT_NAME=$(1) CHECK_VIEWS_DIR=$(VIEWS_DIR) $(2) timeout 1800 \
+  openroad -no_init -exit -threads 1 scripts/checks/column_check.tcl > build/checks/$(1).log 2>&1 || status=$$?; \
+  grep -E '^(PASS|MISS|REPORT|FAIL|result) ' build/checks/$(1).log; \
+  if [ ! -f build/checks/$(1).txt ] || grep -q ' FAIL$$' build/checks/$(1).txt || [ $$status -gt 1 ]; then \
+    echo "FAIL   $(1): openroad ended with $$status, see build/checks/$(1).log"; exit 2; \
+  fi; \
+  exit $$status )
+
+.PHONY: column-check column-check-bad
+
+column-check:
+	$(call column_check,column_check,CHECK_REPORT_ONLY=$(if $(filter 1,$(CHECKS_REPORT_ONLY)),1,0))
+
+# fft_valid moved 2.736 um north, between ifft_valid and fft_block_start
+column-check-bad:
+	mkdir -p build/checks
+	awk '/^  PIN fft_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 2.736; $$5 += 2.736 } \
+	  /^  END fft_valid$$/ { pin = 0 } { print }' $(VIEWS_DIR)/snowfinch_mce.lef > build/checks/moved_west_pin.lef
+	! cmp -s $(VIEWS_DIR)/snowfinch_mce.lef build/checks/moved_west_pin.lef
+	$(call expect_exit,1,$(call column_check,column_check_bad,CHECK_LEF=build/checks/moved_west_pin.lef))
+	grep -q '^west_pin_order .* MISS$$' build/checks/column_check_bad.txt
