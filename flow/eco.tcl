@@ -1,7 +1,11 @@
+# the thread count given on the command line, which setup.tcl would raise
+set threads [thread_count]
 source flow/setup.tcl
+set_thread_count $threads
 source flow/corners.tcl
 
 set ::clock_tree_built 1
+file delete -force $pnr_dir/5_3_eco.odb
 load_corner_stage $pnr_dir/5_2_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -82,6 +86,7 @@ proc net_terminals {net} {
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     set routed_terminals([$net getName]) [net_terminals $net]
+    set routed_wire([$net getName]) [expr {[$net getWire] ne "NULL"}]
   }
 }
 foreach inst [$block getInsts] {
@@ -100,8 +105,10 @@ note "eco: after setup repair"
 report_corner_slack note
 
 # useful skew: a capturing flop whose setup miss sizing cannot close gets its clock delayed by buffers on
-# its clock pin, as far as the paths it launches and the hold check at its input can give up that delay;
-# the new clock nets carry no parasitics yet, hence the margin
+# its clock pin, as far as the paths it launches and the hold checks at its inputs can give up that delay.
+# Setup is judged in functional mode at the failing data pins, hold with scan_en and test_mode free at
+# every input of the flop (scan input and enable too), as the hold repair judges it. The new clock nets
+# carry no parasitics yet, hence the margin.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -120,8 +127,8 @@ proc clock_iterm {inst} {
   return NULL
 }
 
-proc pin_slack {iterm} {
-  return [get_property [sta::find_pin [$iterm getName]] slack_max]
+proc pin_slack {iterm min_max} {
+  return [get_property [sta::find_pin [$iterm getName]] slack_$min_max]
 }
 
 proc launch_slack {flops} {
@@ -129,23 +136,27 @@ proc launch_slack {flops} {
   foreach inst $flops {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set slack [expr {min($slack, [pin_slack $iterm])}]
+        set slack [expr {min($slack, [pin_slack $iterm max])}]
       }
     }
   }
   return $slack
 }
 
-proc capture_slack {flops} {
+proc hold_slack {flops} {
   set slack 1e9
   foreach inst $flops {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-        set slack [expr {min($slack, [pin_slack $iterm])}]
+        set slack [expr {min($slack, [pin_slack $iterm min])}]
       }
     }
   }
   return $slack
+}
+
+proc capture_slack {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]]
 }
 
 set skew_buffer BUFx2_ASAP7_75t_$primary_vt
@@ -164,13 +175,15 @@ foreach path_end [failing_endpoints slow max] {
   lappend skew_loads([[[clock_iterm $inst] getNet] getName]) [list $inst $pin]
 }
 
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 set skew_count 0
 foreach leaf [lsort [array names skew_loads]] {
   set flops {}
   set endpoints {}
   foreach entry $skew_loads($leaf) {
     lassign $entry inst pin
-    if {[launch_slack [list $inst]] > $skew_margin && [get_property $pin slack_min] > $skew_margin} {
+    if {[launch_slack [list $inst]] > $skew_margin && [hold_slack [list $inst]] > $skew_margin} {
       lappend flops $inst
       lappend endpoints $pin
     }
@@ -193,18 +206,19 @@ foreach leaf [lsort [array names skew_loads]] {
   set pins [lmap iterm $clock_iterms {sta::find_pin [$iterm getName]}]
   set location [list [um [expr {$x / [llength $flops]}]] [um [expr {$y / [llength $flops]}]]]
   set arrival [get_property [lindex $pins 0] arrival_max_rise]
-  set before [capture_slack $flops]
+  set before [capture_slack $endpoints]
 
-  # a buffer at a time until the worst flop passes; one that fails the launched paths or the hold
-  # check at the endpoint is taken out again
+  # a buffer at a time until the worst endpoint passes; one that fails the launched paths or a hold
+  # check at the flops is taken out again
   set added 0
   while {$added < $skew_limit} {
     set source [[lindex $clock_iterms 0] getNet]
     insert_buffer -buffer_cell $skew_buffer -load_pins $pins -location $location -buffer_name eco_skew_$skew_count \
       -net_name eco_skew_clk_$skew_count
     incr skew_count
-    set hold [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_min}]]
-    if {[launch_slack $flops] < $skew_margin || $hold < $skew_margin} {
+    set launch [launch_slack $flops]
+    set hold [hold_slack $flops]
+    if {$launch < $skew_margin || $hold < $skew_margin} {
       set buffer [net_driver [[lindex $clock_iterms 0] getNet]]
       set buffered [[lindex $clock_iterms 0] getNet]
       foreach iterm $clock_iterms {
@@ -216,18 +230,20 @@ foreach leaf [lsort [array names skew_loads]] {
       break
     }
     incr added
-    if {[capture_slack $flops] >= 0} {
+    if {[capture_slack $endpoints] >= 0} {
       break
     }
   }
   if {!$added} {
-    note "eco: no skew on $leaf, one buffer already fails the launched paths or hold"
+    note [format "eco: no skew on %s, one buffer leaves launch slack %.1f ps and hold slack %.1f ps" $leaf $launch $hold]
     continue
   }
-  note [format "eco: %d flops on %s delayed by %.1f ps with %d %s, capture slack %.1f -> %.1f ps, launch slack %.1f ps" \
+  note [format "eco: %d flops on %s delayed by %.1f ps with %d %s, capture slack %.1f -> %.1f ps, launch slack %.1f ps, hold slack %.1f ps" \
     [llength $flops] $leaf [expr {[get_property [lindex $pins 0] arrival_max_rise] - $arrival}] $added $skew_buffer \
-    $before [capture_slack $flops] [launch_slack $flops]]
+    $before [capture_slack $endpoints] [launch_slack $flops] [hold_slack $flops]]
 }
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 set skew_buffers [expr {[count_buffers] - $start_buffers - $setup_buffers}]
 
 # hold with the scan controls free, as in the tree stage
@@ -270,14 +286,14 @@ foreach net [$block getNets] {
     dict set changed_nets $name $net
   }
 }
-set changed_cells 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists routed_place($name)] &&
       $routed_place($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue
   }
-  incr changed_cells
+  lappend changed_cells $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -290,45 +306,193 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-note "eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
+note "eco: [llength $changed_cells] cells new, resized or moved, [dict size $changed_nets] nets to route again"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# a pin that loses its access point (DRT-1231) stops the router, on nets that the repair did not touch:
-# their wires are destroyed too and the router runs again
-file delete -force $report_dir/eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {tee -variable route_log [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]
-  if {!$failed} {
+# nets whose pins came back as they were can still have lost their wires on the way (a buffer tried and
+# taken out again), and are routed too
+set unwired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![dict exists $changed_nets $name] && [info exists routed_wire($name)] &&
+      $routed_wire($name) && [$net getWire] eq "NULL"} {
+    dict set changed_nets $name $net
+    incr unwired
+  }
+}
+note "eco: $unwired nets with unchanged pins lost their wires and are routed again"
+
+# Only the changed nets are routed, in a session of their own from the DEF. The detailed router on the
+# whole block reruns its first pass over every net, so that session holds every other wire as special
+# wiring and the new wires are copied back into this database.
+set routed_nets {}
+foreach net [dict values $changed_nets] {
+  if {[llength [$net getGuides]]} {
+    dict set routed_nets [$net getName] $net
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "eco: net [$net getName] has no route guides"
+  }
+}
+
+# A held wire that shorts a pin of a new or moved cell cannot be routed around, so a net named in such a
+# marker is routed again as well, once, on the guides of the full route.
+for {set round 1} {1} {incr round} {
+  set guide_file [open $pnr_dir/eco_guides.txt w]
+  set net_file [open $pnr_dir/eco_nets.txt w]
+  foreach net [dict values $routed_nets] {
+    puts $guide_file "[$net getName]\n("
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $guide_file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $guide_file ")"
+    puts $net_file [$net getName]
+  }
+  close $guide_file
+  close $net_file
+  write_def $pnr_dir/eco_patched.def
+
+  file delete -force $report_dir/eco_drc.rpt $pnr_dir/eco_wires.txt
+  set start [clock seconds]
+  exec openroad -no_init -exit -threads [thread_count] flow/eco_route.tcl >@ stdout 2>@ stderr
+
+  set markers {}
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set report [open $report_dir/eco_drc.rpt]
+    set markers [regexp -all -inline -line {^\s*srcs:.*$} [read $report]]
+    close $report
+  }
+  note [format "eco: routing session %d, %d nets in %d s, %d violations left by the detailed router" $round \
+    [dict size $routed_nets] [expr {[clock seconds] - $start}] [llength $markers]]
+  if {![llength $markers]} {
     break
   }
-  set blocked {}
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-    foreach word [split [string map {( " " ) " " , " "} $line]] {
-      set iterm [$block findITerm [string trimright $word .]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set blocked [[$iterm getNet] getName] [$iterm getNet]
+
+  set blocking {}
+  foreach marker $markers {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed_nets $name]} {
+        dict set blocking $name $net
       }
     }
   }
-  if {$message ne "DRT-1231" || ![dict size $blocked] || $attempt == 3} {
-    error "detailed routing failed: $message"
+  if {$round > 1 || ![dict size $blocking]} {
+    error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
   }
-  foreach net [dict values $blocked] {
+  foreach net [dict values $blocking] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set routed_nets [$net getName] $net
   }
-  note "eco: DRT-1231 on [dict size $blocked] nets, their wires destroyed, routing again"
+  note "eco: [dict size $blocking] held nets in those markers routed again: [dict keys $blocking]"
 }
 
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set report [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
+# new wires in, copied op by op so that vias, patches and pin connections stay exactly as routed
+proc read_net_wires {file_name} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set file [open $file_name]
+  set wires {}
+  while {[gets $file line] >= 0} {
+    set fields [lassign $line op]
+    if {$op eq "net"} {
+      set net [$block findNet [lindex $fields 0]]
+      dict set wires $net {}
+    } else {
+      dict lappend wires $net [list $op {*}$fields]
+    }
+  }
+  close $file
+
+  set encoder [odb::dbWireEncoder]
+  dict for {net ops} $wires {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength $ops]} {
+      continue
+    }
+    array unset junction
+    $encoder begin [odb::dbWire_create $net]
+    for {set index 0} {$index < [llength $ops]} {incr index} {
+      set fields [lassign [lindex $ops $index] op]
+      set rule {}
+      if {[lindex $ops $index+1 0] eq "rule"} {
+        lassign [lindex $ops $index+1] - rule_name layer_name
+        set rule [[$block findNonDefaultRule $rule_name] getLayerRule [$tech findLayer $layer_name]]
+        incr index
+      }
+      switch $op {
+        path {
+          lassign $fields layer type
+          $encoder newPath [$tech findLayer $layer] $type {*}$rule
+        }
+        junction {
+          lassign $fields id type
+          $encoder newPath $junction($id) $type {*}$rule
+        }
+        short {
+          lassign $fields id layer type
+          $encoder newPathShort $junction($id) [$tech findLayer $layer] $type {*}$rule
+        }
+        vwire {
+          lassign $fields id layer type
+          $encoder newPathVirtualWire $junction($id) [$tech findLayer $layer] $type {*}$rule
+        }
+        point {
+          lassign $fields x y id
+          set junction($id) [$encoder addPoint $x $y]
+        }
+        point_ext {
+          lassign $fields x y ext id
+          set junction($id) [$encoder addPoint $x $y $ext]
+        }
+        tech_via {
+          lassign $fields name id
+          set junction($id) [$encoder addTechVia [$tech findVia $name]]
+        }
+        via {
+          lassign $fields name id boxes
+          set via [$block findVia $name]
+          if {$via eq "NULL"} {
+            set via [odb::dbVia_create $block $name]
+            foreach box $boxes {
+              lassign $box layer x1 y1 x2 y2
+              odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+            }
+          }
+          set junction($id) [$encoder addVia $via]
+        }
+        rect {
+          $encoder addRect {*}$fields
+        }
+        iterm {
+          lassign $fields inst_name pin_name
+          $encoder addITerm [[$block findInst $inst_name] findITerm $pin_name]
+        }
+        bterm {
+          $encoder addBTerm [$block findBTerm [lindex $fields 0]]
+        }
+        default {
+          error "eco: unknown wire op $op"
+        }
+      }
+    }
+    $encoder end
+  }
+  return [dict size $wires]
 }
-note "eco: $violations violations left by the detailed router"
+if {[read_net_wires $pnr_dir/eco_wires.txt] != [dict size $routed_nets]} {
+  error "eco: the routing session returned wires for other nets than the [dict size $routed_nets] routed"
+}
+foreach net [dict values $routed_nets] {
+  if {[$net getWire] eq "NULL"} {
+    error "eco: net [$net getName] came back unrouted"
+  }
+}
 
 global_connect
 write_db $pnr_dir/5_3_eco.odb

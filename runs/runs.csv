@@ -20,3 +20,4 @@ place_10_fast_add,detailed placement,-58.2,-3152.2,20.1,not run,not routed,17413
 place_11_fast_mul,detailed placement,8.1,0.0,20.0,not run,not routed,17492.7,129080,153.90x246.24,"synthesis 14 min, placement 26 min at 8 threads",place_11_fast_mul.rst
 cts_03,clock tree,-12.6,-12.6,7.5,not run,not routed,not recorded,137844,153.90x246.24,37 min at 8 threads,cts_03.rst
 grt_03,global route,3.0,0.0,4.9,0,not routed,not recorded,not recorded,153.90x246.24,13 min at 8 threads,grt_03.rst
+eco_02,ECO on the routed layout of route_02 (bounded routing; result not valid),-63.9 (73 nets unrouted),-463.5 (73 nets unrouted),-12.3 (73 nets unrouted),not run,0 (router),not recorded,not recorded,153.90x246.24,"routing about 14 min at 4 threads, 8.1 GB",eco_02.rst
