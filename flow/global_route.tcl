@@ -27,21 +27,26 @@ estimate_parasitics -global_routing
 note "grt: after global routing"
 report_corner_slack note
 
-# repair only where the routed parasitics open a miss
-if {[sta::worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -repair_tns 100 -max_passes 4
+# Repair to a margin over the global router's estimate. In grt_03 detailed routing took 5.7 ps of setup
+# (+3.0 to -2.7 ps at SS) and 5.9 ps of hold at FF (+4.9 to -1.0 ps) from this stage's figures, and a
+# block's hold reads 4 to 6 ps worse in the chip's flat timing than alone: setup is repaired to 10 ps and
+# hold to 12 ps, the clock-tree stage's hold margin.
+set setup_margin 10.0
+set hold_margin 12.0
+if {[sta::worst_slack -max -corner slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 4
 }
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 5
+if {[sta::worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # hold buffers lengthen some setup paths that share their endpoints, so setup is repaired once more
-if {[sta::worst_slack -max -corner slow] < 0} {
-  repair_timing -setup -max_passes 4
+if {[sta::worst_slack -max -corner slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -max_passes 4
 }
 
 # ASAP7 has no antenna rules, the call keeps the step for kits that do

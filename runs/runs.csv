@@ -21,3 +21,4 @@ place_11_fast_mul,detailed placement,8.1,0.0,20.0,not run,not routed,17492.7,129
 cts_03,clock tree,-12.6,-12.6,7.5,not run,not routed,not recorded,137844,153.90x246.24,37 min at 8 threads,cts_03.rst
 grt_03,global route,3.0,0.0,4.9,0,not routed,not recorded,not recorded,153.90x246.24,13 min at 8 threads,grt_03.rst
 eco_02,ECO on the routed layout of route_02 (bounded routing; result not valid),-63.9 (73 nets unrouted),-463.5 (73 nets unrouted),-12.3 (73 nets unrouted),not run,0 (router),not recorded,not recorded,153.90x246.24,"routing about 14 min at 4 threads, 8.1 GB",eco_02.rst
+route_03,detailed routing,not extracted,not extracted,not extracted,0,0 (router),not recorded,not recorded,153.90x246.24,"106 min at 14 threads (router 96.5 min), 41.2 GB",route_03.rst
