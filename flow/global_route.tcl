@@ -27,6 +27,10 @@ estimate_parasitics -global_routing
 note "grt: after global routing"
 report_corner_slack note
 
+# slew and capacitance on the routed parasitics: grt_03 left 24 slew misses here that nothing after this
+# stage repaired; the margin covers the detailed router's longer wires
+repair_design -slew_margin 10 -cap_margin 10
+
 # Repair to a margin over the global router's estimate. In grt_03 detailed routing took 5.7 ps of setup
 # (+3.0 to -2.7 ps at SS) and 5.9 ps of hold at FF (+4.9 to -1.0 ps) from this stage's figures, and a
 # block's hold reads 4 to 6 ps worse in the chip's flat timing than alone: setup is repaired to 10 ps and
