@@ -64,8 +64,14 @@ report_eco_slack
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_routed_setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_routed_hold_paths.txt
 
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+note [format "eco: %d slew, %d capacitance and %d fanout misses on the extracted parasitics" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
 # nothing to mend: the routed database passes on unchanged
-if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min] >= 0} {
+if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min] >= 0 && [electrical_misses] == 0} {
   note "eco: no violation, database copied"
   close $summary
   file copy -force $pnr_dir/5_2_route.odb $pnr_dir/5_3_eco.odb
@@ -96,11 +102,19 @@ set start_buffers [count_buffers]
 
 global_route -start_incremental
 
+# slew and capacitance on the extracted parasitics first, which the timing repair then sees
+if {[electrical_misses]} {
+  repair_design -slew_margin 5 -cap_margin 5
+  note [format "eco: after design repair, %d slew and %d capacitance misses" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+set design_buffers [expr {[count_buffers] - $start_buffers}]
+
 # sizing and pin swaps only: the global router's routes, read back from the guides, don't always reach
 # the pins, so removing a buffer, which merges two routes, stops the repair with GRT-0703
 set setup_moves {-skip_buffering -skip_buffer_removal}
 repair_timing -setup -repair_tns 100 -max_passes 4 {*}$setup_moves
-set setup_buffers [expr {[count_buffers] - $start_buffers}]
+set setup_buffers [expr {[count_buffers] - $start_buffers - $design_buffers}]
 note "eco: after setup repair"
 report_corner_slack note
 
@@ -244,7 +258,7 @@ foreach leaf [lsort [array names skew_loads]] {
 }
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set skew_buffers [expr {[count_buffers] - $start_buffers - $setup_buffers}]
+set skew_buffers [expr {[count_buffers] - $start_buffers - $design_buffers - $setup_buffers}]
 
 # hold with the scan controls free, as in the tree stage
 unset_case_analysis [get_ports test_mode]
@@ -254,12 +268,12 @@ if {[sta::worst_slack -min] < 0} {
 }
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set hold_buffers [expr {[count_buffers] - $start_buffers - $setup_buffers - $skew_buffers}]
+set hold_buffers [expr {[count_buffers] - $start_buffers - $design_buffers - $setup_buffers - $skew_buffers}]
 
 if {[sta::worst_slack -max -corner slow] < 0} {
   repair_timing -setup -max_passes 4 {*}$setup_moves
 }
-note "eco: buffers added: setup $setup_buffers, skew $skew_buffers, hold $hold_buffers, total [expr {[count_buffers] - $start_buffers}]"
+note "eco: buffers added: design $design_buffers, setup $setup_buffers, skew $skew_buffers, hold $hold_buffers, total [expr {[count_buffers] - $start_buffers}]"
 
 # only new and resized cells are legalized, the routed ones stay where they are
 set locked {}

@@ -31,7 +31,7 @@ $(ECO_ODB): $(ROUTE_ODB) $(call content,eco,flow/corners.tcl flow/eco.tcl flow/e
 
 # the database, DEF, netlist and GDS come from one session, on the routed database or, with FLOW_ECO=1,
 # on the ECO stage's
-FLOW_ECO ?= 0
+FLOW_ECO ?= 1
 FINISH_INPUT := $(if $(filter 1,$(FLOW_ECO)),$(ECO_ODB),$(ROUTE_ODB))
 $(FINAL_ODB) $(FINAL_GDS) &: $(FINISH_INPUT) $(call content,finish,flow/corners.tcl flow/finish.tcl) \
   $(call setting,finish_input,$(FINISH_INPUT))
