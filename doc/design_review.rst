@@ -7,7 +7,9 @@ the plan, and once for the changes that the specification made to it (windows of
 length, and a refresh that starts after the Y window). Each row gives a case that failed on
 the plan as it stood, its severity, what was changed, and the test or run that covers it.
 Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
-``+test=NAME``), and model checks are in ``model/test_model.py``.
+``+test=NAME``), model checks by the name each is given in ``model/test_model.py``
+(``make model-test``), the project's own checks by their ``make`` target, sign-off groups by
+their name in the sign-off command, and flow runs by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,47 +25,58 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
        other symbols.
      - high
      - 256 pattern bits in ``PILOT_X0`` to ``PILOT_Y3``, taken at each X window.
-     - bench ``workload`` (non-default pattern), ``short_reset``
+     - bench ``workload`` (non-default pattern), ``short_reset``, model check
+       ``ls estimate bin {b}`` (bins 0, 1, 17, 62 and 63 with mixed patterns)
    * - DR-2
      - The first pair after reset or restart forms R from a raw field that was never
        written, and R then recovers over hundreds of periods.
      - high
      - Pair count rules: the first pair loads H_s and sets R to zero (the floor alone), the
        second loads R from the first difference, smoothing from the third.
-     - bench ``workload`` from random SRAM contents (gate-level starts), ``restart_k``
+     - bench ``workload``, ``restart_k``, sign-off ``gatesim`` (every bench run on the
+       synthesized and final netlists from random and all-ones memory contents, 22 runs passed
+       in ``signoff_01``), model checks ``first pair R zero`` and ``second pair R zero``
    * - DR-3
      - A rank-1 channel with R = 4I makes det(B) zero or negative once b12 is rounded.
      - high
      - Floor always on the diagonal, and the denominator formed as
        abs(det H)^2 + tr(C H) + det(R), whose terms are never negative, normalized before the
        16-bit reciprocal.
-     - bench ``arith_limits``, model checks of the reciprocal ends and the rank-1 case
+     - bench ``arith_limits`` (every H entry 64 in bins 0 to 7, noise-free pairs, floor 0 used
+       as 1), model checks ``reciprocal 2^15``, ``reciprocal 2^16-1``,
+       ``reciprocal monotone``, ``rank-1 denominator positive`` (R = 4I) and
+       ``rank-1 weights in range``
    * - DR-4
      - Close pilot pairs overwrite the pilot rows of a running refresh, and a second refresh
        writes the live bank.
      - high
      - Capture locked from the X window to the swap. Other pilot windows pass as data and set
        ``pilot_in_lock``.
-     - bench ``stream_errors``
+     - bench ``stream_errors`` (a pair inside the lock, and a lone pilot window followed by
+       data, which is how a lone Y block arrives because polarization is not signalled)
    * - DR-5
      - A configuration reset alone never clocks gated registers, so old values are re-sent.
      - high
      - Every clock gate's enable includes its domain's reset. Synchronized resets last two
        cycles or more.
-     - bench ``reset_cfg``, four-state simulation after reset
+     - bench ``reset_cfg``, ``make fourstate-elaborated`` (no unknown control output in 973
+       samples in the checks of ``signoff_01``). ``make fourstate`` on the RTL failed to compile
+       in ``signoff_01``, and no run record holds its result since the loops were rewritten.
    * - DR-6
      - A configuration change lands mid-refresh or mid-block at a phase-dependent cycle.
      - medium
      - Shadow registers in the core, stream fields at the next X window, output fields at the
        next window leaving the ring, ``APPLIED`` reports where.
-     - bench ``cfg_timing`` at two clock phase offsets
+     - bench ``cfg_timing`` at two ``cfg_clk`` phase offsets (0 and 1,700 ps). Other phases
+       are tried in the model alone, by the case generator's five timing sets.
    * - DR-7
      - A write during core reset hangs the host, a core reset alone re-sends nothing, and a
        second read overwrites a waiting response.
      - medium
      - Writes land in the configuration registers and are sent once the core runs. Core
        release marks all dirty. ``cfg_ready`` low while a response waits.
-     - bench ``reset_core``, ``cfg_packets``
+     - bench ``reset_core`` (core reset alone, programming while the core is held in reset),
+       ``reset_cfg`` (configuration reset alone), ``cfg_packets`` (back-pressured reads)
    * - DR-8
      - Restart stored as a level restarts again at every later write.
      - medium
@@ -72,28 +85,42 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
    * - DR-9
      - The update region of the first floorplan held 88 to 99% of its area in cells.
      - high
-     - Pilot macro in column W2, channel 7 um, update region 58 um, fakeram7 in a corner,
+     - Pilot macro in column W2, channel 7 um, update region 58 um in the plan (99.9 um in
+       the fixed outline, run ``place_05_constants_into_regfile``), fakeram7 in a corner,
        register file between the engine areas.
-     - runs ``place_08_scan`` and ``place_09_scan_repair``: rows filled to 48.7 to 53.5% in
-       every region; run ``route_02``: routed with no violation after seven passes, congestion
-       map in ``runs/route_congestion.png``
+     - run ``place_09_scan_repair``: rows filled to 48.7 to 53.5% in every region; run
+       ``place_11_fast_mul``: 56.2% over the core, per-region fill not recorded, pictures
+       ``runs/place.png`` and ``runs/place_units.png``; run ``grt_03``: no overflow; run
+       ``route_02``: routed with no violation after seven passes, congestion map in
+       ``runs/route_congestion.png``; run ``route_03``: routed with no violation after five
+       passes, with no congestion map or picture of its own
    * - DR-10
      - About 830 SRAM input nets need 50 ps of hold each, about 4,100 buffers not in the
        estimate.
      - medium
-     - SRAM clock pins joined to the register tree after clock tree synthesis.
-     - run ``cts_01_scan``: the SRAM clock pins arrive at 466 to 494 ps against a register
-       mean of 451 ps at SS, and hold is met; the 13,192 hold buffers are mostly on scan
-       shift paths across a clock spread of 148 ps, so the SRAM share was not separated;
-       run ``signoff_01``: no SRAM input among the hold misses of the routed layout, but the
-       register leaf that carries the worst clock-slew pin also drives two SRAM clock pins, and that pin breaks the clock slew limit at TT
+     - SRAM clock pins taken off the clock nets before the tree is built, then each driven by
+       a ``BUFx12`` of its own from the nearest register leaf, aimed 20 ps ahead of the
+       registers.
+     - run ``cts_03``: hold met after repair (20.6 ps at SS, 7.5 ps at FF) with 6,577 hold
+       buffers in 137,844 cells, of which 501 chains end at SRAM inputs (the 2,708 inner
+       buffers are not split by endpoint), and the SRAM clock pins arrive up to 596.5 ps at
+       SS, after the registers; run ``grt_03``: hold met at SS and FF (9.2 and 4.9 ps) with
+       262 more buffers. A count by cell class after the tree was not recorded. Routed hold:
+       run ``signoff_01`` found no SRAM input among the hold misses of the older layout of
+       ``route_02``, where two SRAM clock pins hung on the register leaf with the worst clock
+       slew; the layout of ``route_03`` has not been extracted or timed. Every SRAM hold and
+       clock-pin figure rests on the macros' typical view, which the timing uses at every
+       corner.
    * - DR-11
      - At N = 3 the write ports split by engine cannot take the intermediates of a bin.
      - medium
      - H and R go straight into engine registers, det(R), det(H) and the denominator stay
        inside the engine,
        only Cq and Nq use the register file (8 writes per bin).
-     - engine schedule in the plan, bench ``workload`` (refresh length)
+     - engine schedule in the plan ("Update path"), with the ports of every cycle; bench
+       ``workload`` (the probe pairs bound the refresh at 310 cycles, ``weight_live_cycles``);
+       ``make regfile-ports`` times each port, and in ``signoff_01`` read ports 3 and 7 missed
+       setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``
    * - DR-12
      - A core reset during an X window makes its Y window look like X. With no pilot window
        after it, capture stays locked and the output stays zero until the next reset.
@@ -107,7 +134,9 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
      - high
      - r12 is dropped for that bin's refresh whenever a d - abs(r12)^2 is not positive, and
        a floor of zero is used as one.
-     - model check of the case, bench ``arith_limits``
+     - model checks ``det(R) = -102``, ``r12 dropped``, ``r12 dropped same as no r12``,
+       ``floor 0 used as 1`` and ``r12 kept when det(R) positive``, bench ``arith_limits``
+       (bins 20 and 22 at the fifth pair)
    * - DR-14
      - A two-cycle core reset between two ``cfg_clk`` edges is never seen by the
        configuration side, so the core runs on reset values while reads return the user's.
@@ -134,7 +163,8 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
      - medium
      - The refresh starts after the Y window ends. This costs 31 cycles of the weight
        deadline, and L = 310 still leaves 10 cycles to the limit of 320.
-     - bench ``workload`` probe pairs (refresh length bounded from the ports)
+     - bench ``workload`` probe pairs (refresh length bounded from the ports),
+       ``stream_errors`` (a pair with a gap in its Y window)
    * - DR-18
      - Block starts closer than 32 cycles would fill the 16-entry side queue.
      - low
@@ -148,5 +178,18 @@ Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
      - high
      - The engine divides det(R) out of adj(B) C and det(B), and evaluates
        (conj(det H) adj(H) + C) / (abs(det H)^2 + tr(C H) + det(R)). No B is formed.
-     - model checks (rank-1 weights 32, random channels against floating-point MMSE), bench
-       ``arith_limits``
+     - model checks ``rank-1 denominator positive``, ``rank-1 weights in range`` and
+       ``random channels near MMSE`` (3,000 channels against floating-point MMSE), bench
+       ``arith_limits``. No check compares the rank-1 weights with the MMSE value of 32.
+   * - DR-20
+     - The kit's ``fakeregfile`` model ORs each write into the old word and has other ports
+       than its LEF, and ``fakeram7_64x256`` ships an empty stub, so no simulation on the
+       kit's models matches the macros.
+     - not rated
+     - Each macro has its own model in ``models/`` with the LEF's pins (masked writes in the
+       register files, whole-word writes in ``fakeram7_64x256``), named as the macro's model
+       in the sign-off configuration.
+     - sign-off ``macros`` (every model and Liberty file has the LEF's signal pins and
+       directions), passed in ``signoff_01``; every bench run and ``gatesim`` use these models.
+       Their write and read behaviour is not covered: the kit has no correct model to compare
+       them with.
