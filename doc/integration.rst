@@ -59,8 +59,15 @@ edge to edge in a column 153.90 um wide and 15,759.36 um tall, and each west pin
 246.24 um at the same x. Along the column the data pins follow the pin order of the interface
 specification once per slice, from slice 0 at the south end.
 
+R0 is the only orientation allowed, and no slice is mirrored. Under MX the west pins of a slice
+would run in the reverse order from the south (``ifft_b1_yq[7]`` first), and they would leave
+the M4 tracks, because the pins sit at y = 0.012 + 0.048 k um and a mirrored pin lands 0.024 um
+off that grid. MX would also swap the configuration edge with the clock edge. MY and R180 put
+the data pins on the east edge. ``make column-check`` places every slice in R0.
+
 The slices share no signal with each other. ``clk`` and ``cfg_clk`` of every slice come from the
-chip's two clocks, and every other port of a slice is wired at the chip level on its own.
+chip's two clocks, ``test_mode`` and ``scan_en`` may be shared (see Scan), and every other port
+of a slice is wired at the chip level on its own.
 
 ``make column-check`` builds a netlist of that column, with both clocks shared and every other
 port of each slice on a top-level port of its own. It reads the netlist with the abstract and
@@ -106,24 +113,66 @@ run ``route_02`` every item passes, with a worst setup slack at SS of 358.5 ps o
 Power
 -----
 
-VDD and VSS are vertical M7 straps 0.544 um wide, one pair every 10.8 um over the whole core.
-The chip's grid is expected to cross them with horizontal M8 straps. Sign-off feeds the block
-where M8 straps at a pitch of 21.6 um for each net cross the M7 straps of that net: VDD straps
-centred at y = 5.4 + 21.6 n um and VSS straps at y = 16.2 + 21.6 n um. The feed points are
-written by ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``. A chip grid of
-another pitch needs those points written again and the drop measured again.
+VDD and VSS are vertical M7 straps over the whole core height, and they are the block's only
+supply pins. ``flow/pdn.tcl`` draws them in pairs, VSS first, with the first VSS strap centred
+2.0 um east of the west core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - VSS
+     - VDD
+   * - strap width
+     - 0.544 um
+     - 0.544 um
+   * - gap between the straps of a pair
+     - 0.544 um
+     - 0.544 um
+   * - centre of the first strap
+     - x = 3.080 um
+     - x = 4.168 um
+   * - pitch, straps
+     - 10.8 um, 14
+     - 10.8 um, 14
+   * - M8 crossings, centres in the slice's own frame
+     - y = 16.2 + 21.6 n um, n = 0 to 10
+     - y = 5.4 + 21.6 n um, n = 0 to 11
+
+The chip's grid must cross every M7 strap with horizontal M8 straps of the same net at the
+crossings of the table, because sign-off feeds the block at exactly those points. The feed
+points are written by ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``. In the
+column the crossings of slice s lie 246.24 s um above those of slice 0. The slice height is not
+a multiple of 21.6 um, so a uniform M8 grid at that pitch would meet each slice at an offset
+that moves by 8.64 um from one slice to the next and repeats only every fifth slice. The chip
+therefore starts its M8 pattern again at the origin of every slice, or it writes the feed points
+again for each offset (and for any other pitch) and has the drop measured again. M9 runs
+vertically like M7, so the chip's M9 straps need no alignment with the block and only feed the
+M8 straps.
+
+Every crossing is joined by an array of V7 cuts. A V7 cut is 32 nm square, and the technology
+LEF of the kit generates M7 to M8 arrays at a cut pitch of 0.078 um, which leaves 46 nm between
+cuts against the 45 nm of the kit's layout rules. The block's own M6 to M7 arrays have an
+explicit cut pitch of 0.34 by 0.08 um, because the grid generator's default packs V6 cuts 34 nm
+apart. The LEF limits an M8 wire to 2.0 um in width.
 
 Fed at these points, the block's own static drop at the workload's power (95.2 mW at TT, of
 which 69.2 mW are the SRAM macros) is 3.08% on VSS and 3.01% on VDD (run ``signoff_01``),
 over the specification's 3% per rail. The worst points lie on the delay-ring macro
 ``ring_macro[1]`` and the weight macro ``bank_macro[2]``, which draw their current through
-their own M4 rails and the M5 straps over them. The chip's share above M7 comes on top.
+their own M4 rails and the M5 straps over them.
+
+Sign-off takes the feed points as ideal sources, so the block's figure covers the M7 straps and
+everything below them. The drop of the chip's grid from its own supply down to the feed points
+(M9, M8 and the V7 cuts) adds to it on the same rail. The rule for the chip is that its own drop
+at the feed points plus the block's figure stays within 3% on each rail. The block is judged
+against the whole 3% (``ir_drop_pct`` in its limits), so as the limits stand the grid above M7
+has no share, and the split of the 3% between the two levels is still open.
 
 Clocks
 ------
 
 ``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
-The timing models carry the insertion delay, so the chip's tree balances to the latency they give.
 
 On the routed layout (run ``route_02``, extracted parasitics) ``clk`` reaches its 14,238
 register and macro clock pins between 371 and 498 ps at SS (mean 412 ps) and between 228 and
@@ -132,11 +181,87 @@ at FF (``make clock-tree``). The port registers are timed against the mean arriv
 clock, so the port budgets of the interface specification count from the clock pin plus that
 mean. The port registers of ``clk`` lie within 42 ps of that mean at SS.
 
+The timing models carry this insertion delay, so the chip's own tree takes the ``clk`` and
+``cfg_clk`` pins of every slice as sinks with the latency of the model and balances them against
+the chip's registers on the far side of its ports.
+
+Reset and configuration
+-----------------------
+
+Every slice has a configuration port of its own, and each is loaded with the pilot symbols of
+the 64 bins that its slice holds. Apart from the two reset synchronizers, every register with
+a reset resets synchronously, so both clocks must run whenever a reset is released. The chip
+brings a slice up in this order.
+
+#. With ``test_mode`` and ``scan_en`` low and both clocks running, ``rst_n`` and ``cfg_rst_n``
+   are asserted (low). Assertion is asynchronous.
+#. ``cfg_rst_n`` is released. ``cfg_ready`` rises after the third rising ``cfg_clk`` edge, so
+   the fourth edge is the first that accepts a word.
+#. ``CONTROL``, ``NOISE_FLOOR``, ``PILOT_X0`` to ``PILOT_X3`` and ``PILOT_Y0`` to ``PILOT_Y3``
+   are written while ``rst_n`` is still low. The configuration side keeps the writes until the
+   core runs, so the first word that crosses holds all of them.
+#. ``rst_n`` is released. ``fft_*`` is sampled from the third rising ``clk`` edge, so data
+   blocks may flow at once, and the combined lanes stay zero until the first bank swap.
+#. The core holds its running flag low for 32 ``clk`` cycles after its reset ends. The
+   configuration then crosses, and ``core_configured`` (``STATUS`` bit 16, read with the header
+   0x02000010) goes high.
+#. Only pilot pairs that open after the word has arrived are captured. Earlier pilot windows
+   pass as data without a status bit, so the first refresh follows the first pilot pair that
+   opens after the word, whose arrival ``core_configured`` reports.
+#. A restart (after a change of channel, for example) is a write of ``CONTROL`` with
+   ``restart`` (bit 8) set. The write replaces ``smooth_k``, ``out_scale`` and ``bypass`` as
+   well, so it carries their current values. The restart acts at the next X window.
+
+A core reset alone needs no writes, because the core's release sends every register again. A
+configuration reset alone returns the registers to their reset values and sends those, so the
+chip writes every register again at once. A pilot pair that opens before the new values arrive
+is estimated with the reset pattern, and a restart written after the rewrite clears its effect
+on the smoothed state.
+
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold 1,862 flops each on
-``clk``; chain 7 holds the 674 ``cfg_clk`` flops, a lockup latch and 1,187 ``clk`` flops. Every
-flop inverts along its chain. In shift mode ``test_mode`` and ``scan_en`` are high and both clocks
-run at 10 ns; ``rst_n`` and ``cfg_rst_n`` then act directly and must be held high. In functional
-use both controls are low and ``scan_out`` carries no meaning.
+Each slice has eight chains, from ``scan_in[i]`` to ``scan_out[i]``. The scan pins are on M5
+along the south edge. ``scan_in[0]`` to ``scan_out[3]`` lie west of the clock, reset and test
+control pins and ``scan_in[4]`` to ``scan_out[7]`` east of them, each ``scan_in[i]`` followed by
+its ``scan_out[i]``. Chain 7 starts with every ``cfg_clk`` flop and passes a lockup latch
+(``DLLx1``, open while ``cfg_clk`` is low) to ``clk`` flops, so every ``scan_out`` is launched
+by ``clk``. Every flop inverts along its chain, so a chain of odd length returns its input
+inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clock
+   * - 0 to 6
+     - 1,862 each
+     - ``clk``
+   * - 7
+     - 674, a lockup latch, then 1,187
+     - ``cfg_clk``, then ``clk``
+
+These lengths are those of the layout of run ``route_02``, whose final netlist ``scan-sim``
+flushed in run ``signoff_01``. They follow the netlist of each build, and the stitching stage
+writes the flops of every chain in order to ``scan_chains.txt`` in the flow's build folder
+(``build/pnr``), which is not one of the hand-off views.
+
+In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns
+(``constraints/shift.sdc``). ``rst_n`` and ``cfg_rst_n`` then act directly and must be held
+high. ``clk`` and ``cfg_clk`` of a slice must come in phase from one shift clock, because the
+constraints bound the link from the lockup latch to the first ``clk`` flop by one period and
+check no hold between the two clocks, and the scan simulation runs them in phase. The shift
+constraints let ``scan_in``, ``scan_en`` and ``test_mode`` change up to 2 ns after a clock edge
+but not before it, and need ``scan_out`` 2 ns before the next edge, counted like the functional
+budgets from the clock pin plus the mean arrival. In functional use both controls are low and
+``scan_out`` carries no meaning.
+
+``test_mode`` and ``scan_en`` can each be one chip net shared by all 64 slices. The 512 chains
+can stay on top-level ports of their own, as ``make column-check`` wires them, or be joined
+from slice to slice, ``scan_out[i]`` of one slice driving ``scan_in[i]`` of the next. A joined
+chain is as long as its pieces together and inverts when that sum is odd. Each link between
+slices sees the chip's clock skew between them, which no latch inside the block covers, so the
+chip times it and adds a lockup latch or hold repair where it needs one. The timing models are
+written from the functional constraints, which hold both controls at 0, so shift timing at the
+chip reads the netlist with the SPEF and ``snowfinch_mce_shift.sdc``.

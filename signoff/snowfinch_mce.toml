@@ -44,7 +44,7 @@ reason = "scan flops replace the plain ones before placement and are stitched by
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where the last scan chain passes from clk flops to cfg_clk flops"
+reason = "lockup latch where the last scan chain passes from cfg_clk flops to clk flops"
 
 [power]
 mode = "func"
