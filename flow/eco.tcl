@@ -102,9 +102,15 @@ set start_buffers [count_buffers]
 
 global_route -start_incremental
 
-# slew and capacitance on the extracted parasitics first, which the timing repair then sees
+# slew and capacitance on the extracted parasitics first, which the timing repair then sees; with the
+# scan controls free, because repair_design skips the nets that case analysis holds constant, and those
+# carry most of the misses (scan_en at the engines' flops in grt_04)
 if {[electrical_misses]} {
+  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
   note [format "eco: after design repair, %d slew and %d capacitance misses" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 }
