@@ -575,6 +575,23 @@ mode both clocks run at 10 ns, ``test_mode`` opens every clock gate and bypasses
 synchronizers, and ``scan_en`` selects the scan input of every flop. ``scan_en`` reaches the
 flops through a buffer tree that placement repair builds.
 
+Timing closure. Each stage repairs on its own parasitics. Placement repairs slew and setup with
+the scan controls free, the tree stage repairs hold to 12 ps, and global routing repairs setup to
+10 ps and hold to 12 ps on the global router's parasitics. Those margins come from the step to
+the routed layout: in ``route_03`` detailed routing took 5.7 ps of setup at SS and 5.9 ps of hold
+at FF from the figures of global routing (``grt_03``), and hold inside a block reads some
+picoseconds worse in the chip's flat timing than in the block alone. Hold is always repaired
+with ``scan_en`` and ``test_mode`` free, so that the shift links are repaired with the rest.
+
+The ECO stage (``flow/eco.tcl``) is the last step before the finish. It extracts the routed
+layout, and where setup, hold, slew or capacitance miss it repairs design rules, setup (by
+sizing and pin swaps only) and hold, legalizes only the new and resized cells, and routes only
+the nets whose pins changed or lost their wires. Those nets are routed in a second session
+(``flow/eco_route.tcl``) that keeps only the area of their guides, 1.5 um wider, and holds every
+other wire there as fixed wiring, so that the rest of the routed layout stays as it was. A
+useful-skew step delays the clock of a flop whose setup miss sizing cannot close, one
+``BUFx2`` at a time, while its launched paths and the hold checks at every input keep 10 ps.
+
 Verification
 ------------
 
