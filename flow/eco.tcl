@@ -70,8 +70,17 @@ proc electrical_misses {} {
 note [format "eco: %d slew, %d capacitance and %d fanout misses on the extracted parasitics" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
+# hold of the shift links too, as the repair judges it
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set free_hold [sta::worst_slack -min]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+note [format "eco: worst hold with the scan controls free %.1f ps" $free_hold]
+
 # nothing to mend: the routed database passes on unchanged
-if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min] >= 0 && [electrical_misses] == 0} {
+if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min] >= 0 && $free_hold >= 0 &&
+    [electrical_misses] == 0} {
   note "eco: no violation, database copied"
   close $summary
   file copy -force $pnr_dir/5_2_route.odb $pnr_dir/5_3_eco.odb
