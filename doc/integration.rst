@@ -105,6 +105,15 @@ model out of the slice arcs, so the reported slack shows that the column links a
 that the chip meets its port budgets. The check reads abstracts only, so the layout across the
 seams is left to the chip's own DRC.
 
+Pin access at the seams is open. The north pins of one slice and the south pins of the slice
+above lie on the same seam, 0.24 um deep on M5 and at least 0.072 um apart, so they do not
+touch. The abstract, however, is written with every occupied layer as one obstruction over the
+whole slice (M1 to M7), so in an abutted column the chip's router cannot reach the
+configuration, clock, reset and scan pins from outside the slice or from M6 above them. The
+column check does not test pin access. Until the abstract opens access above those pins (which
+needs the layout kept free of M6 and M7 over them), the chip leaves a routing channel between
+slices, and the pitch of the west pins then grows by the channel's height.
+
 ``make column-check-bad`` moves ``fft_valid`` 2.736 um north in a copy of the abstract, between
 ``ifft_valid`` and ``fft_block_start``, and expects ``west_pin_order`` to miss. On the views of
 run ``route_02`` every item passes, with a worst setup slack at SS of 358.5 ps on ``clk`` and
