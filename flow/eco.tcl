@@ -67,8 +67,8 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_r
 proc electrical_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-note [format "eco: %d slew, %d capacitance and %d fanout misses on the extracted parasitics" \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+note [format "eco: %d slew and %d capacitance misses on the extracted parasitics" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # hold of the shift links too, as the repair judges it
 unset_case_analysis [get_ports test_mode]
