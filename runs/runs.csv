@@ -24,6 +24,6 @@ eco_02,ECO on the routed layout of route_02 (bounded routing; result not valid),
 route_03,detailed routing,not extracted,not extracted,not extracted,0,0 (router),not recorded,not recorded,153.90x246.24,"106 min at 14 threads (router 96.5 min), 41.2 GB",route_03.rst
 place_11_rebuilt,synthesis and detailed placement from an empty build (commit 8396e9d),7.6,0.0,not recorded,not run,not routed,not recorded,not recorded,153.90x246.24,"synthesis 13 min, floorplan to scan 1 min, placement 15 min at 8 threads",grt_04.rst
 cts_03_rebuilt,clock tree (same report as cts_03),-12.6,-12.6,7.5,not run,not routed,not recorded,137844,153.90x246.24,17 min at 8 threads,grt_04.rst
-grt_04,global route with repair margins,10.1,0.0,4.3,0,not routed,not recorded,133206,153.90x246.24,17 min at 8 threads,grt_04.rst
+grt_04,global route with repair margins,10.1,0.0,4.3,0,not routed,not recorded,not recorded,153.90x246.24,17 min at 8 threads,grt_04.rst
 route_04,detailed routing,-14.0 (extracted),-27.8 (extracted),1.8 (extracted),0,0 (router),not recorded,not recorded,153.90x246.24,"109 min at 14 threads (router 101 min), 40.9 GB",route_04.rst
 eco_03,ECO on the routed layout of route_04,7.6,0.0,5.2,0,0 (router),not recorded,not recorded,153.90x246.24,"38 min at 8 threads, two routing sessions of 11 and 10 min",eco_03.rst
