@@ -116,8 +116,8 @@ slices, and the pitch of the west pins then grows by the channel's height.
 
 ``make column-check-bad`` moves ``fft_valid`` 2.736 um north in a copy of the abstract, between
 ``ifft_valid`` and ``fft_block_start``, and expects ``west_pin_order`` to miss. On the views of
-run ``route_02`` every item passes, with a worst setup slack at SS of 358.5 ps on ``clk`` and
-1,341.4 ps on ``cfg_clk``.
+the layout of run ``signoff_02`` every item passes, with a worst setup slack at SS of 332.8 ps on
+``clk`` and 1,407.1 ps on ``cfg_clk``.
 
 Power
 -----
@@ -183,12 +183,14 @@ Clocks
 
 ``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
 
-On the routed layout (run ``route_02``, extracted parasitics) ``clk`` reaches its 14,238
-register and macro clock pins between 371 and 498 ps at SS (mean 412 ps) and between 228 and
-307 ps at FF (mean 255 ps), and ``cfg_clk`` its 677 pins with a mean of 335 ps at SS and 219 ps
-at FF (``make clock-tree``). The port registers are timed against the mean arrival of their
-clock, so the port budgets of the interface specification count from the clock pin plus that
-mean. The port registers of ``clk`` lie within 42 ps of that mean at SS.
+On the finished layout of run ``signoff_02`` (``route_04`` with ``eco_03``, extracted
+parasitics, ``make clock-tree``) ``clk`` reaches its register and macro clock pins with a mean
+of 489.7 ps and a latest arrival of 540.2 ps at SS (spread 91.8 ps), 365.0 ps at TT and 294.7 ps
+at FF, and ``cfg_clk`` its 677 pins with a mean of 356.8 ps at SS and 231.2 ps at FF. The port
+registers are timed against the mean arrival of their clock, so the port budgets of the
+interface specification count from the clock pin plus that mean. On the earlier layout of
+``route_02`` the port registers of ``clk`` lay within 42 ps of that mean at SS; this layout's
+figure was not read.
 
 The timing models carry this insertion delay, so the chip's own tree takes the ``clk`` and
 ``cfg_clk`` pins of every slice as sinks with the latency of the model and balances them against
@@ -244,15 +246,18 @@ inverted.
    * - chain
      - flops
      - clock
-   * - 0 to 6
-     - 1,862 each
+   * - 0
+     - 1,869
+     - ``clk``
+   * - 1 to 6
+     - 1,868 each
      - ``clk``
    * - 7
-     - 674, a lockup latch, then 1,187
+     - 674, a lockup latch, then 1,194
      - ``cfg_clk``, then ``clk``
 
-These lengths are those of the layout of run ``route_02``, whose final netlist ``scan-sim``
-flushed in run ``signoff_01``. They follow the netlist of each build, and the stitching stage
+These lengths are those of the layout of run ``signoff_02``, whose final netlist ``scan-sim``
+flushed in that run. They follow the netlist of each build, and the stitching stage
 writes the flops of every chain in order to ``scan_chains.txt`` in the flow's build folder
 (``build/pnr``), which is not one of the hand-off views.
 
