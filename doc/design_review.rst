@@ -92,8 +92,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        ``place_11_fast_mul``: 56.2% over the core, per-region fill not recorded, pictures
        ``runs/place.png`` and ``runs/place_units.png``; run ``grt_03``: no overflow; run
        ``route_02``: routed with no violation after seven passes, congestion map in
-       ``runs/route_congestion.png``; run ``route_03``: routed with no violation after five
-       passes, with no congestion map or picture of its own
+       the earlier ``runs/route_congestion.png``; run ``route_03``: routed with no violation
+       after five passes; run ``route_04``: routed with no violation after eight passes,
+       congestion map now in ``runs/route_congestion.png``
    * - DR-10
      - About 830 SRAM input nets need 50 ps of hold each, about 4,100 buffers not in the
        estimate.
@@ -108,7 +109,8 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        262 more buffers. A count by cell class after the tree was not recorded. Routed hold:
        run ``signoff_01`` found no SRAM input among the hold misses of the older layout of
        ``route_02``, where two SRAM clock pins hung on the register leaf with the worst clock
-       slew; the layout of ``route_03`` has not been extracted or timed. Every SRAM hold and
+       slew; on the layout of ``signoff_02`` (``route_04`` with ``eco_03``) the slack group
+       finds no hold miss in either mode at any corner. Every SRAM hold and
        clock-pin figure rests on the macros' typical view, which the timing uses at every
        corner.
    * - DR-11
@@ -119,8 +121,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        only Cq and Nq use the register file (8 writes per bin).
      - engine schedule in the plan ("Update path"), with the ports of every cycle; bench
        ``workload`` (the probe pairs bound the refresh at 310 cycles, ``weight_live_cycles``);
-       ``make regfile-ports`` times each port, and in ``signoff_01`` read ports 3 and 7 missed
-       setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``
+       ``make regfile-ports`` times each port: in ``signoff_01`` read ports 3 and 7 missed
+       setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``, and on the layout of
+       ``signoff_02`` every port passes at every corner (read 7 +47.6 ps, read 3 +56.2 ps at SS)
    * - DR-12
      - A core reset during an X window makes its Y window look like X. With no pilot window
        after it, capture stays locked and the output stays zero until the next reset.

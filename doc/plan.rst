@@ -531,7 +531,10 @@ In run ``cts_03`` the balance took the registers' spread at SS from 136.3 to 66.
 delay buffers, and the ``cfg_clk`` spread from 49.8 to 19.9 ps, while the mean ``clk`` insertion
 rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole and the largest
 groups' own spread lifts the latest arrival once their centres reach the target. Hold repair
-after the tree needed 6,577 buffers, against 12,945 on the first routed layout.
+after the tree needed 6,577 buffers, against 12,945 on the first routed layout. On the finished
+layout of run ``signoff_02`` the ``clk`` spread at SS over every register and SRAM clock pin is
+91.8 ps (mean insertion 489.7 ps), because the SRAM branches arrive after the registers rather
+than 20 ps ahead, and no clock pin is over 60 ps of transition at TT.
 
 The block is one flat level with no hardened partition inside it, so the flat timing that a
 hierarchy would need is the sign-off command's own timing of the whole block: both modes at
