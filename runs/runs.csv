@@ -27,3 +27,4 @@ cts_03_rebuilt,clock tree (same report as cts_03),-12.6,-12.6,7.5,not run,not ro
 grt_04,global route with repair margins,10.1,0.0,4.3,0,not routed,not recorded,not recorded,153.90x246.24,17 min at 8 threads,grt_04.rst
 route_04,detailed routing,-14.0 (extracted),-27.8 (extracted),1.8 (extracted),0,0 (router),not recorded,not recorded,153.90x246.24,"109 min at 14 threads (router 101 min), 40.9 GB",route_04.rst
 eco_03,ECO on the routed layout of route_04,7.6,0.0,5.2,0,0 (router),not recorded,not recorded,153.90x246.24,"38 min at 8 threads, two routing sessions of 11 and 10 min",eco_03.rst
+signoff_02,full sign-off (stopped before routing ended),met (slack group),met (slack group),met (slack group),0,3 M3.S.6 markers,not recorded,133209,153.90x246.24,"views 7 min, own checks 15 min, signoff stopped after 115 min at -j 8",signoff_02.rst
