@@ -3,8 +3,8 @@ Sign-off run on the rebuilt layout with the ECO
 
 ``signoff run signoff/snowfinch_mce.toml -j 8 --record`` on the finished layout of ``route_04`` and ``eco_03``
 (flow scripts of commit ee6407a; the stages before the ECO are unchanged since 8396e9d), every group in both modes
-at SS, TT and FF. It ran beside the project's own checks from 17:46 and was stopped after 115 minutes, when every group but
-``routing`` had ended, because the session's time was running out. It therefore gave no verdict and did not renew
+at SS, TT and FF. It ran beside the project's own checks from 17:46 and was stopped after 115 minutes, before ``routing``, ``goals`` and ``record`` had ended, because the session's
+time was running out. It therefore gave no verdict and did not renew
 ``runs/signoff.csv``, which still holds ``signoff_01``'s figures.
 
 =============  =======  ==============================================================================

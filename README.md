@@ -19,10 +19,11 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 
 The slice is **not signed off**. The layout was rebuilt from an empty build folder at commit
 8396e9d (flow scripts up to global routing) with the ECO stage of commit ee6407a, and the full
-`signoff run` was made on it in both modes at SS, TT and FF (`signoff_02`). The run was stopped after 115 minutes, when its last group (`routing`) had
-not ended, so it gave no verdict and did not write its figures file. Every other group ended: 26
-pass or have nothing to judge, and `slack` and `ir` fail only because their rows in
-`signoff/pending` had nothing left under them (those rows are removed).
+`signoff run` was made on it in both modes at SS, TT and FF (`signoff_02`). The run was
+stopped after 115 minutes, before its `routing`, `goals` and `record` groups had ended, so it
+gave no verdict and did not write its figures file. Of the groups that ended, 24 pass or have
+nothing to judge, `drc` fails, `electrical` and `clocks` are open, and `slack` and `ir` fail only
+because their rows in `signoff/pending` had nothing left under them (those rows are removed).
 Setup and hold now pass at every corner in both modes (+7.6 ps setup at SS after the ECO in the
 flow's own timing, and no failing endpoint in sign-off), and every register-file port is
 positive in func at every corner. What still fails:
