@@ -191,44 +191,87 @@ foreach clock [lsort $clock_names] {
   }
 }
 
-# clock transitions at the typical corner, on every pin of the clock networks: the limit is set on the
-# clock paths, and the pins of the networks that break it are counted
-set clock_network_pins {}
-foreach pin $sinks {
-  lappend clock_network_pins [get_full_name $pin]
-}
+# clock transitions at the typical corner. The limit is the specification's, on clock pins: every
+# register, latch, clock-gate and macro clock pin is read, each pin's rising and falling slew of that corner
+# alone, and held to it. The pins of the tree's buffers and the clock gates' outputs are counted too, as a
+# figure. (A limit set by set_max_transition -clock_path and read back from report_check_types was used
+# first: this OpenSTA applied it to no pin, so that check counted none of the 14 cfg_clk pins that sign-off
+# found over 60 ps on the layout of signoff_02.)
+set tree_pins {}
+set gate_pins {}
 foreach name [array names seen] {
   foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-      lappend clock_network_pins [$iterm getName]
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    set mterm [$iterm getMTerm]
+    if {![$iterm isOutputSignal] && [$mterm getSigType] ne "CLOCK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      check_fail clock_slew "no timing pin for [$iterm getName]"
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
+      lappend gate_pins $pin
+    } else {
+      lappend tree_pins $pin
     }
   }
 }
-array set network_pin {}
-foreach name $clock_network_pins {
-  set network_pin([string map {\\ ""} $name]) 1
+# the clock pins: registers, latches and macros, and the clock gates' clock inputs, each once
+set clock_pins {}
+foreach pin [concat $sinks $gate_pins] {
+  set name [get_full_name $pin]
+  if {![info exists listed($name)]} {
+    set listed($name) 1
+    lappend clock_pins $pin
+  }
 }
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
+array set typical_keys {-corner typical}
+set typical_scenes [sta::parse_scenes_or_all typical_keys]
+proc typical_slew {pin} {
+  global typical_scenes
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set text [string trim [$vertex slew_scenes_string $edge $typical_scenes max 0 2]]
+      if {![string is double -strict $text]} {
+        check_fail clock_slew "unparsed slew '$text' at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $text)}]
+    }
+  }
+  return $worst
+}
 file mkdir build/checks
-set slew_report build/checks/clock_slew_typical.txt
-report_check_types -max_slew -corner typical -violators > $slew_report
-set report [open $slew_report]
-set over 0
-set worst 0.0
-set parsed 0
-foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
-    incr parsed
-    if {[info exists network_pin([string map {\\ ""} $pin])] && $slew > $clock_slew_limit} {
-      incr over
-      set worst [expr {max($worst, $slew)}]
+set slew_report [open build/checks/clock_slew_typical.txt w]
+puts $slew_report "clock pins and clock tree pins over $clock_slew_limit ps at TT (kind, pin, worst of rise and fall, ps)"
+foreach kind {clock_pin tree_pin} pins [list $clock_pins $tree_pins] {
+  set over($kind) 0
+  set worst($kind) 0.0
+  set worst_pin($kind) -
+  foreach pin $pins {
+    set slew [typical_slew $pin]
+    if {$slew > $clock_slew_limit} {
+      incr over($kind)
+      puts $slew_report [format "%s %s %.1f" $kind [get_full_name $pin] $slew]
     }
-  } elseif {[regexp {^\S+\s+[0-9.]} $line]} {
-    check_fail clock_slew "unparsed line in $slew_report: $line"
+    if {$slew > $worst($kind)} {
+      set worst($kind) $slew
+      set worst_pin($kind) [get_full_name $pin]
+    }
   }
 }
-close $report
-target clock_slew_pins_over_typical $over max 0 \
-  [format "pins of the clock networks over %.0f ps at TT (worst %.1f ps), %d violator lines read" $clock_slew_limit $worst $parsed]
+close $slew_report
+if {![llength $clock_pins]} {
+  check_fail clock_slew "no clock pin to read"
+}
+target clock_slew_pins_over_typical $over(clock_pin) max 0 \
+  [format "of %d register, latch, clock-gate and macro clock pins over %.0f ps at TT (worst %.1f ps at %s)" \
+    [llength $clock_pins] $clock_slew_limit $worst(clock_pin) $worst_pin(clock_pin)]
+target clock_slew_tree_pins_over_typical $over(tree_pin) none - \
+  [format "of %d pins of the tree's buffers and clock gates over %.0f ps at TT (worst %.1f ps at %s)" \
+    [llength $tree_pins] $clock_slew_limit $worst(tree_pin) $worst_pin(tree_pin)]
 
 results_close
