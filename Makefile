@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/snowfinch_mce.toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 10
 # --record renews runs/signoff.csv after a run whose figures are meant to move
 SIGNOFF_FLAGS ?=
 
@@ -26,13 +26,17 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_sim.mk
 
-# the whole sign-off: layout and views, the sign-off command, then the project's own checks;
-# every part runs even when an earlier one fails, and the target fails if any did
+# the whole sign-off: layout and views, then the sign-off command with the project's own checks beside it
+# (they read the same finished layout and views, and take about a fifth of the machine); every part runs
+# even when another fails, and the target fails if any did; the own checks' log follows the command's
 signoff: final views
-	status=0; \
+	mkdir -p build/checks; status=0; \
+	( own=0; $(MAKE) --no-print-directory -k -j2 checks CHECKS_REPORT_ONLY=1 || own=1; \
+	  $(MAKE) --no-print-directory scan-sim scan-sim-bad || own=1; exit $$own ) > build/checks/own_checks.log 2>&1 & \
+	own_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECKS_REPORT_ONLY=1 || status=1; \
-	$(MAKE) --no-print-directory scan-sim scan-sim-bad || status=1; \
+	wait $$own_pid || status=1; \
+	cat build/checks/own_checks.log; \
 	exit $$status
 
 # continuous integration: function checks, flow through global placement, early sign-off, floorplan rules

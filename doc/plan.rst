@@ -517,15 +517,19 @@ that drive it launch at the target.
      - the spread adds to every path between groups; 50 ps is what the largest groups' own spread
        (25 to 45 ps) leaves room for, and it keeps the shift links between groups to a buffer or
        two of hold repair
-   * - clock transition at TT, every pin of the clock networks
+   * - clock transition at TT, every register, latch, clock-gate and macro clock pin
      - 60 ps or less
-     - the specification's limit
+     - the specification's limit (the tree's own buffer pins are reported, not judged)
    * - mean ``clk`` insertion at SS
      - reported
      - the balance raises it by about the spread it removes; the port timing follows the built tree
 
 ``make clock-tree`` reports the spread and insertion of both clocks at every corner, judges the
-``clk`` spread at SS and counts the clock-network pins over 60 ps at TT.
+``clk`` spread at SS and counts the clock pins over 60 ps at TT, reading each pin's slew at the
+typical corner alone. Until commit 3a5229e it set the limit on the clock paths and read the
+violators back from the timer, which applied it to no pin, so that it passed the 14 ``cfg_clk``
+pins that sign-off found at up to 107.8 ps on the layout of ``signoff_02``; on that layout the
+check now counts the same 14 pins.
 
 In run ``cts_03`` the balance took the registers' spread at SS from 136.3 to 66.5 ps with 343
 delay buffers, and the ``cfg_clk`` spread from 49.8 to 19.9 ps, while the mean ``clk`` insertion
@@ -533,8 +537,22 @@ rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole
 groups' own spread lifts the latest arrival once their centres reach the target. Hold repair
 after the tree needed 6,577 buffers, against 12,945 on the first routed layout. On the finished
 layout of run ``signoff_02`` the ``clk`` spread at SS over every register and SRAM clock pin is
-91.8 ps (mean insertion 489.7 ps), because the SRAM branches arrive after the registers rather
-than 20 ps ahead, and no clock pin is over 60 ps of transition at TT.
+91.8 ps (mean insertion 489.7 ps). The registers span 455.9 to 528.7 ps there, and both ends
+lie in one gated group, engine 1's divider clock: a level-5 net of that subtree carries ten
+leaves over 28.7 fF, and its far leaves arrive 60 ps after the near ones. The SRAM clock pins
+span 448.3 to 540.2 ps; the latest, the smoothing memory's, hangs on a buffer 49.6 um from its
+pin. A third arrangement, the clock nets routed on M4 to M7 to match the M5 resistance that the
+tree was balanced on (run ``grt_05_clock_layers``, judged at global routing), took 15 ps off the
+mean insertion and 24 ps off the spread at FF but left the spread at SS at 100.0 ps (100.8 ps in
+``grt_04``). The spread is in the structure of the large gated groups' subtrees, which only a
+new tree and route can change; the 50 ps aim stays missed after three kinds of tree, and
+``signoff/pending`` carries it with its figure.
+
+On that layout 14 ``cfg_clk`` pins (the ``cfg_crossing`` and ``cfg_decoder`` registers and the
+lockup latch of chain 7) had 80 to 108 ps of transition at TT. They hung on one leaf that the
+design repair had extended by a buffer 95 um away from them. The ECO stage now buffers any
+clock sink over 55 ps at SS (slews set by the wire are within 3 ps at SS, TT and FF there) at the
+centre of those sinks (runs ``eco_04`` and ``eco_05``).
 
 The block is one flat level with no hardened partition inside it, so the flat timing that a
 hierarchy would need is the sign-off command's own timing of the whole block: both modes at
@@ -594,6 +612,19 @@ the nets whose pins changed or lost their wires. Those nets are routed in a seco
 other wire there as fixed wiring, so that the rest of the routed layout stays as it was. A
 useful-skew step delays the clock of a flop whose setup miss sizing cannot close, one
 ``BUFx2`` at a time, while its launched paths and the hold checks at every input keep 10 ps.
+
+Two repairs of the ECO stage work on the extracted wires themselves, because its
+``repair_design`` sees wire-load models only (EST-0027) once the parasitics come from a SPEF.
+Each net with a slew miss has its loads halved by location, along the longer side, until a group
+holds at most 12 loads within 30 um of half-perimeter, and each group gets a ``BUFx6f`` at its
+centre; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``.
+Each clock sink over 55 ps at SS gets a ``BUFx12`` at the centre of its net's slow sinks, one
+buffer a group, so that they gain one buffer's delay. The detailed router does not know
+the M3 corner-to-corner rule (M3.S.6), and its sessions in the ECO left 12 such corners on the
+layout of ``signoff_02``. After routing, the stage therefore checks that rule over the whole
+layout (``flow/eco_corner.drc``, KLayout on the stage's DEF, 20 um tiles), and routes the nets
+at each marker again, the smaller net of each pair, with a small M3 obstruction over the marker,
+four times at most.
 
 Verification
 ------------

@@ -58,6 +58,85 @@ proc report_eco_slack {} {
   }
 }
 
+# M3 corner-to-corner spacing (M3.S.6), which the detailed router does not check and left in 12 places on
+# the layout of signoff_02 (flow/eco_corner.drc, on the whole layout). The nets at each marker are routed
+# again with a small M3 obstruction over the marker, so that neither comes back to the same corner.
+set corner_reach 0.03
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set stream_lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_tags {
+  lappend stream_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $sram_masters {
+  lappend stream_lefs $platform_dir/lef/$master.lef
+}
+exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
+  --output $pnr_dir/eco.lyt --lef-files {*}$stream_lefs --reference-dir $pnr_dir >@ stdout 2>@ stderr
+
+proc corner_markers {tag} {
+  global pnr_dir report_dir
+  write_def $pnr_dir/eco_check.def
+  file delete -force $report_dir/eco_corner_$tag.txt
+  exec klayout -b -r flow/eco_corner.drc -rd tech_file=$pnr_dir/eco.lyt -rd def=$pnr_dir/eco_check.def \
+    -rd markers=$report_dir/eco_corner_$tag.txt -rd threads=[thread_count] >@ stdout 2>@ stderr
+  file delete $pnr_dir/eco_check.def
+  set file [open $report_dir/eco_corner_$tag.txt]
+  set markers {}
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^M3\.S\.6 (\S+) (\S+) (\S+) (\S+)((?: \S+)*)$} $line -> x1 y1 x2 y2 nets]} {
+      error "eco: unparsed line in $report_dir/eco_corner_$tag.txt: $line"
+    }
+    lappend markers [list $x1 $y1 $x2 $y2 [string trim $nets]]
+  }
+  close $file
+  return $markers
+}
+
+# nets at the markers, with their wires taken off, and the obstructions for their routing session
+proc corner_nets {markers} {
+  global pnr_dir corner_reach
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $pnr_dir/eco_blockages.txt a]
+  foreach marker $markers {
+    lassign $marker x1 y1 x2 y2 names
+    puts $file [list M3 [expr {$x1 - $corner_reach}] [expr {$y1 - $corner_reach}] [expr {$x2 + $corner_reach}] \
+      [expr {$y2 + $corner_reach}]]
+    # the smaller net of the two is routed again: a long net routed again brings new corners of its own
+    # (in eco_04 the second round routed a scan-enable net again, and five of the seven markers left were
+    # on it)
+    set chosen NULL
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {![llength [$net getGuides]]} {
+        error "eco: net $name at an M3.S.6 marker has no route guides"
+      }
+      if {$chosen eq "NULL" || [llength [$net getGuides]] < [llength [$chosen getGuides]]} {
+        set chosen $net
+      }
+    }
+    if {$chosen eq "NULL"} {
+      continue
+    }
+    if {[$chosen getWire] ne "NULL"} {
+      odb::dbWire_destroy [$chosen getWire]
+    }
+    dict set nets [$chosen getName] $chosen
+  }
+  close $file
+  return $nets
+}
+
+file delete -force $pnr_dir/eco_blockages.txt
+set routed_corners [corner_markers routed]
+note "eco: [llength $routed_corners] M3.S.6 markers on the routed layout"
+
 extract_corners $pnr_dir/5_3_eco_routed.spef
 note "eco: routed design, extracted"
 report_eco_slack
@@ -78,9 +157,23 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 note [format "eco: worst hold with the scan controls free %.1f ps" $free_hold]
 
+# clock sinks whose transition is set by a long wire (see the splitting of long nets below)
+set split_clock_slew 55.0
+proc slow_clock_sinks {} {
+  global split_clock_slew
+  set slow {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $split_clock_slew} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+note [format "eco: %d clock sinks over %.0f ps" [llength [slow_clock_sinks]] $split_clock_slew]
+
 # nothing to mend: the routed database passes on unchanged
 if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min] >= 0 && $free_hold >= 0 &&
-    [electrical_misses] == 0} {
+    [electrical_misses] == 0 && ![llength $routed_corners] && ![llength [slow_clock_sinks]]} {
   note "eco: no violation, database copied"
   close $summary
   file copy -force $pnr_dir/5_2_route.odb $pnr_dir/5_3_eco.odb
@@ -110,6 +203,163 @@ foreach inst [$block getInsts] {
 set start_buffers [count_buffers]
 
 global_route -start_incremental
+
+# Long nets by location, on the extracted parasitics, before the design repair: repair_design here sees
+# wire-load models only (EST-0027), not the routed wires, and left the scan enable of engine 0 (one BUFx24
+# over 68 flops, 376 ps at SS in signoff_02) as it was. Each net with a slew miss is split: its loads are
+# halved by location, along the longer side, until a group has at most split_loads loads within
+# split_span um, and each group gets a buffer at its centre. A clock sink over split_clock_slew has the far
+# sinks of its net buffered the same way, one buffer a group and no repeater, so that the sinks gain one
+# buffer's delay and the hold repair has little to add (a repeater as well left a cfg_clk input path at
+# -0.7 ps of hold at FF in eco_04): the cfg_clk leaf behind max_length11441 ran 95 um to 14 sinks at 108 ps against 60 ps at TT in signoff_02. Slews on
+# those wires are set by the wire, within 3 ps at SS, TT and FF, so the slow corner's figure stands for TT.
+set split_loads 12
+set split_span 30.0
+set split_buffer BUFx6f_ASAP7_75t_$primary_vt
+set eco_hold_margin 12.0
+set split_clock_buffer BUFx12_ASAP7_75t_$primary_vt
+
+proc iterm_xy {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [um $x] [um $y]]
+}
+
+proc group_loads {iterms limit span} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $limit && $width + $height <= $span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 $half-1] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [group_loads $first $limit $span] [group_loads $second $limit $span]]
+}
+
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set split_count 0
+proc split_insert {cell iterms location} {
+  global split_count
+  set pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name eco_split_$split_count \
+    -net_name eco_split_net_$split_count
+  incr split_count
+  # the buffer is the new driver of the loads (insert_buffer may add a number to the names it is given)
+  return [[net_driver_iterm [[lindex $iterms 0] getNet]] getInst]
+}
+
+proc slew_violator_pins {} {
+  global report_dir
+  set file_name $report_dir/eco_slew_violators.txt
+  report_check_types -max_slew -violators > $file_name
+  set file [open $file_name]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin]} {
+      lappend pins [string map {\\ ""} $pin]
+    } elseif {[regexp {^\S+\s+[0-9.]} $line]} {
+      error "eco: unparsed line in $file_name: $line"
+    }
+  }
+  close $file
+  return $pins
+}
+
+proc pin_iterm {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no pin $name"
+  }
+  return [lindex [sta::sta_to_db_pin $pin] 0]
+}
+
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set split_nets {}
+foreach name [slew_violator_pins] {
+  set iterm [pin_iterm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "CLOCK" && [net_driver_iterm $net] ne "NULL"} {
+    dict set split_nets [$net getName] $net
+  }
+}
+foreach net [dict values $split_nets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [group_loads $loads $split_loads $split_span]
+  if {[llength $groups] < 2} {
+    # one tight group far from its driver: a repeater half-way
+    lassign [iterm_xy [net_driver_iterm $net]] dx dy
+    lassign [centre $loads] cx cy
+    split_insert $split_buffer $loads [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
+    note [format "eco: %s, %d loads, repeater half-way" [$net getName] [llength $loads]]
+    continue
+  }
+  foreach group $groups {
+    split_insert $split_buffer $group [centre $group]
+  }
+  note [format "eco: %s split, %d loads in %d groups of %s" [$net getName] [llength $loads] [llength $groups] $split_buffer]
+}
+
+set slow_sinks {}
+foreach pin [slow_clock_sinks] {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+  }
+}
+dict for {net_name iterms} $slow_sinks {
+  set driver [net_driver_iterm [[ord::get_db_block] findNet $net_name]]
+  if {$driver eq "NULL"} {
+    error "eco: clock net $net_name has no driving cell"
+  }
+  set worst [tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [sta::find_pin [$iterm getName]] slew_max}]]
+  foreach group [group_loads $iterms $split_loads $split_span] {
+    lassign [centre $group] cx cy
+    split_insert $split_clock_buffer $group [list $cx $cy]
+    lassign [iterm_xy $driver] dx dy
+    note [format "eco: clock net %s, %d sinks up to %.1f ps, buffered at (%.1f, %.1f) %.1f um from its driver" \
+      $net_name [llength $group] $worst $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+  }
+}
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+note "eco: $split_count buffers placed by location"
 
 # slew and capacitance on the extracted parasitics first, which the timing repair then sees; with the
 # scan controls free, because repair_design skips the nets that case analysis holds constant, and those
@@ -275,11 +525,13 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set skew_buffers [expr {[count_buffers] - $start_buffers - $design_buffers - $setup_buffers}]
 
-# hold with the scan controls free, as in the tree stage
+# hold with the scan controls free, as in the tree stage, to the margin of the tree and global-route stages:
+# the nets that this stage changed have no parasitics until it extracts again, and in eco_04 a margin of
+# 5 ps left a cfg_clk input path at -0.7 ps at FF behind a new clock buffer
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -355,70 +607,6 @@ note "eco: $unwired nets with unchanged pins lost their wires and are routed aga
 # Only the changed nets are routed, in a session of their own from the DEF. The detailed router on the
 # whole block reruns its first pass over every net, so that session holds every other wire as special
 # wiring and the new wires are copied back into this database.
-set routed_nets {}
-foreach net [dict values $changed_nets] {
-  if {[llength [$net getGuides]]} {
-    dict set routed_nets [$net getName] $net
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    error "eco: net [$net getName] has no route guides"
-  }
-}
-
-# A held wire that shorts a pin of a new or moved cell cannot be routed around, so a net named in such a
-# marker is routed again as well, once, on the guides of the full route.
-for {set round 1} {1} {incr round} {
-  set guide_file [open $pnr_dir/eco_guides.txt w]
-  set net_file [open $pnr_dir/eco_nets.txt w]
-  foreach net [dict values $routed_nets] {
-    puts $guide_file "[$net getName]\n("
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      puts $guide_file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-    }
-    puts $guide_file ")"
-    puts $net_file [$net getName]
-  }
-  close $guide_file
-  close $net_file
-  write_def $pnr_dir/eco_patched.def
-
-  file delete -force $report_dir/eco_drc.rpt $pnr_dir/eco_wires.txt
-  set start [clock seconds]
-  exec openroad -no_init -exit -threads [thread_count] flow/eco_route.tcl >@ stdout 2>@ stderr
-
-  set markers {}
-  if {[file exists $report_dir/eco_drc.rpt]} {
-    set report [open $report_dir/eco_drc.rpt]
-    set markers [regexp -all -inline -line {^\s*srcs:.*$} [read $report]]
-    close $report
-  }
-  note [format "eco: routing session %d, %d nets in %d s, %d violations left by the detailed router" $round \
-    [dict size $routed_nets] [expr {[clock seconds] - $start}] [llength $markers]]
-  if {![llength $markers]} {
-    break
-  }
-
-  set blocking {}
-  foreach marker $markers {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed_nets $name]} {
-        dict set blocking $name $net
-      }
-    }
-  }
-  if {$round > 1 || ![dict size $blocking]} {
-    error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
-  }
-  foreach net [dict values $blocking] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set routed_nets [$net getName] $net
-  }
-  note "eco: [dict size $blocking] held nets in those markers routed again: [dict keys $blocking]"
-}
-
 # new wires in, copied op by op so that vias, patches and pin connections stay exactly as routed
 proc read_net_wires {file_name} {
   set block [ord::get_db_block]
@@ -514,14 +702,100 @@ proc read_net_wires {file_name} {
   }
   return [dict size $wires]
 }
-if {[read_net_wires $pnr_dir/eco_wires.txt] != [dict size $routed_nets]} {
-  error "eco: the routing session returned wires for other nets than the [dict size $routed_nets] routed"
-}
-foreach net [dict values $routed_nets] {
-  if {[$net getWire] eq "NULL"} {
-    error "eco: net [$net getName] came back unrouted"
+
+# A held wire that shorts a pin of a new or moved cell cannot be routed around, so a net named in such a
+# marker is routed again as well, once, on the guides of the full route.
+proc route_nets {routed_nets tag} {
+  global pnr_dir report_dir
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    set guide_file [open $pnr_dir/eco_guides.txt w]
+    set net_file [open $pnr_dir/eco_nets.txt w]
+    foreach net [dict values $routed_nets] {
+      puts $guide_file "[$net getName]\n("
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        puts $guide_file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+      }
+      puts $guide_file ")"
+      puts $net_file [$net getName]
+    }
+    close $guide_file
+    close $net_file
+    write_def $pnr_dir/eco_patched.def
+
+    file delete -force $report_dir/eco_drc.rpt $pnr_dir/eco_wires.txt
+    set start [clock seconds]
+    exec openroad -no_init -exit -threads [thread_count] flow/eco_route.tcl >@ stdout 2>@ stderr
+
+    set markers {}
+    if {[file exists $report_dir/eco_drc.rpt]} {
+      set report [open $report_dir/eco_drc.rpt]
+      set markers [regexp -all -inline -line {^\s*srcs:.*$} [read $report]]
+      close $report
+    }
+    note [format "eco: %s routing session %d, %d nets in %d s, %d violations left by the detailed router" $tag $round \
+      [dict size $routed_nets] [expr {[clock seconds] - $start}] [llength $markers]]
+    if {![llength $markers]} {
+      break
+    }
+
+    set blocking {}
+    foreach marker $markers {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed_nets $name]} {
+          dict set blocking $name $net
+        }
+      }
+    }
+    if {$round > 1 || ![dict size $blocking]} {
+      error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
+    }
+    foreach net [dict values $blocking] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set routed_nets [$net getName] $net
+    }
+    note "eco: [dict size $blocking] held nets in those markers routed again: [dict keys $blocking]"
+  }
+
+  if {[read_net_wires $pnr_dir/eco_wires.txt] != [dict size $routed_nets]} {
+    error "eco: the routing session returned wires for other nets than the [dict size $routed_nets] routed"
+  }
+  foreach net [dict values $routed_nets] {
+    if {[$net getWire] eq "NULL"} {
+      error "eco: net [$net getName] came back unrouted"
+    }
   }
 }
+
+set routed_nets {}
+foreach net [dict values $changed_nets] {
+  if {[llength [$net getGuides]]} {
+    dict set routed_nets [$net getName] $net
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "eco: net [$net getName] has no route guides"
+  }
+}
+set corner_routed [corner_nets $routed_corners]
+note "eco: [dict size $corner_routed] nets at the M3.S.6 markers of the routed layout routed again"
+set routed_nets [dict merge $routed_nets $corner_routed]
+route_nets $routed_nets repair
+
+# the new wires checked again, and the nets at any marker routed once more, four times at most; what is
+# left is counted here and judged by the sign-off deck
+set corner_rounds 4
+for {set round 1} {1} {incr round} {
+  set corners [corner_markers eco_$round]
+  note "eco: $round. corner check after routing, [llength $corners] M3.S.6 markers"
+  if {![llength $corners] || $round > $corner_rounds} {
+    break
+  }
+  route_nets [corner_nets $corners] corners_$round
+}
+file delete -force $pnr_dir/eco_blockages.txt
 
 global_connect
 write_db $pnr_dir/5_3_eco.odb

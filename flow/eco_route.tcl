@@ -28,6 +28,23 @@ foreach name [split [string trim [read $list]] \n] {
 close $list
 read_guides $pnr_dir/eco_guides.txt
 
+# obstructions over the M3 corner-spacing markers that the ECO session found, so that the nets routed again
+# there do not come back to the same corner
+set obstructions 0
+if {[file exists $pnr_dir/eco_blockages.txt]} {
+  set file [open $pnr_dir/eco_blockages.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    incr obstructions
+  }
+  close $file
+}
+puts "eco route: $obstructions obstructions over corner-spacing markers"
+
 # The routing area is every guide of those nets, widened by 1.5 um, well past the reach of any spacing
 # rule. The router's time follows the cells and wires in it, so everything outside is dropped. The ECO
 # session checks the rules again with the whole layout present.

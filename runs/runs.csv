@@ -28,3 +28,5 @@ grt_04,global route with repair margins,10.1,0.0,4.3,0,not routed,not recorded,n
 route_04,detailed routing,-14.0 (extracted),-27.8 (extracted),1.8 (extracted),0,0 (router),not recorded,not recorded,153.90x246.24,"109 min at 14 threads (router 101 min), 40.9 GB",route_04.rst
 eco_03,ECO on the routed layout of route_04,7.6,0.0,5.2,0,0 (router),not recorded,not recorded,153.90x246.24,"38 min at 8 threads, two routing sessions of 11 and 10 min",eco_03.rst
 signoff_02,full sign-off (stopped before routing ended),met (slack group),met (slack group),met (slack group),0,3 M3.S.6 markers,not recorded,133209,153.90x246.24,"views 7 min, own checks 15 min, signoff stopped after 115 min at -j 8",signoff_02.rst
+eco_04,ECO with long-net splitting and the M3 corner check (on route_04),7.5,0.0,-0.7,0,7 M3.S.6 markers (own corner check),not recorded,not recorded,153.90x246.24,"58.5 min at 8 threads, four routing sessions of 14, 12, 4 and 9 min",eco_04.rst
+grt_05_clock_layers,global route with the clock nets on M4-M7 (experiment on cts_03; not routed),10.4,0.0,12.0,0,not routed,not recorded,not recorded,153.90x246.24,13 min at 6 threads,grt_05_clock_layers.rst
