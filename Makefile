@@ -26,12 +26,13 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_sim.mk
 
-# the whole sign-off: layout and views, then the sign-off command with the project's own checks beside it
-# (they read the same finished layout and views, and take about a fifth of the machine); every part runs
-# even when another fails, and the target fails if any did; the own checks' log follows the command's
-signoff: final views
+# the whole sign-off: the finished layout, then the sign-off command, which reads the layout alone, with the
+# hand-off views and the project's own checks beside it (they take about a fifth of the machine); every part
+# runs even when another fails, and the target fails if any did; the views' and own checks' log follows
+signoff: final
 	mkdir -p build/checks; status=0; \
-	( own=0; $(MAKE) --no-print-directory -k -j2 checks CHECKS_REPORT_ONLY=1 || own=1; \
+	( own=0; $(MAKE) --no-print-directory -j2 views || own=1; \
+	  $(MAKE) --no-print-directory -k -j2 checks CHECKS_REPORT_ONLY=1 || own=1; \
 	  $(MAKE) --no-print-directory scan-sim scan-sim-bad || own=1; exit $$own ) > build/checks/own_checks.log 2>&1 & \
 	own_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

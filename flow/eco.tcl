@@ -216,7 +216,10 @@ global_route -start_incremental
 set split_loads 12
 set split_span 30.0
 set split_buffer BUFx6f_ASAP7_75t_$primary_vt
-set eco_hold_margin 12.0
+set eco_hold_margin 5.0
+# the SDC's hold uncertainty of both clocks
+set sink_hold_uncertainty 8.0
+set buffered_clock_pins {}
 set split_clock_buffer BUFx12_ASAP7_75t_$primary_vt
 
 proc iterm_xy {iterm} {
@@ -352,6 +355,9 @@ dict for {net_name iterms} $slow_sinks {
   foreach group [group_loads $iterms $split_loads $split_span] {
     lassign [centre $group] cx cy
     split_insert $split_clock_buffer $group [list $cx $cy]
+    foreach iterm $group {
+      lappend buffered_clock_pins [sta::find_pin [$iterm getName]]
+    }
     lassign [iterm_xy $driver] dx dy
     note [format "eco: clock net %s, %d sinks up to %.1f ps, buffered at (%.1f, %.1f) %.1f um from its driver" \
       $net_name [llength $group] $worst $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
@@ -525,13 +531,21 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set skew_buffers [expr {[count_buffers] - $start_buffers - $design_buffers - $setup_buffers}]
 
-# hold with the scan controls free, as in the tree stage, to the margin of the tree and global-route stages:
-# the nets that this stage changed have no parasitics until it extracts again, and in eco_04 a margin of
-# 5 ps left a cfg_clk input path at -0.7 ps at FF behind a new clock buffer
+# hold with the scan controls free, as in the tree stage. The nets that this stage changed have no
+# parasitics until it extracts again, so the clock of a sink behind a new clock buffer reads early: in eco_04
+# a cfg_clk input path into such a sink came out at -0.7 ps at FF. Those sinks get 20 ps more hold
+# uncertainty for this repair alone. (A margin of 12 ps on every endpoint instead added 258 hold buffers and
+# 544 nets to route in a first start of eco_05, which was stopped.)
+foreach pin $buffered_clock_pins {
+  set_clock_uncertainty -hold [expr {$sink_hold_uncertainty + 20.0}] $pin
+}
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $eco_hold_margin
+}
+foreach pin $buffered_clock_pins {
+  set_clock_uncertainty -hold $sink_hold_uncertainty $pin
 }
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -62,6 +62,9 @@ Findings:
   sit behind two new clock buffers; the hold repair ran before the new clock nets had parasitics, with a margin
   of 5 ps.
 
-Changed for the next run (``eco_05``): one clock buffer a group and no repeater; the stage's hold margin 12 ps,
-as in the tree and global-route stages; in each corner round only the smaller net of a marker is routed again,
-and up to four rounds.
+Changed for the next run (``eco_05``): one clock buffer a group and no repeater; in each corner round only the
+smaller net of a marker is routed again, and up to four rounds. For the hold miss, a first start of ``eco_05``
+raised the stage's hold margin from 5 to 12 ps on every endpoint; it added 258 hold buffers and 544 nets to route,
+and was stopped in its first routing session. The margin stays at 5 ps, and the sinks behind a new clock buffer
+get 20 ps more hold uncertainty during the hold repair alone, since their new clock nets carry no parasitics
+until the stage extracts again.

@@ -55,7 +55,8 @@ check                       result
 ``layout-figures``          SLVT 19.8% of 133,209 cells, utilization 58.9%, west order and east edge pass
 ``clock-tree``              miss: ``clk`` spread 91.8 ps at SS against 50 ps (mean insertion 489.7 ps;
                             72.5 ps at FF, 75.9 ps at TT); ``cfg_clk`` 36.4 ps at SS; no clock pin over
-                            60 ps at TT
+                            60 ps at TT, which was wrong: the check's limit reached no pin (fixed at commit
+                            3a5229e, after which it counts the same 14 pins as sign-off on this layout)
 ``regfile-ports``           func: all 12 ports pass at SS, TT and FF, the closest read 7 at +47.6 ps and
                             read 3 at +56.2 ps of setup at SS and write 0 at +8.0 ps of hold at FF;
                             shift: no path through a port is captured (reported, not counted as a pass)
