@@ -30,3 +30,4 @@ eco_03,ECO on the routed layout of route_04,7.6,0.0,5.2,0,0 (router),not recorde
 signoff_02,full sign-off (stopped before routing ended),met (slack group),met (slack group),met (slack group),0,3 M3.S.6 markers,not recorded,133209,153.90x246.24,"views 7 min, own checks 15 min, signoff stopped after 115 min at -j 8",signoff_02.rst
 eco_04,ECO with long-net splitting and the M3 corner check (on route_04),7.5,0.0,-0.7,0,7 M3.S.6 markers (own corner check),not recorded,not recorded,153.90x246.24,"58.5 min at 8 threads, four routing sessions of 14, 12, 4 and 9 min",eco_04.rst
 grt_05_clock_layers,global route with the clock nets on M4-M7 (experiment on cts_03; not routed),10.4,0.0,12.0,0,not routed,not recorded,not recorded,153.90x246.24,13 min at 6 threads,grt_05_clock_layers.rst
+eco_05,ECO of the release candidate (on route_04),6.2,0.0,5.2,0,0 M3.S.6 markers (own corner check),not recorded,not recorded,153.90x246.24,"48.7 min at 8 threads, four routing sessions of 14, 12, 2 and 1 min",eco_05.rst
