@@ -59,9 +59,10 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
      - high
      - Every clock gate's enable includes its domain's reset. Synchronized resets last two
        cycles or more.
-     - bench ``reset_cfg``, ``make fourstate-elaborated`` (no unknown control output in 973
-       samples in the checks of ``signoff_01``). ``make fourstate`` on the RTL failed to compile
-       in ``signoff_01``, and no run record holds its result since the loops were rewritten.
+     - bench ``reset_cfg``, ``make fourstate`` on the RTL and ``make fourstate-elaborated`` (no
+       unknown control output in 973 samples, in the own checks of ``signoff_02`` and
+       ``signoff_03``; the RTL failed to compile in Icarus in ``signoff_01``, before its loops were
+       rewritten).
    * - DR-6
      - A configuration change lands mid-refresh or mid-block at a phase-dependent cycle.
      - medium
@@ -122,8 +123,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
      - engine schedule in the plan ("Update path"), with the ports of every cycle; bench
        ``workload`` (the probe pairs bound the refresh at 310 cycles, ``weight_live_cycles``);
        ``make regfile-ports`` times each port: in ``signoff_01`` read ports 3 and 7 missed
-       setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``, and on the layout of
-       ``signoff_02`` every port passes at every corner (read 7 +47.6 ps, read 3 +56.2 ps at SS)
+       setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``, and on the layouts of
+       ``signoff_02`` and ``signoff_03`` every port passes at every corner (in ``signoff_03``
+       read 7 +47.5 ps and read 3 +56.2 ps at SS)
    * - DR-12
      - A core reset during an X window makes its Y window look like X. With no pilot window
        after it, capture stays locked and the output stays zero until the next reset.

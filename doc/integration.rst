@@ -116,8 +116,8 @@ slices, and the pitch of the west pins then grows by the channel's height.
 
 ``make column-check-bad`` moves ``fft_valid`` 2.736 um north in a copy of the abstract, between
 ``ifft_valid`` and ``fft_block_start``, and expects ``west_pin_order`` to miss. On the views of
-the layout of run ``signoff_02`` every item passes, with a worst setup slack at SS of 332.8 ps on
-``clk`` and 1,407.1 ps on ``cfg_clk``.
+the layout of run ``signoff_03`` every item passes, with a worst setup slack at SS of 332.8 ps on
+``clk`` and 1,406.6 ps on ``cfg_clk``.
 
 Power
 -----
@@ -165,11 +165,15 @@ cuts against the 45 nm of the kit's layout rules. The block's own M6 to M7 array
 explicit cut pitch of 0.34 by 0.08 um, because the grid generator's default packs V6 cuts 34 nm
 apart. The LEF limits an M8 wire to 2.0 um in width.
 
-Fed at these points, the block's own static drop at the workload's power (95.2 mW at TT, of
-which 69.2 mW are the SRAM macros) is 3.08% on VSS and 3.01% on VDD (run ``signoff_01``),
-over the specification's 3% per rail. The worst points lie on the delay-ring macro
-``ring_macro[1]`` and the weight macro ``bank_macro[2]``, which draw their current through
-their own M4 rails and the M5 straps over them.
+Fed at these points, the block's own static drop at the workload's power at TT (96.0 mW, run
+``signoff_03``, with the SRAM macros at the limits file's estimate) is 1.90% on VSS
+and 2.08% on VDD (run ``signoff_03``, read from its voltage files), under the specification's 3%
+per rail. The worst points lie on the weight macros (VDD on ``bank_macro[2]``, VSS on
+``bank_macro[1]``), which draw their current through their own M4 rails and the M5 straps over
+them. The first routed layout dropped 3.08% on VSS and 3.01% on VDD (run ``signoff_01``) before
+the M5 and M6 straps over and beside the SRAM columns were made denser. The SRAM macros' power
+is the estimate of the limits file (``power.macro_mw``), since their views carry none, so these
+drops rest on that estimate.
 
 Sign-off takes the feed points as ideal sources, so the block's figure covers the M7 straps and
 everything below them. The drop of the chip's grid from its own supply down to the feed points
@@ -183,10 +187,10 @@ Clocks
 
 ``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
 
-On the finished layout of run ``signoff_02`` (``route_04`` with ``eco_03``, extracted
+On the finished layout of run ``signoff_03`` (``route_04`` with ``eco_05``, extracted
 parasitics, ``make clock-tree``) ``clk`` reaches its register and macro clock pins with a mean
-of 489.7 ps and a latest arrival of 540.2 ps at SS (spread 91.8 ps), 365.0 ps at TT and 294.7 ps
-at FF, and ``cfg_clk`` its 677 pins with a mean of 356.8 ps at SS and 231.2 ps at FF. The port
+of 490.3 ps and a latest arrival of 540.7 ps at SS (spread 91.8 ps), 365.5 ps at TT and 295.1 ps
+at FF, and ``cfg_clk`` its 677 pins with a mean of 358.0 ps at SS and 231.9 ps at FF. The port
 registers are timed against the mean arrival of their clock, so the port budgets of the
 interface specification count from the clock pin plus that mean. On the earlier layout of
 ``route_02`` the port registers of ``clk`` lay within 42 ps of that mean at SS; this layout's
@@ -256,7 +260,7 @@ inverted.
      - 674, a lockup latch, then 1,194
      - ``cfg_clk``, then ``clk``
 
-These lengths are those of the layout of run ``signoff_02``, whose final netlist ``scan-sim``
+These lengths are those of the layout of run ``signoff_03``, whose final netlist ``scan-sim``
 flushed in that run. They follow the netlist of each build, and the stitching stage
 writes the flops of every chain in order to ``scan_chains.txt`` in the flow's build folder
 (``build/pnr``), which is not one of the hand-off views.

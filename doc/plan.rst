@@ -624,7 +624,10 @@ the M3 corner-to-corner rule (M3.S.6), and its sessions in the ECO left 12 such 
 layout of ``signoff_02``. After routing, the stage therefore checks that rule over the whole
 layout (``flow/eco_corner.drc``, KLayout on the stage's DEF, 20 um tiles), and routes the nets
 at each marker again, the smaller net of each pair, with a small M3 obstruction over the marker,
-four times at most.
+four times at most. That cleared M3 (``eco_05``), but sign-off of that layout (``signoff_03``)
+found 12 corner-spacing violations of the technology LEF's rule on M2 to M4 next to the nets
+that the stage routed, and reading M2 as well stopped on a router short against an obstruction
+(``eco_06``): the corner rule on M2 and M4 after the ECO is open.
 
 Verification
 ------------

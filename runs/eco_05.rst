@@ -49,3 +49,7 @@ marker took the corner markers from 16 to one in the first round and to none in 
 The two large routing sessions (14 and 12 minutes) are most of the stage, and the second one routes all 66 nets
 again because the first left two violations with held nets. The stage is still about half of the full route's
 109 minutes, not the small part that was aimed at.
+
+Sign-off of this layout (``signoff_03``) found what the stage's corner check does not read: 12 corner-spacing
+violations of the technology LEF's rule on M2, M3 and M4 in its ``routing`` group and one M2.S.6 marker in its
+DRC windows, most next to nets that this stage routed. The stage's check reads M3 alone.
