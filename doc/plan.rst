@@ -619,15 +619,24 @@ Each net with a slew miss has its loads halved by location, along the longer sid
 holds at most 12 loads within 30 um of half-perimeter, and each group gets a ``BUFx6f`` at its
 centre; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``.
 Each clock sink over 55 ps at SS gets a ``BUFx12`` at the centre of its net's slow sinks, one
-buffer a group, so that they gain one buffer's delay. The detailed router does not know
-the M3 corner-to-corner rule (M3.S.6), and its sessions in the ECO left 12 such corners on the
-layout of ``signoff_02``. After routing, the stage therefore checks that rule over the whole
-layout (``flow/eco_corner.drc``, KLayout on the stage's DEF, 20 um tiles), and routes the nets
-at each marker again, the smaller net of each pair, with a small M3 obstruction over the marker,
-four times at most. That cleared M3 (``eco_05``), but sign-off of that layout (``signoff_03``)
-found 12 corner-spacing violations of the technology LEF's rule on M2 to M4 next to the nets
-that the stage routed, and reading M2 as well stopped on a router short against an obstruction
-(``eco_06``): the corner rule on M2 and M4 after the ECO is open.
+buffer a group, so that they gain one buffer's delay.
+
+The ECO's routing sessions hold every other wire as special wiring, and against such wiring the
+detailed router keeps neither the technology LEF's corner rule nor the deck's M2.S.6 and M3.S.6:
+``eco_05`` left 12 LEF corner-spacing violations on M2 to M4 that sign-off's ``routing`` group
+found (``signoff_03``). After each routing session the stage therefore reads the layout twice:
+the deck's corner rules on M2 and M3 over the whole layout (``flow/eco_corner.drc``, KLayout on
+the stage's DEF), and the detailed router's own rule check (``drt::check_drc``) in 25 um tiles
+over the guides of the nets that the session routed, in a session of its own on a database
+written for it (``flow/eco_check.tcl``; a check run twice in one session kept reading the first
+wires, ``eco_07``). The check's regions are 8.064 um, a whole number of every layer's track
+pitch, so that their edges cut no wire on a track; a marker near a region's edge counts only if
+a check with other regions finds it again. On the finished layout of ``eco_05`` this check found
+exactly the 12 violations that sign-off's ``routing`` group had listed. At each marker between
+two nets the net that the stage routed (else the smaller) is routed again under an obstruction
+that reaches the layer's corner spacing past the marker, four rounds at most; a routing session
+that leaves violations hands the nets named in them, and only those, to a second session, and
+drops an obstruction that a routed net shorts against.
 
 Verification
 ------------

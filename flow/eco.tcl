@@ -58,10 +58,17 @@ proc report_eco_slack {} {
   }
 }
 
-# M3 corner-to-corner spacing (M3.S.6), which the detailed router does not check and left in 12 places on
-# the layout of signoff_02 (flow/eco_corner.drc, on the whole layout). The nets at each marker are routed
-# again with a small M3 obstruction over the marker, so that neither comes back to the same corner.
-set corner_reach 0.03
+# Corner spacing after the ECO's routing. Its routing sessions hold every other wire as special wiring, and
+# the detailed router keeps neither the technology LEF's corner rule (LEF58_CORNERSPACING) nor the deck's
+# M2.S.6 and M3.S.6 against such wiring: eco_05 left 12 LEF corner-spacing violations on M2 to M4 that
+# sign-off's routing check found (signoff_03). Two checks read the layout after each routing session: the
+# deck's corner rules on M2 and M3 over the whole layout (flow/eco_corner.drc), and the detailed router's own
+# rule check (drt::check_drc, every rule of the technology LEF) in tiles around each net that the session
+# routed. At each marker between two nets, the net that this stage routed (else the smaller one) is routed
+# again with an obstruction over the marker on its layer, so that it does not come back to the same corner.
+# The obstruction reaches past the marker by its layer's corner spacing or more (20 nm on M2 and M3, 40 nm
+# above): with 1 nm (eco_07) the router put the same via enclosure back at the same corner, round after round.
+set corner_reach {M2 0.03 M4 0.04}
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set stream_lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt $vt_tags {
@@ -73,7 +80,12 @@ foreach master $sram_masters {
 exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/KLayout/asap7.lyt \
   --output $pnr_dir/eco.lyt --lef-files {*}$stream_lefs --reference-dir $pnr_dir >@ stdout 2>@ stderr
 
-proc corner_markers {tag} {
+# A marker is {rule layer x1 y1 x2 y2 nets}, in um. A marker with fewer than two nets is counted and left:
+# the deck's lie between a wire and a cell's own shape as the DEF draws it (91 on M2 on the routed layout of
+# route_04, none of them seen by sign-off's deck), the router's are a net's own end-of-line and notch shapes,
+# which its routing pass left as they are.
+set ::markers_single 0
+proc deck_markers {tag} {
   global pnr_dir report_dir
   write_def $pnr_dir/eco_check.def
   file delete -force $report_dir/eco_corner_$tag.txt
@@ -86,44 +98,115 @@ proc corner_markers {tag} {
     if {$line eq ""} {
       continue
     }
-    if {![regexp {^M3\.S\.6 (\S+) (\S+) (\S+) (\S+)((?: \S+)*)$} $line -> x1 y1 x2 y2 nets]} {
+    if {![regexp {^(M[23])\.S\.6 (\S+) (\S+) (\S+) (\S+)((?: \S+)*)$} $line -> layer x1 y1 x2 y2 nets]} {
       error "eco: unparsed line in $report_dir/eco_corner_$tag.txt: $line"
     }
-    lappend markers [list $x1 $y1 $x2 $y2 [string trim $nets]]
+    set nets [string trim $nets]
+    if {[llength $nets] < 2} {
+      incr ::markers_single
+      continue
+    }
+    lappend markers [list $layer.S.6 $layer $x1 $y1 $x2 $y2 $nets]
   }
   close $file
   return $markers
 }
 
+source flow/eco_markers.tcl
+
+# The router's check runs in a session of its own on the database as it stands: in a session that has run the
+# check once, later checks kept reading the wires of the first (eco_07 and its experiment on the layout of
+# eco_05 found the same markers, to the nanometre, after the nets had been routed again).
+proc router_markers {tag nets} {
+  global pnr_dir report_dir check_tile check_reach
+  set bin [dbu $check_tile]
+  set reach [dbu $check_reach]
+  set tiles {}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {([$box xMin] - $reach) / $bin}]} {$i <= ([$box xMax] + $reach) / $bin} {incr i} {
+        for {set j [expr {([$box yMin] - $reach) / $bin}]} {$j <= ([$box yMax] + $reach) / $bin} {incr j} {
+          lappend tiles $i,$j
+        }
+      }
+    }
+  }
+  set tiles [lsort -unique $tiles]
+  set start [clock seconds]
+  write_db $pnr_dir/eco_check.odb
+  set file [open $pnr_dir/eco_check_tiles.txt w]
+  puts $file $tag
+  puts $file $tiles
+  close $file
+  file delete -force $report_dir/eco_router_$tag.txt
+  exec openroad -no_init -exit -threads [thread_count] flow/eco_check.tcl >@ stdout 2>@ stderr
+  file delete $pnr_dir/eco_check.odb
+  set file [open $report_dir/eco_router_$tag.txt]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  if {[lindex $lines 0] ne "tiles [llength $tiles]"} {
+    error "eco: $report_dir/eco_router_$tag.txt does not begin with the count of [llength $tiles] tiles"
+  }
+  set markers {}
+  foreach line [lrange $lines 1 end] {
+    if {[llength $line] != 7 || [llength [lindex $line 6]] < 2} {
+      error "eco: unparsed line in $report_dir/eco_router_$tag.txt: $line"
+    }
+    lappend markers $line
+  }
+  note [format "eco: router check of %d tiles around %d nets in %d s, %d markers between two nets" \
+    [llength $tiles] [llength $nets] [expr {[clock seconds] - $start}] [llength $markers]]
+  return $markers
+}
+
+# a net named by the router's report, whose escapes the database may not hold
+proc find_marker_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
 # nets at the markers, with their wires taken off, and the obstructions for their routing session
+set ::stage_routed {}
+set ::markers_unmended 0
 proc corner_nets {markers} {
   global pnr_dir corner_reach
-  set block [ord::get_db_block]
   set nets {}
   set file [open $pnr_dir/eco_blockages.txt a]
   foreach marker $markers {
-    lassign $marker x1 y1 x2 y2 names
-    puts $file [list M3 [expr {$x1 - $corner_reach}] [expr {$y1 - $corner_reach}] [expr {$x2 + $corner_reach}] \
-      [expr {$y2 + $corner_reach}]]
-    # the smaller net of the two is routed again: a long net routed again brings new corners of its own
-    # (in eco_04 the second round routed a scan-enable net again, and five of the seven markers left were
-    # on it)
+    lassign $marker rule layer x1 y1 x2 y2 names
+    # the net that this stage routed is the one routed again, since the held wiring was what its session
+    # could not see; of two such nets, or of two others, the smaller, because a long net routed again brings
+    # new corners of its own (in eco_04 the second round routed a scan-enable net again, and five of the seven
+    # markers left were on it)
     set chosen NULL
+    set chosen_ours 0
     foreach name $names {
-      set net [$block findNet $name]
+      set net [find_marker_net $name]
       if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
       if {![llength [$net getGuides]]} {
-        error "eco: net $name at an M3.S.6 marker has no route guides"
+        error "eco: net $name at a marker has no route guides"
       }
-      if {$chosen eq "NULL" || [llength [$net getGuides]] < [llength [$chosen getGuides]]} {
+      set ours [dict exists $::stage_routed [$net getName]]
+      if {$chosen eq "NULL" || $ours > $chosen_ours ||
+          ($ours == $chosen_ours && [llength [$net getGuides]] < [llength [$chosen getGuides]])} {
         set chosen $net
+        set chosen_ours $ours
       }
     }
     if {$chosen eq "NULL"} {
+      note "eco: no signal net to route again at $rule on $layer at ($x1, $y1) um: $names"
+      incr ::markers_unmended
       continue
     }
+    set reach [dict get $corner_reach [expr {$layer in {M2 M3} ? "M2" : "M4"}]]
+    puts $file [list $layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
     if {[$chosen getWire] ne "NULL"} {
       odb::dbWire_destroy [$chosen getWire]
     }
@@ -134,8 +217,8 @@ proc corner_nets {markers} {
 }
 
 file delete -force $pnr_dir/eco_blockages.txt
-set routed_corners [corner_markers routed]
-note "eco: [llength $routed_corners] M3.S.6 markers on the routed layout"
+set routed_corners [deck_markers routed]
+note "eco: [llength $routed_corners] M2.S.6 and M3.S.6 markers between two nets on the routed layout ($::markers_single with one net left)"
 
 extract_corners $pnr_dir/5_3_eco_routed.spef
 note "eco: routed design, extracted"
@@ -717,15 +800,18 @@ proc read_net_wires {file_name} {
   return [dict size $wires]
 }
 
-# A held wire that shorts a pin of a new or moved cell cannot be routed around, so a net named in such a
-# marker is routed again as well, once, on the guides of the full route.
+# A session's wires are copied back even when the router leaves violations; then every signal net named in
+# them (a held wire that shorts a pin of a new or moved cell, or a routed net) loses its wires and is routed
+# again in a session of its own, and an obstruction that a routed net shorts (one laid over a marker next to
+# that net's pin) is taken out. Three sessions at most.
 proc route_nets {routed_nets tag} {
   global pnr_dir report_dir
   set block [ord::get_db_block]
+  set pending $routed_nets
   for {set round 1} {1} {incr round} {
     set guide_file [open $pnr_dir/eco_guides.txt w]
     set net_file [open $pnr_dir/eco_nets.txt w]
-    foreach net [dict values $routed_nets] {
+    foreach net [dict values $pending] {
       puts $guide_file "[$net getName]\n("
       foreach guide [$net getGuides] {
         set box [$guide getBox]
@@ -744,45 +830,87 @@ proc route_nets {routed_nets tag} {
 
     set markers {}
     if {[file exists $report_dir/eco_drc.rpt]} {
-      set report [open $report_dir/eco_drc.rpt]
-      set markers [regexp -all -inline -line {^\s*srcs:.*$} [read $report]]
-      close $report
+      set markers [read_router_report $report_dir/eco_drc.rpt]
+      file copy -force $report_dir/eco_drc.rpt $report_dir/eco_drc_${tag}_$round.rpt
     }
     note [format "eco: %s routing session %d, %d nets in %d s, %d violations left by the detailed router" $tag $round \
-      [dict size $routed_nets] [expr {[clock seconds] - $start}] [llength $markers]]
+      [dict size $pending] [expr {[clock seconds] - $start}] [llength $markers]]
+    if {[read_net_wires $pnr_dir/eco_wires.txt] != [dict size $pending]} {
+      error "eco: the routing session returned wires for other nets than the [dict size $pending] routed"
+    }
     if {![llength $markers]} {
       break
     }
 
-    set blocking {}
+    set again {}
+    set shorted {}
     foreach marker $markers {
-      foreach {- name} [regexp -all -inline {net:(\S+)} $marker] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed_nets $name]} {
-          dict set blocking $name $net
+      lassign $marker rule layer x1 y1 x2 y2 sources
+      if {[string match *obstruction:* $sources]} {
+        lappend shorted [list $layer $x1 $y1 $x2 $y2]
+      }
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [find_marker_net $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set again [$net getName] $net
         }
       }
     }
-    if {$round > 1 || ![dict size $blocking]} {
+    set dropped [drop_obstructions $shorted]
+    if {$round > 2 || ![dict size $again]} {
       error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
     }
-    foreach net [dict values $blocking] {
+    foreach net [dict values $again] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      dict set routed_nets [$net getName] $net
     }
-    note "eco: [dict size $blocking] held nets in those markers routed again: [dict keys $blocking]"
+    note "eco: [dict size $again] nets in those violations routed again: [dict keys $again]; $dropped obstructions shorted by a routed net taken out"
+    set pending $again
+    set routed_nets [dict merge $routed_nets $again]
   }
 
-  if {[read_net_wires $pnr_dir/eco_wires.txt] != [dict size $routed_nets]} {
-    error "eco: the routing session returned wires for other nets than the [dict size $routed_nets] routed"
-  }
   foreach net [dict values $routed_nets] {
     if {[$net getWire] eq "NULL"} {
       error "eco: net [$net getName] came back unrouted"
     }
   }
+  set ::stage_routed [dict merge $::stage_routed $routed_nets]
+  return $routed_nets
+}
+
+# obstructions within 50 nm of a short that the router reported against one are taken out of the list
+proc drop_obstructions {shorts} {
+  global pnr_dir
+  if {![llength $shorts] || ![file exists $pnr_dir/eco_blockages.txt]} {
+    return 0
+  }
+  set file [open $pnr_dir/eco_blockages.txt]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    lassign $line layer x1 y1 x2 y2
+    set hit 0
+    foreach short $shorts {
+      lassign $short short_layer sx1 sy1 sx2 sy2
+      if {$short_layer eq $layer && $x1 <= $sx2 + 0.05 && $sx1 - 0.05 <= $x2 && $y1 <= $sy2 + 0.05 && $sy1 - 0.05 <= $y2} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
+  }
+  set file [open $pnr_dir/eco_blockages.txt w]
+  foreach line $kept {
+    puts $file $line
+  }
+  close $file
+  return $dropped
 }
 
 set routed_nets {}
@@ -794,21 +922,23 @@ foreach net [dict values $changed_nets] {
   }
 }
 set corner_routed [corner_nets $routed_corners]
-note "eco: [dict size $corner_routed] nets at the M3.S.6 markers of the routed layout routed again"
+note "eco: [dict size $corner_routed] nets at the corner markers of the routed layout routed again"
 set routed_nets [dict merge $routed_nets $corner_routed]
-route_nets $routed_nets repair
+set last_routed [route_nets $routed_nets repair]
 
-# the new wires checked again, and the nets at any marker routed once more, four times at most; what is
-# left is counted here and judged by the sign-off deck
+# the layout checked again after each session (the router's check around the nets that it routed), and the
+# nets at any marker routed once more, four times at most; what is left is counted here and judged by sign-off
 set corner_rounds 4
 for {set round 1} {1} {incr round} {
-  set corners [corner_markers eco_$round]
-  note "eco: $round. corner check after routing, [llength $corners] M3.S.6 markers"
-  if {![llength $corners] || $round > $corner_rounds} {
+  set deck [deck_markers eco_$round]
+  set router [router_markers eco_$round [dict values $last_routed]]
+  note "eco: $round. check after routing, [llength $deck] M2.S.6 and M3.S.6 markers and [llength $router] router markers between two nets ($::markers_single with one net left over all checks)"
+  if {(![llength $deck] && ![llength $router]) || $round > $corner_rounds} {
     break
   }
-  route_nets [corner_nets $corners] corners_$round
+  set last_routed [route_nets [corner_nets [concat $deck $router]] corners_$round]
 }
+note "eco: $::markers_unmended markers with no signal net to route again"
 file delete -force $pnr_dir/eco_blockages.txt
 
 global_connect

@@ -28,7 +28,7 @@ foreach name [split [string trim [read $list]] \n] {
 close $list
 read_guides $pnr_dir/eco_guides.txt
 
-# obstructions over the M3 corner-spacing markers that the ECO session found, so that the nets routed again
+# obstructions over the corner markers (deck or router) that the ECO session found, so that the nets routed again
 # there do not come back to the same corner
 set obstructions 0
 if {[file exists $pnr_dir/eco_blockages.txt]} {

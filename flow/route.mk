@@ -26,7 +26,7 @@ $(ROUTE_ODB): $(GRT_ODB) $(call content,detail_route,flow/detail_route.tcl)
 	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
 
 # the last timing misses, mended on the routed database
-$(ECO_ODB): $(ROUTE_ODB) $(call content,eco,flow/corners.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_corner.drc constraints/func.sdc)
+$(ECO_ODB): $(ROUTE_ODB) $(call content,eco,flow/corners.tcl flow/eco.tcl flow/eco_markers.tcl flow/eco_check.tcl flow/eco_route.tcl flow/eco_corner.drc constraints/func.sdc)
 	$(call run_stage,flow/eco.tcl,5_3_eco)
 
 # the database, DEF, netlist and GDS come from one session, on the routed database or, with FLOW_ECO=1,

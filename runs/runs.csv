@@ -32,4 +32,5 @@ eco_04,ECO with long-net splitting and the M3 corner check (on route_04),7.5,0.0
 grt_05_clock_layers,global route with the clock nets on M4-M7 (experiment on cts_03; not routed),10.4,0.0,12.0,0,not routed,not recorded,not recorded,153.90x246.24,13 min at 6 threads,grt_05_clock_layers.rst
 eco_05,ECO of the release candidate (on route_04),6.2,0.0,5.2,0,0 M3.S.6 markers (own corner check),not recorded,not recorded,153.90x246.24,"48.7 min at 8 threads, four routing sessions of 14, 12, 2 and 1 min",eco_05.rst
 eco_06,ECO with the corner check on M2 too (stopped: router short against an M2 obstruction; not in the flow),not recorded,not recorded,not recorded,0,no database,not recorded,not recorded,153.90x246.24,50 min at 8 threads until the error,eco_06.rst
-signoff_03,full sign-off (SIGNOFF FAIL: routing and drc corner spacing; electrical and clocks on stale pending rows),6.2 (signoff),met (slack group),5.2 (signoff),0,"1 M2.S.6 marker; 12 corner-spacing violations (routing)",18334,133245,153.90x246.24,"finish 9 min, signoff 113 min at -j 10 with views and own checks beside (30 min)",signoff_03.rst
+signoff_03,full sign-off (SIGNOFF FAIL: routing and drc corner spacing; electrical and clocks on stale pending rows),6.2 (signoff),met (slack group),5.2 (signoff),0,1 M2.S.6 marker; 12 corner-spacing violations (routing),18334,133245,153.90x246.24,"finish 9 min, signoff 113 min at -j 10 with views and own checks beside (30 min)",signoff_03.rst
+eco_07,ECO with the router's rule check in tiles (stopped: the check kept reading the first wires; not kept),not recorded,not recorded,not recorded,0,29 router corner markers between two nets left after one round (own check),not recorded,not recorded,153.90x246.24,1 h 55 min at 8 threads until stopped (router checks 988 and 934 s),eco_07.rst
