@@ -35,6 +35,10 @@ and those rows are removed. What still fails:
   50 ps, after three kinds of tree.
 
 Each stands in `signoff/pending` with its figure and cause, and is listed under Open items.
+Since that run the ECO stage has changed (commit 3bb6504: the detailed router's own rule check
+and wider obstructions in its corner rounds); its run `eco_08` was stopped after three of its
+four corner rounds (2 markers of the router's check left) and wrote no database, so no layout
+of the committed flow has been finished or signed off.
 Every other own check passes: register-file ports, layout figures, clock transition, scan
 shift, four-state, views and the 64-slice column.
 
@@ -85,13 +89,15 @@ Each row of `signoff/pending` is a target missed on the layout of `signoff_03`, 
 and cause. None is a fault of the `signoff` command.
 
 - Corner spacing (`routing`, 12 violations of the LEF's rule on M2 to M4; `drc`, one M2.S.6
-  marker at (87.00, 26.90) um in the 80 of 400 windows that sign-off drew, and 7 between two
-  nets over the whole layout by the corner check read on M2). The detailed router does not keep the corner rule against the wiring that
-  the ECO's routing sessions hold fixed; the ECO checks M3 over the whole layout and routes the
-  smaller net of each marker again under a small obstruction, which cleared M3 (16 markers, then
-  one, then none in `eco_05`), but it reads M3 alone. The same on M2 (`eco_06`) stopped when the
-  router shorted a net against an M2 obstruction. Next: drop or shrink an obstruction that the
-  router shorts against and route that session again, then check M2 to M4.
+  marker at (87.00, 26.90) um in the 80 of 400 windows that sign-off drew). The detailed router
+  does not keep the corner rule against the wiring that the ECO's routing sessions hold fixed.
+  The ECO now reads the layout after each routing session with the deck's corner rules on M2 and
+  M3 and with the detailed router's own rule check in tiles around the routed nets, in a session
+  of its own; on the layout of `signoff_03` that check finds exactly the 12 violations of the
+  `routing` group (`eco_07`, trial on the layout of `eco_05`). The net at each marker is routed
+  again under an obstruction as wide as the layer's corner spacing, four rounds at most; one
+  round took the trial's 14 markers to 5; in `eco_08` three rounds took 31 to 8 to 2 (stopped before its last round). It is recorded
+  in `runs/eco_08.rst`; it wrote no layout, so both rows stay pending.
 - Clock spread (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS. Three kinds of
   tree were tried: the stock builder (`cts_01`, `cts_02`, 127 to 148 ps), the branch balance
   with a buffer of its own for each SRAM clock pin (`cts_03`, 66.5 ps among the registers), and
@@ -102,13 +108,13 @@ and cause. None is a fault of the `signoff` command.
 - Integration: in an abutted column the north and south pins lie on the seams under an
   abstract that obstructs M1 to M7, so the chip cannot reach them without a channel between
   slices (integration notes, "Column").
-- Run time. The ECO stage takes about 50 minutes, half of the full route, because each large
-  routing session spends 7 to 8 minutes in its first repair pass and a second session routes
-  every net again when the first leaves a violation with held wiring. From an empty build
-  folder, `make signoff` is estimated at 5.8 hours from the stage times in `runs/runs.csv`
-  (synthesis 13 min, placement 16, tree 17, global route 17, detailed route 109, ECO 50, finish
-  8, sign-off about 110 with the views and own checks beside it), at the edge of what one
-  session allows.
+- Run time. From an empty build folder, `make signoff` is estimated at about 6.5 hours from
+  the stage times in `runs/runs.csv` (synthesis 13 min, placement 16, tree 17, global route 17,
+  detailed route 109, ECO about 105 with four corner rounds of about 18 minutes each as in
+  `eco_08`, finish 9, sign-off about 113 with the views and own checks beside it), more than one
+  session allows; the corner rounds' checks are the part to shorten. The ECO's second
+  routing session now routes only the nets named in the first one's violations (131 s for 4
+  nets in `eco_08`, against 852 s for all 66 nets in `eco_07`).
 - Release 1.0 is not cut: no `v1.0` tag is set, because the release run, one `make signoff`
   from a clean checkout with an empty build folder, has not been made.
 
