@@ -85,13 +85,22 @@ exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platfor
 # route_04, none of them seen by sign-off's deck), the router's are a net's own end-of-line and notch shapes,
 # which its routing pass left as they are.
 set ::markers_single 0
-proc deck_markers {tag} {
+# The deck's check runs in the background (start_deck), beside the router's check, and finish_deck waits for
+# it and reads its markers; each takes half of the stage's threads or more.
+proc start_deck {tag} {
   global pnr_dir report_dir
-  write_def $pnr_dir/eco_check.def
+  write_def $pnr_dir/eco_check_$tag.def
   file delete -force $report_dir/eco_corner_$tag.txt
-  exec klayout -b -r flow/eco_corner.drc -rd tech_file=$pnr_dir/eco.lyt -rd def=$pnr_dir/eco_check.def \
-    -rd markers=$report_dir/eco_corner_$tag.txt -rd threads=[thread_count] >@ stdout 2>@ stderr
-  file delete $pnr_dir/eco_check.def
+  set threads [expr {max(1, [thread_count] / 2)}]
+  return [open |[list klayout -b -r flow/eco_corner.drc -rd tech_file=$pnr_dir/eco.lyt -rd def=$pnr_dir/eco_check_$tag.def \
+    -rd markers=$report_dir/eco_corner_$tag.txt -rd threads=$threads >& $report_dir/eco_corner_$tag.log] w]
+}
+proc finish_deck {tag channel} {
+  global pnr_dir report_dir
+  if {[catch {close $channel} message]} {
+    error "eco: the deck's corner check failed ($message), see $report_dir/eco_corner_$tag.log"
+  }
+  file delete $pnr_dir/eco_check_$tag.def
   set file [open $report_dir/eco_corner_$tag.txt]
   set markers {}
   foreach line [split [string trim [read $file]] "\n"] {
@@ -111,28 +120,36 @@ proc deck_markers {tag} {
   close $file
   return $markers
 }
+proc deck_markers {tag} {
+  return [finish_deck $tag [start_deck $tag]]
+}
 
 source flow/eco_markers.tcl
 
 # The router's check runs in a session of its own on the database as it stands: in a session that has run the
 # check once, later checks kept reading the wires of the first (eco_07 and its experiment on the layout of
-# eco_05 found the same markers, to the nanometre, after the nets had been routed again).
-proc router_markers {tag nets} {
+# eco_05 found the same markers, to the nanometre, after the nets had been routed again). It reads the tiles
+# around the shapes that the last routing added: a new corner has a new shape at one of its sides, and the
+# nets routed again mostly take their old paths (eco_08 read every guide of those nets, 22 tiles for 21 nets,
+# most of them long scan-enable and clock nets, 7.5 minutes a round).
+proc router_markers {tag boxes} {
   global pnr_dir report_dir check_tile check_reach
   set bin [dbu $check_tile]
   set reach [dbu $check_reach]
   set tiles {}
-  foreach net $nets {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      for {set i [expr {([$box xMin] - $reach) / $bin}]} {$i <= ([$box xMax] + $reach) / $bin} {incr i} {
-        for {set j [expr {([$box yMin] - $reach) / $bin}]} {$j <= ([$box yMax] + $reach) / $bin} {incr j} {
-          lappend tiles $i,$j
-        }
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {($x1 - $reach) / $bin}]} {$i <= ($x2 + $reach) / $bin} {incr i} {
+      for {set j [expr {($y1 - $reach) / $bin}]} {$j <= ($y2 + $reach) / $bin} {incr j} {
+        lappend tiles $i,$j
       }
     }
   }
   set tiles [lsort -unique $tiles]
+  if {![llength $tiles]} {
+    note "eco: router check, no new shape"
+    return {}
+  }
   set start [clock seconds]
   write_db $pnr_dir/eco_check.odb
   set file [open $pnr_dir/eco_check_tiles.txt w]
@@ -155,8 +172,8 @@ proc router_markers {tag nets} {
     }
     lappend markers $line
   }
-  note [format "eco: router check of %d tiles around %d nets in %d s, %d markers between two nets" \
-    [llength $tiles] [llength $nets] [expr {[clock seconds] - $start}] [llength $markers]]
+  note [format "eco: router check of %d tiles around %d new shapes in %d s, %d markers between two nets" \
+    [llength $tiles] [llength $boxes] [expr {[clock seconds] - $start}] [llength $markers]]
   return $markers
 }
 
@@ -170,12 +187,82 @@ proc find_marker_net {name} {
   return $net
 }
 
+# The shapes of a net's wire, each as {layer-or-via x1 y1 x2 y2} in dbu. save_wire keeps a net's shapes
+# before its wire is taken off (the first time since the last check), and new_shapes gives the boxes of the
+# shapes that the routing added since then.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  set shapes {}
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+array set ::saved_shapes {}
+proc save_wire {net} {
+  if {![info exists ::saved_shapes([$net getName])]} {
+    set ::saved_shapes([$net getName]) [wire_shapes $net]
+  }
+}
+proc new_shapes {nets} {
+  set boxes {}
+  foreach net $nets {
+    array unset old
+    if {[info exists ::saved_shapes([$net getName])]} {
+      foreach shape $::saved_shapes([$net getName]) {
+        set old($shape) 1
+      }
+    }
+    foreach shape [wire_shapes $net] {
+      if {![info exists old($shape)]} {
+        lappend boxes [lrange $shape 1 4]
+      }
+    }
+  }
+  array unset ::saved_shapes
+  array set ::saved_shapes {}
+  return $boxes
+}
+
+# Each corner marker that a round mends is kept with the net routed again at it. When a later check finds a
+# marker at the same place (within 50 nm, same layer), the other net is routed: in eco_08, net7889 and
+# _021826_ were routed again in three rounds in a row and came back each time to the same corner next to
+# their own pins, where the obstruction had to go.
+set ::marker_history {}
+proc tried_nets {layer x y} {
+  set names {}
+  foreach entry $::marker_history {
+    lassign $entry entry_layer entry_x entry_y name
+    if {$entry_layer eq $layer && abs($entry_x - $x) <= 0.05 && abs($entry_y - $y) <= 0.05} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # nets at the markers, with their wires taken off, and the obstructions for their routing session
 set ::stage_routed {}
 set ::markers_unmended 0
 proc corner_nets {markers} {
   global pnr_dir corner_reach
   set nets {}
+  set history {}
   set file [open $pnr_dir/eco_blockages.txt a]
   foreach marker $markers {
     lassign $marker rule layer x1 y1 x2 y2 names
@@ -183,8 +270,10 @@ proc corner_nets {markers} {
     # could not see; of two such nets, or of two others, the smaller, because a long net routed again brings
     # new corners of its own (in eco_04 the second round routed a scan-enable net again, and five of the seven
     # markers left were on it)
-    set chosen NULL
-    set chosen_ours 0
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set tried [tried_nets $layer $x $y]
+    set candidates {}
     foreach name $names {
       set net [find_marker_net $name]
       if {$net eq "NULL" || [$net isSpecial]} {
@@ -193,6 +282,20 @@ proc corner_nets {markers} {
       if {![llength [$net getGuides]]} {
         error "eco: net $name at a marker has no route guides"
       }
+      lappend candidates $net
+    }
+    set untried {}
+    foreach net $candidates {
+      if {[$net getName] ni $tried} {
+        lappend untried $net
+      }
+    }
+    if {[llength $untried]} {
+      set candidates $untried
+    }
+    set chosen NULL
+    set chosen_ours 0
+    foreach net $candidates {
       set ours [dict exists $::stage_routed [$net getName]]
       if {$chosen eq "NULL" || $ours > $chosen_ours ||
           ($ours == $chosen_ours && [llength [$net getGuides]] < [llength [$chosen getGuides]])} {
@@ -205,14 +308,17 @@ proc corner_nets {markers} {
       incr ::markers_unmended
       continue
     }
+    lappend history [list $layer $x $y [$chosen getName]]
     set reach [dict get $corner_reach [expr {$layer in {M2 M3} ? "M2" : "M4"}]]
     puts $file [list $layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    save_wire $chosen
     if {[$chosen getWire] ne "NULL"} {
       odb::dbWire_destroy [$chosen getWire]
     }
     dict set nets [$chosen getName] $chosen
   }
   close $file
+  set ::marker_history [concat $::marker_history $history]
   return $nets
 }
 
@@ -680,6 +786,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [dict values $changed_nets] {
+  save_wire $net
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -861,6 +968,7 @@ proc route_nets {routed_nets tag} {
       error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
     }
     foreach net [dict values $again] {
+      save_wire $net
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -930,8 +1038,9 @@ set last_routed [route_nets $routed_nets repair]
 # nets at any marker routed once more, four times at most; what is left is counted here and judged by sign-off
 set corner_rounds 4
 for {set round 1} {1} {incr round} {
-  set deck [deck_markers eco_$round]
-  set router [router_markers eco_$round [dict values $last_routed]]
+  set deck_check [start_deck eco_$round]
+  set router [router_markers eco_$round [new_shapes [dict values $last_routed]]]
+  set deck [finish_deck eco_$round $deck_check]
   note "eco: $round. check after routing, [llength $deck] M2.S.6 and M3.S.6 markers and [llength $router] router markers between two nets ($::markers_single with one net left over all checks)"
   if {(![llength $deck] && ![llength $router]) || $round > $corner_rounds} {
     break

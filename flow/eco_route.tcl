@@ -148,13 +148,25 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -single_step_dr
 set pass_start [clock seconds]
 drt::step_dr 7 0 3 8 0 8 0.8 1 1
 puts "eco route: full pass, [drt::detailed_route_num_drvs] violations in [expr {[clock seconds] - $pass_start}] s"
+# The repair passes stop once two in a row have left as many violations as before them: in eco_08 the passes
+# after that mended nothing (one of them took 113 s), and the ECO session hands the nets named in what is
+# left to a second session of their own.
+set best [drt::detailed_route_num_drvs]
+set stalled 0
 foreach offset {0 -2 -4 -1 -3 -5 0 -2 -4 -1 -3 -5 0 -2 -4 -1 -3 -5} {
-  if {[drt::detailed_route_num_drvs] == 0} {
+  if {[drt::detailed_route_num_drvs] == 0 || $stalled >= 2} {
     break
   }
   set pass_start [clock seconds]
   drt::step_dr 7 $offset 8 8 32 8 0.8 0 0
-  puts "eco route: repair pass, [drt::detailed_route_num_drvs] violations in [expr {[clock seconds] - $pass_start}] s"
+  set count [drt::detailed_route_num_drvs]
+  puts "eco route: repair pass, $count violations in [expr {[clock seconds] - $pass_start}] s"
+  if {$count < $best} {
+    set best $count
+    set stalled 0
+  } else {
+    incr stalled
+  }
 }
 drt::step_end
 
