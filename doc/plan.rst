@@ -626,8 +626,9 @@ detailed router keeps neither the technology LEF's corner rule nor the deck's M2
 ``eco_05`` left 12 LEF corner-spacing violations on M2 to M4 that sign-off's ``routing`` group
 found (``signoff_03``). After each routing session the stage therefore reads the layout twice:
 the deck's corner rules on M2 and M3 over the whole layout (``flow/eco_corner.drc``, KLayout on
-the stage's DEF), and the detailed router's own rule check (``drt::check_drc``) in 25 um tiles
-over the guides of the nets that the session routed, in a session of its own on a database
+the stage's DEF, in the background), and the detailed router's own rule check (``drt::check_drc``)
+in the 25 um tiles around the shapes that the session added (a shape that a net had before it was
+routed again is not new), in a session of its own on a database
 written for it (``flow/eco_check.tcl``; a check run twice in one session kept reading the first
 wires, ``eco_07``). The check's regions are 8.064 um, a whole number of every layer's track
 pitch, so that their edges cut no wire on a track; a marker near a region's edge counts only if
@@ -636,7 +637,11 @@ exactly the 12 violations that sign-off's ``routing`` group had listed. At each 
 two nets the net that the stage routed (else the smaller) is routed again under an obstruction
 that reaches the layer's corner spacing past the marker, four rounds at most; a routing session
 that leaves violations hands the nets named in them, and only those, to a second session, and
-drops an obstruction that a routed net shorts against.
+drops an obstruction that a routed net shorts against. Where a later check finds a marker at a
+corner that a round already tried, the other net is routed again: in ``eco_08`` one net came back
+to the same corner next to its own pins three rounds in a row. A session's repair passes end after
+two passes that mend nothing. In ``eco_09`` four rounds took the router's markers between two nets
+from 31 to 8, 1, 1 and 0 (the deck's from 24 to 0 alike), and the stage took 74 minutes.
 
 Verification
 ------------

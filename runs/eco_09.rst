@@ -61,3 +61,21 @@ the figure that the own clock-tree check judges against 50 ps.
 The stage's time is 74 minutes, 25 more than ``eco_05`` (which had no router check) and 20 less than
 ``eco_08`` would have taken to its end. Most of it is the repair's first routing session (15 minutes, of which
 8 in one repair pass) and the check after it (7 minutes).
+
+Sign-off's routing and drc groups on this layout
+------------------------------------------------
+
+After ``make final`` (14:02 to 14:12), ``signoff run signoff/snowfinch_mce.toml --only routing,drc -j 10 --out
+build/signoff_corner`` ran from 14:12 to 14:50 (run ``signoff_corner_09``; routing 2237 s, drc 1168 s):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1168 s
+           fail pending/rule/M2.S.6: nothing fails under the pending row snowfinch_mce:drc:rule/M2.S.6: remove the row
+   OPEN  routing      5 of 6 items passed, 2237 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _047588_ and net11270 at 82.035 201.827 um
+
+Of ``signoff_03``'s 12 corner-spacing violations one is left, and the M2.S.6 marker is gone (its pending row is
+removed). The one left is among those of ``signoff_03`` whose origin was not read; the ECO's router check reads
+only tiles around the shapes that its routing added, and did not reach it. Alone, the routing group took 37
+minutes (113 beside every other group in ``signoff_03``).

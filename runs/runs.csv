@@ -36,3 +36,4 @@ signoff_03,full sign-off (SIGNOFF FAIL: routing and drc corner spacing; electric
 eco_07,ECO with the router's rule check in tiles (stopped: the check kept reading the first wires; not kept),not recorded,not recorded,not recorded,0,29 router corner markers between two nets left after one round (own check),not recorded,not recorded,153.90x246.24,1 h 55 min at 8 threads until stopped (router checks 988 and 934 s),eco_07.rst
 eco_08,ECO with the router's check in its own session and wider corner obstructions (on route_04; stopped in its fourth corner check),not reached,not reached,not reached,0,2 router and 2 deck corner markers between two nets after three rounds (own checks),not recorded,not recorded,153.90x246.24,1 h 31 min at 8 threads until stopped (repair sessions 1036 and 131 s; rounds about 18 min each),eco_08.rst
 eco_09,ECO with the router's check around new shapes (on route_04),7.6,0.0,5.2,0,0 router and 0 deck corner markers between two nets after four rounds (own checks),not recorded,not recorded,153.90x246.24,"74 min at 8 threads: repair sessions 880 and 106 s, router checks 440, 301, 169, 48 and 29 s",eco_09.rst
+signoff_corner_09,sign-off routing and drc groups alone (layout of route_04 with eco_09),not run,not run,not run,0,1 corner-spacing violation (M3); 0 M2.S.6,not recorded,not recorded,153.90x246.24,"finish 10 min, routing group 2237 s, drc 1168 s",eco_09.rst

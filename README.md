@@ -9,7 +9,7 @@ weights within 310 cycles of the last pilot bin. The slice is the flat hard macr
 `snowfinch_mce` in ASAP7 with eight SRAM macros, for a core clock of 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C, and a 250 MHz configuration clock.
 
-![routed layout of run route_04 with the ECO of eco_05 (signoff_03)](runs/route.png)
+![routed layout of run route_04 with the ECO of eco_09](runs/route.png)
 
 The design plan (the specification, with the floorplan, clocking and closure), the interface
 specification, the integration notes and the design review are in `doc/`. Runs and their
@@ -35,10 +35,15 @@ and those rows are removed. What still fails:
   50 ps, after three kinds of tree.
 
 Each stands in `signoff/pending` with its figure and cause, and is listed under Open items.
-Since that run the ECO stage has changed (commit 3bb6504: the detailed router's own rule check
-and wider obstructions in its corner rounds); its run `eco_08` was stopped after three of its
-four corner rounds (2 markers of the router's check left) and wrote no database, so no layout
-of the committed flow has been finished or signed off.
+Since that run the ECO stage has changed (commits 3bb6504 and fdacc5d: the detailed router's
+own rule check around the shapes each routing session added, beside the deck's corner check, four
+corner rounds at most). Its run `eco_09` (74 minutes) left no corner marker of either check,
+with setup +7.6 ps at SS and hold +5.2 ps at FF. On that layout, finished by `make final`, only the
+`routing` and `drc` groups were run (`signoff run --only routing,drc`, run `signoff_corner_09`,
+14:12 to 14:50): `drc` found no M2.S.6 marker (its pending row is removed), and `routing` found 1
+corner-spacing violation on M3 (`_047588_` and `net11270` at 82.035, 201.827 um), one of the 12 of
+`signoff_03`, away from the ECO's new wires; it stays pending. The full sign-off, the views and
+the own checks were not run on this layout.
 Every other own check passes: register-file ports, layout figures, clock transition, scan
 shift, four-state, views and the 64-slice column.
 
@@ -88,16 +93,13 @@ of 320.
 Each row of `signoff/pending` is a target missed on the layout of `signoff_03`, with its figure
 and cause. None is a fault of the `signoff` command.
 
-- Corner spacing (`routing`, 12 violations of the LEF's rule on M2 to M4; `drc`, one M2.S.6
-  marker at (87.00, 26.90) um in the 80 of 400 windows that sign-off drew). The detailed router
-  does not keep the corner rule against the wiring that the ECO's routing sessions hold fixed.
-  The ECO now reads the layout after each routing session with the deck's corner rules on M2 and
-  M3 and with the detailed router's own rule check in tiles around the routed nets, in a session
-  of its own; on the layout of `signoff_03` that check finds exactly the 12 violations of the
-  `routing` group (`eco_07`, trial on the layout of `eco_05`). The net at each marker is routed
-  again under an obstruction as wide as the layer's corner spacing, four rounds at most; one
-  round took the trial's 14 markers to 5; in `eco_08` three rounds took 31 to 8 to 2 (stopped before its last round). It is recorded
-  in `runs/eco_08.rst`; it wrote no layout, so both rows stay pending.
+- Corner spacing (`routing`): 1 violation of the LEF's corner rule on M3 between `_047588_` and
+  `net11270` at (82.035, 201.827) um on the layout of `eco_09` (run `signoff_corner_09`), against
+  12 on M2 to M4 and one M2.S.6 marker in `signoff_03`. The ECO reads the layout after each
+  routing session with the deck's corner rules on M2 and M3 and with the detailed router's own
+  rule check around the new shapes, and routes a net at each marker again under an obstruction
+  (`runs/eco_09.rst`: 31 router markers to 8, 1, 1 and 0 in four rounds). The one left lies away
+  from the ECO's new wires, so its checks do not read it; it is recorded, not mended.
 - Clock spread (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS. Three kinds of
   tree were tried: the stock builder (`cts_01`, `cts_02`, 127 to 148 ps), the branch balance
   with a buffer of its own for each SRAM clock pin (`cts_03`, 66.5 ps among the registers), and
@@ -108,13 +110,13 @@ and cause. None is a fault of the `signoff` command.
 - Integration: in an abutted column the north and south pins lie on the seams under an
   abstract that obstructs M1 to M7, so the chip cannot reach them without a channel between
   slices (integration notes, "Column").
-- Run time. From an empty build folder, `make signoff` is estimated at about 6.5 hours from
+- Run time. From an empty build folder, `make signoff` is estimated at about 6.1 hours from
   the stage times in `runs/runs.csv` (synthesis 13 min, placement 16, tree 17, global route 17,
-  detailed route 109, ECO about 105 with four corner rounds of about 18 minutes each as in
-  `eco_08`, finish 9, sign-off about 113 with the views and own checks beside it), more than one
-  session allows; the corner rounds' checks are the part to shorten. The ECO's second
-  routing session now routes only the nets named in the first one's violations (131 s for 4
-  nets in `eco_08`, against 852 s for all 66 nets in `eco_07`).
+  detailed route 109, ECO 74 as in `eco_09`, finish 9, sign-off about 113 with the views and own
+  checks beside it), more than one session allows with time left to record the run. In
+  `signoff_03` the `routing` group's tiles took 2 to 5 minutes each once the other groups had
+  ended and 12 to 28 minutes beside them, and the group (113 minutes) set the command's time;
+  the ECO's repair session (15 minutes) and its first check (7) are its longest parts.
 - Release 1.0 is not cut: no `v1.0` tag is set, because the release run, one `make signoff`
   from a clean checkout with an empty build folder, has not been made.
 
