@@ -132,8 +132,8 @@ source flow/eco_markers.tcl
 # around the shapes that the last routing added: a new corner has a new shape at one of its sides, and the
 # nets routed again mostly take their old paths (eco_08 read every guide of those nets, 22 tiles for 21 nets,
 # most of them long scan-enable and clock nets, 7.5 minutes a round).
-proc router_markers {tag boxes} {
-  global pnr_dir report_dir check_tile check_reach
+proc box_tiles {boxes} {
+  global check_tile check_reach
   set bin [dbu $check_tile]
   set reach [dbu $check_reach]
   set tiles {}
@@ -145,20 +145,36 @@ proc router_markers {tag boxes} {
       }
     }
   }
-  set tiles [lsort -unique $tiles]
-  if {![llength $tiles]} {
-    note "eco: router check, no new shape"
-    return {}
-  }
-  set start [clock seconds]
-  write_db $pnr_dir/eco_check.odb
-  set file [open $pnr_dir/eco_check_tiles.txt w]
+  return [lsort -unique $tiles]
+}
+
+# the check session on a database, in the background; its output goes to a log of its own, which
+# finish_router_check copies to the stage's log
+proc start_router_check {tag tiles database threads} {
+  global pnr_dir report_dir
+  set file [open $pnr_dir/eco_check_tiles_$tag.txt w]
   puts $file $tag
+  puts $file $database
   puts $file $tiles
   close $file
   file delete -force $report_dir/eco_router_$tag.txt
-  exec openroad -no_init -exit -threads [thread_count] flow/eco_check.tcl >@ stdout 2>@ stderr
-  file delete $pnr_dir/eco_check.odb
+  set ::env(ECO_CHECK_TILES) $pnr_dir/eco_check_tiles_$tag.txt
+  return [open |[list openroad -no_init -exit -threads $threads flow/eco_check.tcl >& $report_dir/eco_router_$tag.log] w]
+}
+proc finish_router_check {tag channel tiles} {
+  global pnr_dir report_dir
+  set failed [catch {close $channel} message]
+  set file [open $report_dir/eco_router_$tag.log]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "eco check:*" $line] || [string match {*\[ERROR*} $line]} {
+      puts $line
+    }
+  }
+  close $file
+  if {$failed} {
+    error "eco: the router's check $tag failed ($message), see $report_dir/eco_router_$tag.log"
+  }
+  file delete $pnr_dir/eco_check_tiles_$tag.txt
   set file [open $report_dir/eco_router_$tag.txt]
   set lines [split [string trim [read $file]] "\n"]
   close $file
@@ -172,6 +188,20 @@ proc router_markers {tag boxes} {
     }
     lappend markers $line
   }
+  return $markers
+}
+
+proc router_markers {tag boxes} {
+  global pnr_dir
+  set tiles [box_tiles $boxes]
+  if {![llength $tiles]} {
+    note "eco: router check, no new shape"
+    return {}
+  }
+  set start [clock seconds]
+  write_db $pnr_dir/eco_check_$tag.odb
+  set markers [finish_router_check $tag [start_router_check $tag $tiles $pnr_dir/eco_check_$tag.odb [thread_count]] $tiles]
+  file delete $pnr_dir/eco_check_$tag.odb
   note [format "eco: router check of %d tiles around %d new shapes in %d s, %d markers between two nets" \
     [llength $tiles] [llength $boxes] [expr {[clock seconds] - $start}] [llength $markers]]
   return $markers
@@ -322,6 +352,31 @@ proc corner_nets {markers} {
   return $nets
 }
 
+# The router's check also reads the whole routed layout, tile by tile, in the background beside the deck, the
+# extraction and the repair: the full detailed route leaves corner-spacing violations of its own (one on M3,
+# between _047588_ and net11270, was left after eco_09 away from every shape that the ECO added, and sign-off's
+# routing check failed on it in run signoff_corner_09). Its markers join the deck's, and their nets are routed
+# again in the repair's session.
+set routed_bin [dbu $check_tile]
+set routed_die [$block getDieArea]
+set routed_tiles {}
+for {set i [expr {[$routed_die xMin] / $routed_bin}]} {$i * $routed_bin < [$routed_die xMax]} {incr i} {
+  for {set j [expr {[$routed_die yMin] / $routed_bin}]} {$j * $routed_bin < [$routed_die yMax]} {incr j} {
+    lappend routed_tiles $i,$j
+  }
+}
+set routed_check_start [clock seconds]
+set routed_check [start_router_check routed $routed_tiles $pnr_dir/5_2_route.odb [expr {max(1, [thread_count] - 2)}]]
+proc routed_router_markers {} {
+  global routed_check routed_tiles routed_check_start
+  if {![info exists ::routed_router]} {
+    set ::routed_router [finish_router_check routed $routed_check $routed_tiles]
+    note [format "eco: router check of the routed layout, %d tiles in %d s, %d markers between two nets" \
+      [llength $routed_tiles] [expr {[clock seconds] - $routed_check_start}] [llength $::routed_router]]
+  }
+  return $::routed_router
+}
+
 file delete -force $pnr_dir/eco_blockages.txt
 set routed_corners [deck_markers routed]
 note "eco: [llength $routed_corners] M2.S.6 and M3.S.6 markers between two nets on the routed layout ($::markers_single with one net left)"
@@ -362,7 +417,8 @@ note [format "eco: %d clock sinks over %.0f ps" [llength [slow_clock_sinks]] $sp
 
 # nothing to mend: the routed database passes on unchanged
 if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min] >= 0 && $free_hold >= 0 &&
-    [electrical_misses] == 0 && ![llength $routed_corners] && ![llength [slow_clock_sinks]]} {
+    [electrical_misses] == 0 && ![llength $routed_corners] && ![llength [slow_clock_sinks]] &&
+    ![llength [routed_router_markers]]} {
   note "eco: no violation, database copied"
   close $summary
   file copy -force $pnr_dir/5_2_route.odb $pnr_dir/5_3_eco.odb
@@ -1029,7 +1085,7 @@ foreach net [dict values $changed_nets] {
     error "eco: net [$net getName] has no route guides"
   }
 }
-set corner_routed [corner_nets $routed_corners]
+set corner_routed [corner_nets [concat $routed_corners [routed_router_markers]]]
 note "eco: [dict size $corner_routed] nets at the corner markers of the routed layout routed again"
 set routed_nets [dict merge $routed_nets $corner_routed]
 set last_routed [route_nets $routed_nets repair]
