@@ -1,11 +1,12 @@
 Snowfinch-MCE design review
 ===========================
 
-The architecture plan was reviewed against the statement of work before design work
-started, and twice more as the plan changed: once for a second set of cases worked through
-the plan, and once for the changes that the specification made to it (windows of fixed
-length, and a refresh that starts after the Y window). Each row gives a case that failed on
-the plan as it stood, its severity, what was changed, and the test or run that covers it.
+Each row is a case that was worked through the architecture plan against the statement of
+work and failed on the plan as it stood. The first cases were worked through before design
+work started, a second set later as the plan changed, and a third for the changes that the
+specification made to it (windows of fixed length, and a refresh that starts after the Y
+window). A fault found later that changes what the chip sees is added in the same form. Each
+row gives the case, its severity, what was changed, and the test or run that covers it.
 Bench runs are named as in ``design.json`` (``tb/snowfinch_mce_tb.sv`` with
 ``+test=NAME``), model checks by the name each is given in ``model/test_model.py``
 (``make model-test``), the project's own checks by their ``make`` target, sign-off groups by
@@ -35,7 +36,8 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        second loads R from the first difference, smoothing from the third.
      - bench ``workload``, ``restart_k``, sign-off ``gatesim`` (every bench run on the
        synthesized and final netlists from random and all-ones memory contents, 22 runs passed
-       in ``signoff_01``), model checks ``first pair R zero`` and ``second pair R zero``
+       in ``signoff_01`` and again in ``signoff_03``), model checks ``first pair R zero`` and
+       ``second pair R zero``
    * - DR-3
      - A rank-1 channel with R = 4I makes det(B) zero or negative once b12 is rounded.
      - high
@@ -86,19 +88,19 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
    * - DR-9
      - The update region of the first floorplan held 88 to 99% of its area in cells.
      - high
-     - Pilot macro in column W2, channel 7 um, update region 58 um in the plan (99.9 um in
-       the fixed outline, run ``place_05_constants_into_regfile``), fakeram7 in a corner,
-       register file between the engine areas.
+     - Pilot macro in column W2, channel 7 um, update region 58 um in the first outline
+       (99.9 um in the fixed outline, run ``place_05_constants_into_regfile``), fakeram7 in a
+       corner, register file between the engine areas.
      - run ``place_09_scan_repair``: rows filled to 48.7 to 53.5% in every region; run
        ``place_11_fast_mul``: 56.2% over the core, per-region fill not recorded, pictures
        ``runs/place.png`` and ``runs/place_units.png``; run ``grt_03``: no overflow; run
        ``route_02``: routed with no violation after seven passes, congestion map in
-       the earlier ``runs/route_congestion.png``; run ``route_03``: routed with no violation
-       after five passes; run ``route_04``: routed with no violation after eight passes,
+       ``runs/route_congestion.png`` as committed at 1b955e1; run ``route_03``: routed with no
+       violation after five passes; run ``route_04``: routed with no violation after eight passes,
        congestion map now in ``runs/route_congestion.png``
    * - DR-10
-     - About 830 SRAM input nets need 50 ps of hold each, about 4,100 buffers not in the
-       estimate.
+     - About 830 SRAM input nets need 50 ps of hold each (in the macros' typical view), about
+       4,100 buffers not in the estimate.
      - medium
      - SRAM clock pins taken off the clock nets before the tree is built, then each driven by
        a ``BUFx12`` of its own from the nearest register leaf, aimed 20 ps ahead of the
@@ -112,20 +114,20 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        ``route_02``, where two SRAM clock pins hung on the register leaf with the worst clock
        slew; on the layout of ``signoff_02`` (``route_04`` with ``eco_03``) the slack group
        finds no hold miss in either mode at any corner. Every SRAM hold and
-       clock-pin figure rests on the macros' typical view, which the timing uses at every
-       corner.
+       clock-pin figure is an estimate, because it rests on the macros' typical view, which
+       the timing uses at every corner.
    * - DR-11
      - At N = 3 the write ports split by engine cannot take the intermediates of a bin.
      - medium
      - H and R go straight into engine registers, det(R), det(H) and the denominator stay
        inside the engine,
        only Cq and Nq use the register file (8 writes per bin).
-     - engine schedule in the plan ("Update path"), with the ports of every cycle; bench
-       ``workload`` (the probe pairs bound the refresh at 310 cycles, ``weight_live_cycles``);
-       ``make regfile-ports`` times each port: in ``signoff_01`` read ports 3 and 7 missed
-       setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``, and on the layouts of
-       ``signoff_02`` and ``signoff_03`` every port passes at every corner (in ``signoff_03``
-       read 7 +47.5 ps and read 3 +56.2 ps at SS)
+     - bench ``workload`` (the probe pairs bound the refresh at 310 cycles,
+       ``weight_live_cycles``); ``make regfile-ports`` times each port: in ``signoff_01`` read
+       ports 3 and 7 missed setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``, and
+       on the layouts of ``signoff_02`` and ``signoff_03`` every port passes at every corner
+       (in ``signoff_03`` read 7 +47.5 ps and read 3 +56.2 ps at SS); the engine schedule in
+       the plan ("Update path") gives the ports of every cycle
    * - DR-12
      - A core reset during an X window makes its Y window look like X. With no pilot window
        after it, capture stays locked and the output stays zero until the next reset.
@@ -185,16 +187,31 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        (conj(det H) adj(H) + C) / (abs(det H)^2 + tr(C H) + det(R)). No B is formed.
      - model checks ``rank-1 denominator positive``, ``rank-1 weights in range`` and
        ``random channels near MMSE`` (3,000 channels against floating-point MMSE), bench
-       ``arith_limits``. No check compares the rank-1 weights with the MMSE value of 32.
+       ``arith_limits``. Partly covered, because no check compares the rank-1 weights with the
+       MMSE value of 32.
    * - DR-20
      - The kit's ``fakeregfile`` model ORs each write into the old word and has other ports
        than its LEF, and ``fakeram7_64x256`` ships an empty stub, so no simulation on the
        kit's models matches the macros.
-     - not rated
+     - medium
      - Each macro has its own model in ``models/`` with the LEF's pins (masked writes in the
        register files, whole-word writes in ``fakeram7_64x256``), named as the macro's model
        in the sign-off configuration.
      - sign-off ``macros`` (every model and Liberty file has the LEF's signal pins and
-       directions), passed in ``signoff_01``; every bench run and ``gatesim`` use these models.
-       Their write and read behaviour is not covered: the kit has no correct model to compare
-       them with.
+       directions), passed in ``signoff_01`` and again in ``signoff_03``; every bench run and
+       ``gatesim`` use these models. Their write and read behaviour is not covered, because the
+       kit has no correct model to compare them with.
+   * - DR-21
+     - In a column of abutted slices the abstract covers the whole slice with one obstruction
+       on every occupied layer (M1 to M7), so the chip's router cannot reach the configuration,
+       clock, reset and scan pins on the north and south edges from outside the slice or from
+       M6 above them.
+     - high
+     - None yet. Opening access above those pins needs the layout kept free of M6 and M7 over
+       them and an abstract that leaves that space open. Until then the chip leaves a routing
+       channel between slices, and the pitch of the west pins grows by the channel's height
+       (Snowfinch-MCE integration notes, "Column").
+     - ``make column-check`` places 64 slices from the views and checks pins, connections,
+       seams and the west pins (every item passes on the views of ``signoff_02`` and
+       ``signoff_03``). Partly covered, because the check reads abstracts only and does not
+       test pin access at the seams.

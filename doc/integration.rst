@@ -10,7 +10,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views into the flow's build folder (``pnr/views``) from the
-routed database. Every view comes from the committed scripts; none is committed.
+routed database. Every view comes from the committed scripts; none is committed. The figures in
+these notes come from the layout of run ``signoff_03`` (``route_04`` with the ECO of ``eco_05``)
+and the views written from it. The release run will write the views again, and its figures
+will replace these.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,8 @@ routed database. Every view comes from the committed scripts; none is committed.
    * - ``snowfinch_mce_pins.csv``
      - every signal pin with its edge, layer, centre and width, in order along each edge
 
-The SRAM macros have a typical view only, which each timing model uses at its own corner. The
+The SRAM macros have a typical view only, which each timing model uses at its own corner, so
+every arc or delay of the SS and FF models in which an SRAM pin counts is an estimate. The
 timing models list VDD and VSS as inputs without arcs.
 
 Outline and pins
@@ -48,6 +52,30 @@ data pins are on M4 along the west edge, the 68 configuration pins on M5 along t
 and the 22 clock, reset and test pins on M5 along the south edge. The east edge has no pins.
 Signals route on M1 to M7 and nothing of the block is above M7, so M8 and M9 are free for the
 chip.
+
+``flow/floorplan.tcl`` places the west pins in the order of the interface specification from
+the south. It divides the core height, y = 1.08 to 245.16 um, into 134 equal slots and snaps
+the middle of each slot to the nearest M4 track, so the centres do not keep one pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - slot pitch
+     - 244.08 / 134 = 1.8215 um
+   * - centre grid
+     - M4 tracks, y = 0.012 + 0.048 k um
+   * - distance between adjacent centres
+     - 1.824 um (38 tracks), and 1.776 um (37 tracks) at 7 of the 133 gaps
+   * - first pin (``fft_valid``)
+     - centre at y = 1.980 um
+   * - last pin (``ifft_b1_yq[7]``)
+     - centre at y = 244.236 um
+   * - pin shape
+     - M4, 0.24 um deep from the west edge and 0.024 um tall
+
+The exact centre of every pin is in ``snowfinch_mce_pins.csv``.
 
 Column
 ------
@@ -166,21 +194,23 @@ explicit cut pitch of 0.34 by 0.08 um, because the grid generator's default pack
 apart. The LEF limits an M8 wire to 2.0 um in width.
 
 Fed at these points, the block's own static drop at the workload's power at TT (96.0 mW, run
-``signoff_03``, with the SRAM macros at the limits file's estimate) is 1.90% on VSS
-and 2.08% on VDD (run ``signoff_03``, read from its voltage files), under the specification's 3%
-per rail. The worst points lie on the weight macros (VDD on ``bank_macro[2]``, VSS on
-``bank_macro[1]``), which draw their current through their own M4 rails and the M5 straps over
-them. The first routed layout dropped 3.08% on VSS and 3.01% on VDD (run ``signoff_01``) before
-the M5 and M6 straps over and beside the SRAM columns were made denser. The SRAM macros' power
-is the estimate of the limits file (``power.macro_mw``), since their views carry none, so these
-drops rest on that estimate.
+``signoff_03``) is 1.90% on VSS and 2.08% on VDD (run ``signoff_03``, read from its voltage
+files), under the specification's 3% per rail. The worst points lie on the weight macros (VDD on
+``bank_macro[2]``, VSS on ``bank_macro[1]``), which draw their current through their own M4 rails
+and the M5 straps over them. The first routed layout dropped 3.08% on VSS and 3.01% on VDD (run
+``signoff_01``) before the M5 and M6 straps over and beside the SRAM columns were made denser.
+The SRAM macros' power is an estimate, made of what their typical Liberty view states and the
+power that the limits file assumes for each instance (``power.macro_mw``, 25 mW over the eight
+macros), as the Snowfinch-MCE design plan gives under "Floorplan". The block's power and these
+drops are therefore estimates too.
 
 Sign-off takes the feed points as ideal sources, so the block's figure covers the M7 straps and
 everything below them. The drop of the chip's grid from its own supply down to the feed points
 (M9, M8 and the V7 cuts) adds to it on the same rail. The rule for the chip is that its own drop
 at the feed points plus the block's figure stays within 3% on each rail. The block is judged
 against the whole 3% (``ir_drop_pct`` in its limits), so as the limits stand the grid above M7
-has no share, and the split of the 3% between the two levels is still open.
+has no share. The split of the 3% between the block and the chip's grid is open, because no
+limit sets it and the block's figures alone cannot give it.
 
 Clocks
 ------
@@ -190,11 +220,12 @@ Clocks
 On the finished layout of run ``signoff_03`` (``route_04`` with ``eco_05``, extracted
 parasitics, ``make clock-tree``) ``clk`` reaches its register and macro clock pins with a mean
 of 490.3 ps and a latest arrival of 540.7 ps at SS (spread 91.8 ps), 365.5 ps at TT and 295.1 ps
-at FF, and ``cfg_clk`` its 677 pins with a mean of 358.0 ps at SS and 231.9 ps at FF. The port
-registers are timed against the mean arrival of their clock, so the port budgets of the
-interface specification count from the clock pin plus that mean. On the earlier layout of
-``route_02`` the port registers of ``clk`` lay within 42 ps of that mean at SS; this layout's
-figure was not read.
+at FF, and ``cfg_clk`` its 677 pins with a mean of 358.0 ps at SS and 231.9 ps at FF. The record
+of ``signoff_03`` holds the ``clk`` mean and spread at SS, and none of the other arrivals. The
+SRAM clock pins are among the ``clk`` pins, and their load comes from the macros' typical view,
+so the ``clk`` figures are estimates. The port registers are timed against the mean arrival of
+their clock, so the port budgets of the interface specification count from the clock pin plus
+that mean. The arrivals at the port registers alone are in no run record.
 
 The timing models carry this insertion delay, so the chip's own tree takes the ``clk`` and
 ``cfg_clk`` pins of every slice as sinks with the latency of the model and balances them against

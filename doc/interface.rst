@@ -329,7 +329,7 @@ point:
 
 A received ``restart`` sets a pending bit in the core that later words do not clear. At the
 next X window the pending bit is cleared, the pair count returns to zero, and that pair is
-the first after restart (design plan, "Smoothing and noise covariance"). Two restarts
+the first after restart (design plan, "Update path"). Two restarts
 before one X window act as one. A configuration word that reaches the core less than four
 cycles before an X window opening, or before a window opening at the ring output, may take
 effect there or at the next one. The core holds its running flag low for at least 16 ``clk``

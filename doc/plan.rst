@@ -7,7 +7,7 @@ FFT, and returns two combined bins to the IFFT 390 cycles later. From pilot bloc
 estimates the 2x2 Jones matrix of each of its 64 bins, smooths the estimate over pilot
 periods, tracks the noise covariance and computes whitened MMSE weights, which the
 combiner applies to every later block. The slice is the flat hard macro
-``snowfinch_mce`` in ASAP7, closed at 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
+``snowfinch_mce`` in ASAP7, with a clock period of 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
 
 The ports, packets and registers are specified in the Snowfinch-MCE interface
 specification. This document covers the units, their pipelines
@@ -357,13 +357,14 @@ against the limit.
 Size and engine count
 ---------------------
 
-The first synthesis of the full RTL (two engines) gave about 105,000 cells, against the
-plan's estimate of 47,500 logic cells. The estimate undercounted the engines most: one engine
-needs about 70 multiplications per bin in 8 cycles, so about ten 12 x 17 multipliers with
-their registers, which came to 26,000 to 32,000 cells in a separate synthesis of one engine,
-against 8,000 estimated. ``ENGINES`` is therefore 2, the smallest count the refresh rate
-allows; 3 would move the slice further from its planned size. The pipelining that closed
-placement timing added registers, and the run ``place_04`` (RTL commit e07ee64) has:
+The first synthesis of the full RTL (two engines) gave 105,758 cells (run ``place_01_first_rtl``),
+against the plan's estimate of 47,500 logic cells. The estimate undercounted the engines most: one
+engine needs about 70 multiplications per bin in 8 cycles, so about ten 12 x 17 multipliers with
+their registers, and a hierarchical synthesis of the same RTL, kept in that run's record,
+counted 59,819 cells for the two engines against 16,000 estimated. ``ENGINES`` is therefore 2,
+the smallest count the refresh rate allows; 3 would move the slice further from its planned
+size. The pipelining that closed placement timing added registers, and the run
+``place_04_engine_stages`` (RTL commit e07ee64) has:
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +386,11 @@ placement timing added registers, and the run ``place_04`` (RTL commit e07ee64) 
    * - cell area, macro area
      - 16,771 um2, 3,335 um2
 
-Run ``place_05`` placed the same RTL with the register file's constant address bits pushed
-into it during synthesis, which took the register file from 9,208 to 3,838 cells and the
-placed count to 128,777. The specification's ceiling of 100,000 cells bounds the synthesized
-logic (150,000 with the size check's allowance for buffers and ties), which the netlist
-meets. The placed count is about 2.6 times the statement of work's figure of about 50,000
+Run ``place_05_constants_into_regfile`` placed the same RTL with the register file's constant
+address bits pushed into it during synthesis, which took the register file from 9,208 to 3,838
+cells and the placed count to 128,777. The specification's ceiling of 100,000 cells bounds the
+synthesized logic (150,000 with the size check's allowance for buffers and ties), which the
+netlist meets. The placed count is about 2.6 times the statement of work's figure of about 50,000
 cells, which was an estimate.
 
 Floorplan
@@ -400,12 +401,13 @@ The macro is a rectangle 1.6 times as tall as wide, 153.90 x 246.24 um, with a c
 of the frozen RTL (commit 13362f4) at 50% starting utilization of cells and macros: with A the
 cell and macro area, the core (w - 2m) x (1.6 w - 2m) must hold A / 0.5, and the die width w is
 rounded up to a 1.35 um step, which puts both edges on the site and row grids. That synthesis
-gave 14,929 um2 of cells (after synthesis buffers are removed) and 3,335 um2 of macros. The
-outline is now fixed in ``flow/floorplan.tcl`` (the specification's die-area goal), and the stage
-stops if a netlist needs more than 55% of the core at the start. The RTL change of the wide
-adds (see RTL freeze) gives 15,585 um2 of cells before buffer removal and 49.5% at the start.
-Scan, the clock trees and repair then raise the utilization, which the run records give for
-each stage.
+gave 14,929 um2 of cells (after synthesis buffers are removed) and 3,335 um2 of macros (run
+``place_09_scan_repair``, as compared in ``place_11_fast_mul``). The outline is now fixed in
+``flow/floorplan.tcl`` (the specification's die-area goal), and the stage stops if a netlist needs
+more than 55% of the core at the start. The RTL changes of the wide adds and of the multiplies
+(see RTL freeze) give 15,585 and 16,431 um2 of synthesized cells (runs ``place_10_fast_add`` and
+``place_11_fast_mul``), and no run record gives their utilization at the start. Scan, the clock
+trees and repair then raise the utilization, which the run records give for each stage.
 
 The floorplan follows the data flow from the west edge, where the FFT and IFFT column abuts.
 
@@ -429,7 +431,7 @@ The floorplan follows the data flow from the west edge, where the FFT and IFFT c
      - 8.36 um and halos
      - the three weight macros and the pilot macro above them (112 um), pins facing west
    * - update region
-     - the rest, about 90 um
+     - the rest, 99.9 um (run ``place_05_constants_into_regfile``)
      - ``fakeram7_64x256`` in the north-east corner with its pins facing west, the
        estimator and smoothing unit beside it, the engines and register file, and the
        configuration decoder at the north edge
@@ -446,19 +448,23 @@ the core, and M7 straps 0.544 um wide at a 10.8 um pitch are the block's supply 
 the chip's M8 straps connect. The V6 cut arrays get an explicit pitch of 0.34 um, because the
 grid generator's default packs them below the layout rules' spacing.
 
-The SRAMs draw most of the block's current (69.2 of 95.2 mW at TT on the workload in run
+The SRAM power is an estimate. Sign-off counts what the macros' typical Liberty view states
+(clock and pin energies) and adds the limits file's assumed power to each instance
+(``power.macro_mw``: 3 mW for each register file and 4 mW for ``fakeram7_64x256``, 25 mW over the
+eight macros), so every power and IR-drop figure of the block is an estimate. On that basis the
+SRAMs draw most of the block's current (69.2 of 95.2 mW at TT on the workload in run
 ``signoff_01``, about 99 mA at 0.7 V, so 12 mA a macro on average) through horizontal M4
 rails. The core's M5 pairs cross an 8.36 um wide register-file macro only once or twice, so a
 macro's rails reached M5 at 44 to 88 cuts a net, and the drop peaked there (3.08% on VSS at
-``ring_macro[1]``, 3.01% on VDD at ``bank_macro[2]``, against a limit of 3%). The macro grid
-therefore has its own M5 pairs (0.12 um wide) at a quarter of the core pitch, 1.35 um, which
-replace the core's M5 over each macro and tie down to every M4 rail and up to the core's M6.
-On a delay-ring macro that gives six pairs and 246 cuts a net instead of one or two pairs,
-which divides the share of the drop in the rail-to-M5 path by about five. The aim is 2.7% or
-less on each rail. The macro grid has no halo above and below the macros, because the macros
+``ring_macro[1]``, 3.01% on VDD at ``bank_macro[2]``, against a limit of 3%, run ``signoff_01``).
+The macro grid therefore has its own M5 pairs (0.12 um wide) at a quarter of the core pitch, 1.35
+um, which replace the core's M5 over each macro and tie down to every M4 rail and up to the
+core's M6. On a delay-ring macro that gives six pairs and 246 cuts a net instead of one or two
+pairs, which divides the share of the drop in the rail-to-M5 path by about five. The aim is 2.7%
+or less on each rail. The macro grid has no halo above and below the macros, because the macros
 of a column abut and overlapping macro grids cut each other's M5 short of the end rails. The
-power-grid stage counts the M4 to M5 cuts on every M4 rail of every macro and stops if a rail
-has fewer than three (six on every register-file rail and 25 on the state macro's).
+power-grid stage counts the M4 to M5 cuts on every M4 rail of every macro and stops if a rail has
+fewer than three (six on every register-file rail and 25 on the state macro's).
 
 Configuration and clocking
 --------------------------
@@ -495,16 +501,17 @@ the registers. Each then gets a ``BUFx12`` of its own just outside its macro's h
 nearest register leaf.
 
 The builder balances the branches behind the clock gates against the ungated ones by levels, not
-by delay. On the first routed layout the registers of each of the 64 clock-gate groups arrived
-within 3 to 45 ps of each other, but the group centres lay between 436 and 513 ps at SS, and the
-834 ungated registers between 352 and 543 ps. ``flow/clock_balance.tcl`` therefore moves whole
+by delay. On the first routed layout (run ``route_02``) the ``clk`` spread at SS was 127.1 ps
+(``make clock-tree`` in run ``signoff_01``), and in the tree of that flow the spread between the
+clock-gate branches was 131 to 138 ps at SS (runs ``cts_02`` and ``grt_02``). No run record gives
+the arrivals group by group. ``flow/clock_balance.tcl`` therefore moves whole
 branches. A branch is the clock pin of a clock gate, the input of an ungated leaf buffer or the
 input of an SRAM's clock buffer. The target is the centre that 95% of the branches reach. A
 later branch is moved once to an earlier net of its own domain within 80 um, so that no register
 leaves its clock gate, and every earlier branch gets ``BUFx2`` delay cells in front of it, in up
 to six rounds that measure again after each and add 70% of the estimated need. The SRAM branches
-are aimed 20 ps ahead of the target, because an SRAM input needs 50 ps of hold and the flops
-that drive it launch at the target.
+are aimed 20 ps ahead of the target, because an SRAM input needs 50 ps of hold in the macros'
+typical view (an estimate at SS and FF) and the flops that drive it launch at the target.
 
 .. list-table::
    :header-rows: 1
@@ -532,21 +539,22 @@ pins that sign-off found at up to 107.8 ps on the layout of ``signoff_02``; on t
 check now counts the same 14 pins.
 
 In run ``cts_03`` the balance took the registers' spread at SS from 136.3 to 66.5 ps with 343
-delay buffers, and the ``cfg_clk`` spread from 49.8 to 19.9 ps, while the mean ``clk`` insertion
-rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole and the largest
-groups' own spread lifts the latest arrival once their centres reach the target. Hold repair
-after the tree needed 6,577 buffers, against 12,945 on the first routed layout. On the finished
-layout of run ``signoff_02`` the ``clk`` spread at SS over every register and SRAM clock pin is
-91.8 ps (mean insertion 489.7 ps). The registers span 455.9 to 528.7 ps there, and both ends
+delay buffers, and the ``cfg_clk`` registers' spread to 18.4 ps with 16, while the mean ``clk``
+insertion rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole and
+the largest groups' own spread lifts the latest arrival once their centres reach the target.
+Hold repair after the tree needed 6,577 buffers, against 12,945 in the tree of the first routed
+layout (run ``cts_02``). On the finished layout of run ``signoff_02`` the ``clk`` spread at SS
+over every register and SRAM clock pin is 91.8 ps (mean insertion 489.7 ps). As read in run
+``grt_05_clock_layers``, the registers span 455.9 to 528.7 ps there, and both ends
 lie in one gated group, engine 1's divider clock: a level-5 net of that subtree carries ten
 leaves over 28.7 fF, and its far leaves arrive 60 ps after the near ones. The SRAM clock pins
-span 448.3 to 540.2 ps; the latest, the smoothing memory's, hangs on a buffer 49.6 um from its
-pin. A third arrangement, the clock nets routed on M4 to M7 to match the M5 resistance that the
-tree was balanced on (run ``grt_05_clock_layers``, judged at global routing), took 15 ps off the
-mean insertion and 24 ps off the spread at FF but left the spread at SS at 100.0 ps (100.8 ps in
-``grt_04``). The spread is in the structure of the large gated groups' subtrees, which only a
-new tree and route can change; the 50 ps aim stays missed after three kinds of tree, and
-``signoff/pending`` carries it with its figure.
+span 448.3 to 540.2 ps (an estimate, from the macros' typical view); the latest, the smoothing
+memory's, hangs on a buffer 49.6 um from its pin. A third arrangement, the clock nets routed on
+M4 to M7 to match the M5 resistance that the tree was balanced on (run ``grt_05_clock_layers``,
+judged at global routing), took 15 ps off the mean insertion and 24 ps off the spread at FF but
+left the spread at SS at 100.0 ps (100.8 ps in ``grt_04``). The spread is in the structure of
+the large gated groups' subtrees, which only a new tree and route can change; the 50 ps aim
+stays missed after three kinds of tree, and ``signoff/pending`` carries it with its figure.
 
 On that layout 14 ``cfg_clk`` pins (the ``cfg_crossing`` and ``cfg_decoder`` registers and the
 lockup latch of chain 7) had 80 to 108 ps of transition at TT. They hung on one leaf that the
@@ -570,8 +578,9 @@ follow a serpentine over their centres through 30 um strips, and each chain is a
 piece of that order. Consecutive flops then share a branch of the clock tree, so a shift link
 sees the small spread inside a group rather than the spread between groups (on the first
 routed layout the chains ran in location bands across all groups, and hold repair added
-12,945 buffers, most of them on shift links). The ``cfg_clk`` flops follow a serpentine of
-their own. The flop list is written to ``scan_chains.txt`` in the flow's build folder.
+12,945 buffers in run ``cts_02``, most of them on shift links). The ``cfg_clk`` flops follow a
+serpentine of their own. The flop list is written to ``scan_chains.txt`` in the flow's build
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +641,9 @@ routed again is not new), in a session of its own on a database
 written for it (``flow/eco_check.tcl``; a check run twice in one session kept reading the first
 wires, ``eco_07``). The check's regions are 8.064 um, a whole number of every layer's track
 pitch, so that their edges cut no wire on a track; a marker near a region's edge counts only if
-a check with other regions finds it again. On the finished layout of ``eco_05`` this check found
-exactly the 12 violations that sign-off's ``routing`` group had listed. At each marker between
+a check with other regions finds it again. In a trial on the finished layout of ``eco_05`` (run
+``eco_07``) this check found the 12 violations that sign-off's ``routing`` group had listed, at
+the same places. At each marker between
 two nets the net that the stage routed (else the smaller) is routed again under an obstruction
 that reaches the layer's corner spacing past the marker, four rounds at most; a routing session
 that leaves violations hands the nets named in them, and only those, to a second session, and
@@ -642,6 +652,11 @@ corner that a round already tried, the other net is routed again: in ``eco_08`` 
 to the same corner next to its own pins three rounds in a row. A session's repair passes end after
 two passes that mend nothing. In ``eco_09`` four rounds took the router's markers between two nets
 from 31 to 8, 1, 1 and 0 (the deck's from 24 to 0 alike), and the stage took 74 minutes.
+Sign-off's ``routing`` group then found one corner-spacing violation on M3 on that layout (run
+``signoff_corner_09``), away from every shape that the ECO had added. The stage therefore also
+reads the whole routed layout with the router's check, tile by tile in the background beside the
+deck, the extraction and the repair, and the nets at its markers are routed again in the repair's
+session. No recorded run has used this check yet.
 
 Verification
 ------------
@@ -736,7 +751,9 @@ kill were killed by new stimulus (the output scale sweep with exact ties in ``ar
 k = 15 in ``restart_k``, status reads during a core reset, more than 2^11 windows in
 ``cfg_packets``, and a bin in ``arith_limits`` whose q is not positive and whose Im r12 is
 negative). The last run on the frozen RTL (``signoff run --only mutants``, default draw)
-caught 29 of 30 and 16 of 20, and its five survivors cannot change an output:
+caught 29 of 30 and 16 of 20. These counts are in no run record, and the mutants check that
+passed again in ``signoff_03``, on the RTL of commit 0fcfea5, left its counts unrecorded. The
+five survivors of the counted run cannot change an output:
 
 .. list-table::
    :header-rows: 1
@@ -769,25 +786,28 @@ caught 29 of 30 and 16 of 20, and its five survivors cannot change an output:
        block, whose 64 words rewrite every row.
 
 Coverage over all runs is 98.2% of lines and 96.9% of branches (``signoff run --only
-coverage`` on the frozen RTL, 13362f4), and CI runs the same check. No code is excluded. The
-branches not reached are the saturation of a + f at 65535 in the engine, an eD of exactly 1,
-the low and high clamps of the weight shift, two arms of the pilot capture's state decode, the
-saturation of the smoothed sample in ``mce_smoothing``, and the ``test_mode`` bypass of the
-reset synchronizers, which the functional bench holds low.
+coverage`` on the frozen RTL, 13362f4), and CI runs the same check. These figures are in no run
+record, and the coverage check that passed again in ``signoff_03``, on the RTL of commit 0fcfea5,
+left its figures unrecorded. No code is excluded. The branches not reached are the saturation of
+a + f at 65535 in the engine, an eD of exactly 1, the low and high clamps of the weight shift,
+two arms of the pilot capture's state decode, the saturation of the smoothed sample in
+``mce_smoothing``, and the ``test_mode`` bypass of the reset synchronizers, which the functional
+bench holds low.
 
 Four-state simulation. ``tb/fourstate`` holds both resets, releases them and runs idle
 cycles, configuration words, a pilot pair and data blocks in Icarus Verilog, and fails if a
 control output (``ifft_valid``, ``ifft_block_start``, ``ifft_pilot``, ``scan_out``,
-``cfg_ready``, ``cfg_rsp_valid``) is unknown after reset. Icarus 13.0 cannot elaborate three
-units as written (a loop variable that indexes a packed multi-dimensional array ahead of a
-further select, in ``mce_combiner``, ``mce_smoothing`` and ``mce_engine``), so the run on the
-RTL fails to compile. The same bench passes on the processes Yosys reads from the RTL. That
-form turns every ``if`` into a multiplexer, which is more pessimistic about unknown selects
-than the RTL.
+``cfg_ready``, ``cfg_rsp_valid``) is unknown after reset. It runs on the RTL (``make
+fourstate``) and on the processes Yosys reads from the RTL (``make fourstate-elaborated``). The
+second form turns every ``if`` into a multiplexer, which is more pessimistic about unknown
+selects than the RTL. Both pass with no unknown control output in 973 samples (runs
+``signoff_02`` and ``signoff_03``).
 
-Layout checks. Beside the sign-off command, ``make signoff`` runs the project's own checks
-on the finished layout. Their results are written to ``build/checks/`` and each one fails when
-it cannot run.
+Layout checks. Beside the sign-off command, ``make signoff`` writes the hand-off views and runs
+the project's own checks on the finished layout and its views. Their results are written to
+``build/checks/``. Under ``make signoff`` the checks of ``make checks`` run in report-only mode,
+so a miss is written as ``MISS`` and does not fail the target, while a check that cannot run
+fails it. The views check and ``scan-sim`` fail the target on any fault.
 
 .. list-table::
    :header-rows: 1
@@ -795,19 +815,32 @@ it cannot run.
    * - target
      - what it reports
      - bound
+   * - ``views`` (the views check)
+     - every hand-off view present, the ports of the abstract, the pin list and each timing
+       model against the netlist, the pin list's centres against the abstract, supplies on M7
+       alone, and the arcs that each timing model must carry
+     - no missing view, port or arc, and no difference
    * - ``layout-figures``
      - share of SLVT cells, utilization of cells and macros over the core, west pin order,
        pins on the east edge
-     - SLVT at most 25%, order as in the interface specification, no east pin
+     - SLVT at most 25%, order as in the interface specification, no east pin; utilization
+       reported only
    * - ``clock-tree``
      - spread, mean and largest insertion delay of each clock at every register and macro
-       clock pin, per corner, from the hand-off SPEF
-     - reported only
+       clock pin, per corner, from the hand-off SPEF; the transition at TT of every register,
+       latch, clock-gate and macro clock pin, and of the tree's own buffer pins
+     - ``clk`` spread at SS at most 50 ps, and no register, latch, clock-gate or macro clock
+       pin over 60 ps at TT; the other spreads, the insertion delays and the tree's buffer
+       pins reported only
    * - ``regfile-ports``
      - worst setup and hold slack through each of the register file's 8 read and 4 write
        ports, in both modes at the slow, fast and typical corners, from the hand-off SPEF
      - not negative in ``func``; in ``shift`` the ports carry no captured path and are
        reported as untimed
+   * - ``column-check``
+     - 64 slices in one column from the abstract and timing models of the views, as described
+       in the Snowfinch-MCE integration notes ("Column")
+     - every item passes; the setup slack with ideal top clocks reported only
    * - ``scan-sim``
      - a pattern flushed through every chain of the final netlist, and each chain's length
      - every chain at its listed length
@@ -820,8 +853,9 @@ address nets with ports 0 and 2, and read ports 1 and 2 (and 5 and 6) share addr
 shared net is reported under the port whose name it kept, so the write 1 and write 3 figures
 cover their data paths only.
 
-Each check has a run on a bad input that must fail (``make checks-bad`` and
-``make scan-sim-bad``). The throughput and both latencies are judged by the sign-off
+Each check has a run on a bad input that must fail (``make checks-bad``,
+``make views-check-dropped-port`` and ``make scan-sim-bad``), and ``make signoff`` runs
+``scan-sim-bad`` alone among them. The throughput and both latencies are judged by the sign-off
 command's goals, from the ``FIGURE`` lines of the workload run.
 
 RTL freeze
@@ -846,12 +880,12 @@ and 0fcfea5, which leave every cycle of the engine schedule as it was:
      - The adds of the trace, of sigma's low half, of ``dq`` and of the ``n_low`` halves are
        instances of ``mce_fast_add``, a module that synthesis keeps and maps alone and then
        flattens. The synthesized trace add is 9 cells deep (153 cells), the ``n_low`` add 8.
-       After that change (run ``place_10``) the multiplies missed by up to 58.2 ps for the same
-       reason, so the wide, narrow and W multiplies are ``mce_fast_mul`` instances and the C
-       entries' and the W product's adds ``mce_fast_add`` instances as well (commit 0fcfea5,
-       run ``place_11``: +8.1 ps at SS after placement).
+       After that change (run ``place_10_fast_add``) the multiplies missed by up to 58.2 ps for
+       the same reason, so the wide, narrow and W multiplies are ``mce_fast_mul`` instances and
+       the C entries' and the W product's adds ``mce_fast_add`` instances as well (commit
+       0fcfea5, run ``place_11_fast_mul``: +8.1 ps at SS after placement).
    * - ``mce_combiner``, ``mce_smoothing``, ``mce_engine``
-     - The four-state run cannot compile them in Icarus 13.0 (a loop variable that indexes a
+     - The four-state run could not compile them in Icarus 13.0 (a loop variable that indexes a
        packed array ahead of a further select).
      - Those loops are generate loops, so that the index is a constant. ``make fourstate``
        passes on the RTL.
