@@ -356,7 +356,10 @@ proc corner_nets {markers} {
 # extraction and the repair: the full detailed route leaves corner-spacing violations of its own (one on M3,
 # between _047588_ and net11270, was left after eco_09 away from every shape that the ECO added, and sign-off's
 # routing check failed on it in run signoff_corner_09). Its markers join the deck's, and their nets are routed
-# again in the repair's session.
+# again in the repair's session. Only its corner-spacing markers count: the full route's other markers in
+# these tiles (15 end-of-line keep-outs in the first release run) were not in sign-off's routing check of the
+# same route with eco_09, and routing their nets again under obstructions left a short that three sessions
+# could not mend.
 set routed_bin [dbu $check_tile]
 set routed_die [$block getDieArea]
 set routed_tiles {}
@@ -370,9 +373,15 @@ set routed_check [start_router_check routed $routed_tiles $pnr_dir/5_2_route.odb
 proc routed_router_markers {} {
   global routed_check routed_tiles routed_check_start
   if {![info exists ::routed_router]} {
-    set ::routed_router [finish_router_check routed $routed_check $routed_tiles]
-    note [format "eco: router check of the routed layout, %d tiles in %d s, %d markers between two nets" \
-      [llength $routed_tiles] [expr {[clock seconds] - $routed_check_start}] [llength $::routed_router]]
+    set markers [finish_router_check routed $routed_check $routed_tiles]
+    set ::routed_router {}
+    foreach marker $markers {
+      if {[lindex $marker 0] eq "Corner_Spacing"} {
+        lappend ::routed_router $marker
+      }
+    }
+    note [format "eco: router check of the routed layout, %d tiles in %d s, %d markers between two nets, %d of them corner spacing" \
+      [llength $routed_tiles] [expr {[clock seconds] - $routed_check_start}] [llength $markers] [llength $::routed_router]]
   }
   return $::routed_router
 }
@@ -1020,6 +1029,16 @@ proc route_nets {routed_nets tag} {
       }
     }
     set dropped [drop_obstructions $shorted]
+    # from the second session on, every obstruction within 1 um of a violation that came back is taken out:
+    # in the first release run an M3 obstruction 0.07 um from two M2 pins left the router a short there in
+    # each session, with the nets taking turns
+    if {$round >= 2} {
+      set boxes {}
+      foreach marker $markers {
+        lappend boxes [lrange $marker 1 5]
+      }
+      incr dropped [drop_obstructions $boxes 1.0 1]
+    }
     if {$round > 2 || ![dict size $again]} {
       error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
     }
@@ -1044,7 +1063,7 @@ proc route_nets {routed_nets tag} {
 }
 
 # obstructions within 50 nm of a short that the router reported against one are taken out of the list
-proc drop_obstructions {shorts} {
+proc drop_obstructions {shorts {reach 0.05} {any_layer 0}} {
   global pnr_dir
   if {![llength $shorts] || ![file exists $pnr_dir/eco_blockages.txt]} {
     return 0
@@ -1059,7 +1078,8 @@ proc drop_obstructions {shorts} {
     set hit 0
     foreach short $shorts {
       lassign $short short_layer sx1 sy1 sx2 sy2
-      if {$short_layer eq $layer && $x1 <= $sx2 + 0.05 && $sx1 - 0.05 <= $x2 && $y1 <= $sy2 + 0.05 && $sy1 - 0.05 <= $y2} {
+      if {($any_layer || $short_layer eq $layer) && $x1 <= $sx2 + $reach && $sx1 - $reach <= $x2 &&
+          $y1 <= $sy2 + $reach && $sy1 - $reach <= $y2} {
         set hit 1
       }
     }
