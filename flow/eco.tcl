@@ -975,11 +975,14 @@ proc read_net_wires {file_name} {
 # A session's wires are copied back even when the router leaves violations; then every signal net named in
 # them (a held wire that shorts a pin of a new or moved cell, or a routed net) loses its wires and is routed
 # again in a session of its own, and an obstruction that a routed net shorts (one laid over a marker next to
-# that net's pin) is taken out. Three sessions at most.
+# that net's pin) is taken out. Each later session routes the nets of every violation of the earlier ones
+# together: in the second release run three nets at one pin cluster took turns shorting, two at a time, while
+# the third was held. Four sessions at most.
 proc route_nets {routed_nets tag} {
   global pnr_dir report_dir
   set block [ord::get_db_block]
   set pending $routed_nets
+  set violated {}
   for {set round 1} {1} {incr round} {
     set guide_file [open $pnr_dir/eco_guides.txt w]
     set net_file [open $pnr_dir/eco_nets.txt w]
@@ -1028,6 +1031,7 @@ proc route_nets {routed_nets tag} {
         }
       }
     }
+    set violated [dict merge $violated $again]
     set dropped [drop_obstructions $shorted]
     # from the second session on, every obstruction within 1 um of a violation that came back is taken out:
     # in the first release run an M3 obstruction 0.07 um from two M2 pins left the router a short there in
@@ -1039,17 +1043,17 @@ proc route_nets {routed_nets tag} {
       }
       incr dropped [drop_obstructions $boxes 1.0 1]
     }
-    if {$round > 2 || ![dict size $again]} {
+    if {$round > 3 || ![dict size $again]} {
       error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
     }
-    foreach net [dict values $again] {
+    foreach net [dict values $violated] {
       save_wire $net
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    note "eco: [dict size $again] nets in those violations routed again: [dict keys $again]; $dropped obstructions shorted by a routed net taken out"
-    set pending $again
+    note "eco: [dict size $violated] nets in this and earlier sessions' violations routed again: [dict keys $violated]; $dropped obstructions shorted by a routed net taken out"
+    set pending $violated
     set routed_nets [dict merge $routed_nets $again]
   }
 
