@@ -144,17 +144,14 @@ checks, `signoff run signoff/snowfinch_mce.toml --only lock,design,bench,coverag
 the flow through global placement with scan stitched and its constraint, supply and macro
 checks in both modes, the floorplan check and its runs on a database with two west pins
 swapped and on one with a scan chain cut (both must fail), and `signoff run --early` on the
-placed database. On a clean clone with an empty home folder it took 34.3 minutes at commit
-6d253f8 (37.6 at 75ab19a), over the 20-minute aim. Synthesis takes about 13 minutes, most of it ABC on the flat top after the
-kept adders and multipliers, and timing-driven global placement about 12. Both decide the
-placed timing that CI's early sign-off judges, so neither was cut.
+placed database. Its time on this machine is given under Open items.
 
-The layout of `signoff_03` comes from the build of `signoff_02` (an empty build folder at commit
-8396e9d through detailed routing, on one machine of 15 cores and 47 GB) with the ECO stage run
-again: `make eco` (49 min), then `make signoff SIGNOFF_FLAGS=--record`, which ran the finish
-and route pictures, then `signoff run -j 10 --record` with `make -j2 views`, the own checks and
-the scan simulation beside it (122 minutes in all, of which the sign-off command 113). Each stage's wall time is in `runs/runs.csv`.
-`make signoff` was not run from an empty build folder as one command in this state.
+`make signoff` from an empty build folder runs every stage in turn, on a machine of 15 cores
+and 47 GB: synthesis, floorplan, placement, clock tree and global route at 8 threads, detailed
+routing alone at 14, the ECO at 8 (its check of the whole routed layout beside it at 6), the
+finish, and then `signoff run -j 10` with the views, the own checks and the scan simulation
+beside it. The release runs (`release_01`, `release_02`) give each stage's wall time, and
+`runs/runs.csv` holds them.
 
 `build/` holds every result and is not committed. It can be a link to a folder elsewhere. A
 flow stage reruns when the content of its sources and scripts changes.
