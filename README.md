@@ -17,35 +17,28 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 
 ## Status
 
-The slice is **not signed off**, and release 1.0 is not cut. The layout is `route_04` (flow
-scripts up to global routing of commit 8396e9d, rebuilt from an empty build folder) with the
-ECO stage of commit 88b7850 (`eco_05`), and the full `signoff run` was made on it in both modes
-at SS, TT and FF with the project's own checks beside it (`signoff_03`, 113 minutes).
+The slice is **not signed off**, and release 1.0 is not cut.
 
-The run gave **SIGNOFF FAIL**: 24 groups pass, among them slack (setup and hold in both modes
-at every corner), ir (1.90% on VSS, 2.08% on VDD), lvs, power and goals. `electrical` and
-`clocks` fail only because their rows in `signoff/pending` had nothing left under them: the
-slew misses on the scan-enable nets and the 107.8 ps clock transition of `signoff_02` are gone,
-and those rows are removed. What still fails:
+The last full `signoff run` was `signoff_03`, in both modes at SS, TT and FF with the project's
+own checks beside it, on the layout of `route_04` (flow scripts up to global routing of commit
+8396e9d) with the ECO stage of commit 88b7850 (`eco_05`). It gave **SIGNOFF FAIL**: 24 groups
+passed, among them slack (setup and hold in both modes at every corner), ir, lvs, power and
+goals; `routing` failed on 12 corner-spacing violations of the technology LEF's rule and `drc`
+on one M2.S.6 marker; `electrical` and `clocks` failed only on pending rows with nothing left
+under them, since removed. The project's `clock-tree` check missed the plan's 50 ps spread
+(91.8 ps, pending after three kinds of tree).
 
-- `routing`: 12 corner-spacing violations of the technology LEF's rule (10 on M2, 1 on M3,
-  1 on M4), most next to nets that the ECO routed again;
-- `drc`: one M2.S.6 corner marker in the 80 windows drawn, at one of those M2 places;
-- the project's `clock-tree` check: the `clk` spread at SS is 91.8 ps against the plan's
-  50 ps, after three kinds of tree.
-
-Each stands in `signoff/pending` with its figure and cause, and is listed under Open items.
-Since that run the ECO stage has changed (commits 3bb6504 and fdacc5d: the detailed router's
-own rule check around the shapes each routing session added, beside the deck's corner check, four
-corner rounds at most). Its run `eco_09` (74 minutes) left no corner marker of either check,
-with setup +7.6 ps at SS and hold +5.2 ps at FF. On that layout, finished by `make final`, only the
-`routing` and `drc` groups were run (`signoff run --only routing,drc`, run `signoff_corner_09`,
-14:12 to 14:50): `drc` found no M2.S.6 marker (its pending row is removed), and `routing` found 1
-corner-spacing violation on M3 (`_047588_` and `net11270` at 82.035, 201.827 um), one of the 12 of
-`signoff_03`, away from the ECO's new wires; it stays pending. The full sign-off, the views and
-the own checks were not run on this layout.
-Every other own check passes: register-file ports, layout figures, clock transition, scan
-shift, four-state, views and the 64-slice column.
+Since then the ECO stage has changed four times (see `runs/eco_09.rst`, `runs/release_01.rst`
+and `runs/release_02.rst`): it reads the layout after each routing session with the deck's
+corner rules on M2 and M3 and the detailed router's own rule check, and since commit 53cc146 it
+also reads the whole routed layout with the router's check. On the layout of `eco_09`, the
+`routing` and `drc` groups alone (`signoff_corner_09`) left one corner-spacing violation on M3
+and no M2.S.6 marker. The two release runs made from an empty build folder (`release_01` at
+53cc146, `release_02` at ac69fe7) each repeated `route_04` to the figure and stopped in the
+ECO on one short that its routing sessions could not mend, at one pin cluster of three nets on
+M2; commit fb0209a routes the nets of every earlier session's violations together. No layout of
+the present flow has been finished or signed off, and the views, the own checks and the
+64-slice column check were last run on the layout of `signoff_03`.
 
 ## Targets and results
 
@@ -90,16 +83,18 @@ of 320.
 
 ## Open items
 
-Each row of `signoff/pending` is a target missed on the layout of `signoff_03`, with its figure
-and cause. None is a fault of the `signoff` command.
+`signoff/pending` holds one row, the clock spread below, with its figure and cause; it is not a
+fault of the `signoff` command, and no row is.
 
+- ECO convergence: in both release runs the ECO stopped on one M2 short at (148.7, 36.3) um among
+  `_041727_`, `_042026_` and `net7682`, whose pins lie within 0.2 um; each routing session moved
+  the short from one pair to another (`runs/release_02.rst`). Whether the present ECO mends it is
+  not known until a run reaches it.
 - Corner spacing (`routing`): 1 violation of the LEF's corner rule on M3 between `_047588_` and
   `net11270` at (82.035, 201.827) um on the layout of `eco_09` (run `signoff_corner_09`), against
-  12 on M2 to M4 and one M2.S.6 marker in `signoff_03`. The ECO reads the layout after each
-  routing session with the deck's corner rules on M2 and M3 and with the detailed router's own
-  rule check around the new shapes, and routes a net at each marker again under an obstruction
-  (`runs/eco_09.rst`: 31 router markers to 8, 1, 1 and 0 in four rounds). The one left lies away
-  from the ECO's new wires, so its checks do not read it; it is recorded, not mended.
+  12 on M2 to M4 and one M2.S.6 marker in `signoff_03`. Since commit 53cc146 the ECO reads the
+  whole routed layout with the router's check and routes the nets at its corner markers again;
+  no finished layout has been read by sign-off since.
 - Clock spread (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS. Three kinds of
   tree were tried: the stock builder (`cts_01`, `cts_02`, 127 to 148 ps), the branch balance
   with a buffer of its own for each SRAM clock pin (`cts_03`, 66.5 ps among the registers), and
@@ -110,13 +105,13 @@ and cause. None is a fault of the `signoff` command.
 - Integration: in an abutted column the north and south pins lie on the seams under an
   abstract that obstructs M1 to M7, so the chip cannot reach them without a channel between
   slices (integration notes, "Column").
-- Run time. From an empty build folder, `make signoff` is estimated at about 6.1 hours from
-  the stage times in `runs/runs.csv` (synthesis 13 min, placement 16, tree 17, global route 17,
-  detailed route 109, ECO 74 as in `eco_09`, finish 9, sign-off about 113 with the views and own
-  checks beside it), more than one session allows with time left to record the run. In
-  `signoff_03` the `routing` group's tiles took 2 to 5 minutes each once the other groups had
-  ended and 12 to 28 minutes beside them, and the group (113 minutes) set the command's time;
-  the ECO's repair session (15 minutes) and its first check (7) are its longest parts.
+- Run time. On the present machine (15 cores, 47 GB) the release runs reached the ECO in 94
+  and 104 minutes (synthesis 5, placement 5 to 6, tree 8 to 10, global route 9, detailed route
+  44 to 45 at 14 threads). With the ECO at about 40 minutes, the finish at about 5 and sign-off
+  at about an hour, `make signoff` from an empty build folder is estimated at about three hours;
+  no run has yet gone through. CI took 34 to 37 minutes on the earlier, slower machine, over the
+  20-minute aim; synthesis and timing-driven placement are most of it and decide the placed
+  timing that CI's early sign-off judges, so neither was cut.
 - Release 1.0 is not cut: no `v1.0` tag is set, because the release run, one `make signoff`
   from a clean checkout with an empty build folder, has not been made.
 
