@@ -109,9 +109,9 @@ fault of the `signoff` command, and no row is.
   and 104 minutes (synthesis 5, placement 5 to 6, tree 8 to 10, global route 9, detailed route
   44 to 45 at 14 threads). With the ECO at about 40 minutes, the finish at about 5 and sign-off
   at about an hour, `make signoff` from an empty build folder is estimated at about three hours;
-  no run has yet gone through. CI took 34 to 37 minutes on the earlier, slower machine, over the
-  20-minute aim; synthesis and timing-driven placement are most of it and decide the placed
-  timing that CI's early sign-off judges, so neither was cut.
+  no run has yet gone through. `.ci/run` on a clean clone of commit 7a1be8b with an empty home
+  folder passed in 1,030 s (17.2 minutes) on this machine, under the 20-minute aim (34 to 37
+  minutes on the earlier, slower machine, where nothing in it was cut).
 - Release 1.0 is not cut: no `v1.0` tag is set, because the release run, one `make signoff`
   from a clean checkout with an empty build folder, has not been made.
 
