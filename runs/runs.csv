@@ -39,3 +39,4 @@ eco_09,ECO with the router's check around new shapes (on route_04),7.6,0.0,5.2,0
 signoff_corner_09,sign-off routing and drc groups alone (layout of route_04 with eco_09),not run,not run,not run,0,1 corner-spacing violation (M3); 0 M2.S.6,not recorded,not recorded,153.90x246.24,"finish 10 min, routing group 2237 s, drc 1168 s",eco_09.rst
 release_01,release run from an empty build folder (commit 53cc146; stopped in the ECO),10.1 (global route),0.0 (global route),4.3 (global route),0,0 (router); ECO stopped on 1 short,not recorded,137844 (tree),153.90x246.24,"94 min: synthesis 5, floorplan 1, placement 5, tree 10, global route 9, detailed route 44 at 14 threads, ECO 19 until stopped",release_01.rst
 release_02,release run from an empty build folder (commit ac69fe7; stopped in the ECO),10.1 (global route),0.0 (global route),4.3 (global route),0,0 (router); ECO stopped on 1 short,not recorded,137844 (tree),153.90x246.24,"104 min: synthesis 5, floorplan 1, placement 6, tree 8, global route 9, detailed route 45 at 14 threads, ECO 29 until stopped",release_02.rst
+release_03,release run from an empty build folder (commit 7a1be8b): make signoff SIGNOFF_FLAGS=--record,7.6 (sign-off SS),0.0,5.2 (sign-off FF),0,0 (sign-off routing and drc),18334.4,133245,153.90x246.24,"177 min: synthesis 5, floorplan 1, placement 6, tree 9, global route 10, detailed route 47 at 14 threads, ECO 40, finish 7, sign-off command 52 (views and own checks beside it, 14)",release_03.rst
