@@ -36,8 +36,8 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        second loads R from the first difference, smoothing from the third.
      - bench ``workload``, ``restart_k``, sign-off ``gatesim`` (every bench run on the
        synthesized and final netlists from random and all-ones memory contents, 22 runs passed
-       in ``signoff_01`` and again in ``signoff_03``), model checks ``first pair R zero`` and
-       ``second pair R zero``
+       in ``signoff_01``, ``signoff_03`` and ``release_03``), model checks
+       ``first pair R zero`` and ``second pair R zero``
    * - DR-3
      - A rank-1 channel with R = 4I makes det(B) zero or negative once b12 is rounded.
      - high
@@ -62,9 +62,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
      - Every clock gate's enable includes its domain's reset. Synchronized resets last two
        cycles or more.
      - bench ``reset_cfg``, ``make fourstate`` on the RTL and ``make fourstate-elaborated`` (no
-       unknown control output in 973 samples, in the own checks of ``signoff_02`` and
-       ``signoff_03``; the RTL failed to compile in Icarus in ``signoff_01``, before its loops were
-       rewritten).
+       unknown control output in 973 samples, in the own checks of ``signoff_02``, ``signoff_03``
+       and ``release_03``. The RTL failed to compile in Icarus in ``signoff_01``, before its loops
+       were rewritten.)
    * - DR-6
      - A configuration change lands mid-refresh or mid-block at a phase-dependent cycle.
      - medium
@@ -97,7 +97,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        ``route_02``: routed with no violation after seven passes, congestion map in
        ``runs/route_congestion.png`` as committed at 1b955e1; run ``route_03``: routed with no
        violation after five passes; run ``route_04``: routed with no violation after eight passes,
-       congestion map now in ``runs/route_congestion.png``
+       congestion map now in ``runs/route_congestion.png``; run ``release_03``: the same route,
+       no violation after eight passes, and after the ECO sign-off's ``routing`` group found no
+       violation, short or open
    * - DR-10
      - About 830 SRAM input nets need 50 ps of hold each (in the macros' typical view), about
        4,100 buffers not in the estimate.
@@ -112,9 +114,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        262 more buffers. A count by cell class after the tree was not recorded. Routed hold:
        run ``signoff_01`` found no SRAM input among the hold misses of the older layout of
        ``route_02``, where two SRAM clock pins hung on the register leaf with the worst clock
-       slew; on the layout of ``signoff_02`` (``route_04`` with ``eco_03``) the slack group
-       finds no hold miss in either mode at any corner. Every SRAM hold and
-       clock-pin figure is an estimate, because it rests on the macros' typical view, which
+       slew; on the finished layout of ``release_03`` the slack group finds no hold miss in
+       either mode at any corner (least hold +11.0 ps at SS and +5.2 ps at FF). Every SRAM hold
+       and clock-pin figure is an estimate, because it rests on the macros' typical view, which
        the timing uses at every corner.
    * - DR-11
      - At N = 3 the write ports split by engine cannot take the intermediates of a bin.
@@ -125,9 +127,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
      - bench ``workload`` (the probe pairs bound the refresh at 310 cycles,
        ``weight_live_cycles``); ``make regfile-ports`` times each port: in ``signoff_01`` read
        ports 3 and 7 missed setup at SS by 75.5 and 34.4 ps on the layout of ``route_02``, and
-       on the layouts of ``signoff_02`` and ``signoff_03`` every port passes at every corner
-       (in ``signoff_03`` read 7 +47.5 ps and read 3 +56.2 ps at SS); the engine schedule in
-       the plan ("Update path") gives the ports of every cycle
+       on the layouts of ``signoff_02``, ``signoff_03`` and ``release_03`` every port passes at
+       every corner in ``func`` (in ``release_03`` read 7 +47.5 ps and read 3 +56.2 ps at SS);
+       the engine schedule in the plan ("Update path") gives the ports of every cycle
    * - DR-12
      - A core reset during an X window makes its Y window look like X. With no pilot window
        after it, capture stays locked and the output stays zero until the next reset.
@@ -198,9 +200,9 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        register files, whole-word writes in ``fakeram7_64x256``), named as the macro's model
        in the sign-off configuration.
      - sign-off ``macros`` (every model and Liberty file has the LEF's signal pins and
-       directions), passed in ``signoff_01`` and again in ``signoff_03``; every bench run and
-       ``gatesim`` use these models. Their write and read behaviour is not covered, because the
-       kit has no correct model to compare them with.
+       directions), passed in ``signoff_01``, ``signoff_03`` and ``release_03``; every bench
+       run and ``gatesim`` use these models. Their write and read behaviour is not covered,
+       because the kit has no correct model to compare them with.
    * - DR-21
      - In a column of abutted slices the abstract covers the whole slice with one obstruction
        on every occupied layer (M1 to M7), so the chip's router cannot reach the configuration,
@@ -212,6 +214,6 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        channel between slices, and the pitch of the west pins grows by the channel's height
        (Snowfinch-MCE integration notes, "Column").
      - ``make column-check`` places 64 slices from the views and checks pins, connections,
-       seams and the west pins (every item passes on the views of ``signoff_02`` and
-       ``signoff_03``). Partly covered, because the check reads abstracts only and does not
+       seams and the west pins (every item passes on the views of ``signoff_02``, ``signoff_03``
+       and ``release_03``). Partly covered, because the check reads abstracts only and does not
        test pin access at the seams.

@@ -10,10 +10,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views into the flow's build folder (``pnr/views``) from the
-routed database. Every view comes from the committed scripts; none is committed. The figures in
-these notes come from the layout of run ``signoff_03`` (``route_04`` with the ECO of ``eco_05``)
-and the views written from it. The release run will write the views again, and its figures
-will replace these.
+routed database. Every view comes from the committed scripts, and none is committed. The
+figures in these notes come from the layout of run ``release_03`` (the route of ``route_04`` with
+the ECO stage of commit 7a1be8b), which gave SIGNOFF PASS, and from the views written from it.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +31,7 @@ will replace these.
      - parasitics; the kit's extraction rules hold one model, so the three files are one
        extraction
    * - ``snowfinch_mce.v``
-     - netlist without taps and fill, for integration
+     - netlist without taps, fill and decap, for integration
    * - ``snowfinch_mce_physical.v``
      - netlist of every cell with its supply connections
    * - ``snowfinch_mce_func.sdc``, ``_shift.sdc``
@@ -144,7 +143,7 @@ slices, and the pitch of the west pins then grows by the channel's height.
 
 ``make column-check-bad`` moves ``fft_valid`` 2.736 um north in a copy of the abstract, between
 ``ifft_valid`` and ``fft_block_start``, and expects ``west_pin_order`` to miss. On the views of
-the layout of run ``signoff_03`` every item passes, with a worst setup slack at SS of 332.8 ps on
+the layout of run ``release_03`` every item passes, with a worst setup slack at SS of 332.8 ps on
 ``clk`` and 1,406.6 ps on ``cfg_clk``.
 
 Power
@@ -177,15 +176,15 @@ supply pins. ``flow/pdn.tcl`` draws them in pairs, VSS first, with the first VSS
      - y = 5.4 + 21.6 n um, n = 0 to 11
 
 The chip's grid must cross every M7 strap with horizontal M8 straps of the same net at the
-crossings of the table, because sign-off feeds the block at exactly those points. The feed
-points are written by ``scripts/power_sources.tcl`` into ``signoff/power_sources.toml``. In the
-column the crossings of slice s lie 246.24 s um above those of slice 0. The slice height is not
-a multiple of 21.6 um, so a uniform M8 grid at that pitch would meet each slice at an offset
-that moves by 8.64 um from one slice to the next and repeats only every fifth slice. The chip
-therefore starts its M8 pattern again at the origin of every slice, or it writes the feed points
-again for each offset (and for any other pitch) and has the drop measured again. M9 runs
-vertically like M7, so the chip's M9 straps need no alignment with the block and only feed the
-M8 straps.
+crossings of the table, because sign-off feeds the block at exactly those points (154 on VSS and
+168 on VDD). The feed points are written by ``scripts/power_sources.tcl`` into
+``signoff/power_sources.toml``. In the column the crossings of slice s lie 246.24 s um above
+those of slice 0. The slice height is not a multiple of 21.6 um, so a uniform M8 grid at that
+pitch would meet each slice at an offset that moves by 8.64 um from one slice to the next and
+repeats only every fifth slice. The chip therefore starts its M8 pattern again at the origin of
+every slice, or it writes the feed points again for each offset (and for any other pitch) and has
+the drop measured again. M9 runs vertically like M7, so the chip's M9 straps need no alignment
+with the block and only feed the M8 straps.
 
 Every crossing is joined by an array of V7 cuts. A V7 cut is 32 nm square, and the technology
 LEF of the kit generates M7 to M8 arrays at a cut pitch of 0.078 um, which leaves 46 nm between
@@ -193,16 +192,16 @@ cuts against the 45 nm of the kit's layout rules. The block's own M6 to M7 array
 explicit cut pitch of 0.34 by 0.08 um, because the grid generator's default packs V6 cuts 34 nm
 apart. The LEF limits an M8 wire to 2.0 um in width.
 
-Fed at these points, the block's own static drop at the workload's power at TT (96.0 mW, run
-``signoff_03``) is 1.90% on VSS and 2.08% on VDD (run ``signoff_03``, read from its voltage
-files), under the specification's 3% per rail. The worst points lie on the weight macros (VDD on
-``bank_macro[2]``, VSS on ``bank_macro[1]``), which draw their current through their own M4 rails
-and the M5 straps over them. The first routed layout dropped 3.08% on VSS and 3.01% on VDD (run
-``signoff_01``) before the M5 and M6 straps over and beside the SRAM columns were made denser.
-The SRAM macros' power is an estimate, made of what their typical Liberty view states and the
-power that the limits file assumes for each instance (``power.macro_mw``, 25 mW over the eight
-macros), as the Snowfinch-MCE design plan gives under "Floorplan". The block's power and these
-drops are therefore estimates too.
+Fed at these points, the block's own static drop at the workload's power at TT (96.0 mW per
+instance, run ``release_03``) is 1.90% on VSS (13.3 mV) and 2.08% on VDD (14.6 mV), under the
+specification's 3% per rail. The worst points lie on the weight macros (VDD on ``bank_macro[2]``,
+VSS on ``bank_macro[1]``), which draw their current through their own M4 rails and the M5 straps
+over them. The first routed layout, before the M5 and M6 straps over and beside the SRAM columns
+were made denser, dropped 3.08% on VSS and 3.01% on VDD (run ``signoff_01``). The SRAM macros'
+power is an estimate, made of what their typical Liberty view states and the power that the
+limits file assumes for each instance (``power.macro_mw``, 25 mW over the eight macros), as the
+Snowfinch-MCE design plan gives under "Floorplan". On that basis the SRAMs account for 69.2 of
+the 96.0 mW, and the block's power and these drops are estimates too.
 
 Sign-off takes the feed points as ideal sources, so the block's figure covers the M7 straps and
 everything below them. The drop of the chip's grid from its own supply down to the feed points
@@ -217,15 +216,64 @@ Clocks
 
 ``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
 
-On the finished layout of run ``signoff_03`` (``route_04`` with ``eco_05``, extracted
-parasitics, ``make clock-tree``) ``clk`` reaches its register and macro clock pins with a mean
-of 490.3 ps and a latest arrival of 540.7 ps at SS (spread 91.8 ps), 365.5 ps at TT and 295.1 ps
-at FF, and ``cfg_clk`` its 677 pins with a mean of 358.0 ps at SS and 231.9 ps at FF. The record
-of ``signoff_03`` holds the ``clk`` mean and spread at SS, and none of the other arrivals. The
-SRAM clock pins are among the ``clk`` pins, and their load comes from the macros' typical view,
-so the ``clk`` figures are estimates. The port registers are timed against the mean arrival of
-their clock, so the port budgets of the interface specification count from the clock pin plus
-that mean. The arrivals at the port registers alone are in no run record.
+The insertion delays of the finished layout (run ``release_03``) are given below in ps. The mean,
+latest arrival and spread over every register and macro clock pin (14,288 on ``clk``, 677 on
+``cfg_clk``) come from ``make clock-tree`` on the hand-off SPEF. The port figures come from the
+sign-off command's ``clocks`` group: the mean arrival to which the constraints refer the port
+delays, and the largest offset of a port register's clock from that mean (134 ``clk`` and 326
+``cfg_clk`` port registers in ``func``). The SRAM clock pins are among the ``clk`` pins, and their
+load comes from the macros' typical view, so the ``clk`` figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - mean
+     - latest
+     - spread
+     - sign-off mean
+     - port register offset (limit)
+   * - ``clk``, SS
+     - 490.2
+     - 540.7
+     - 91.84
+     - 480.9
+     - 15.7 (47.05)
+   * - ``clk``, TT
+     - 365.5
+     - 409.6
+     - 76.02
+     - 359.1
+     - 15.6 (47.05)
+   * - ``clk``, FF
+     - 295.1
+     - 342.0
+     - 72.58
+     - 290.3
+     - 15.0 (47.05)
+   * - ``cfg_clk``, SS
+     - 358.1
+     - 370.3
+     - 36.82
+     - 350.3
+     - 20.8 (200)
+   * - ``cfg_clk``, TT
+     - 277.0
+     - 286.8
+     - 24.27
+     - 271.6
+     - 12.1 (200)
+   * - ``cfg_clk``, FF
+     - 232.0
+     - 242.8
+     - 19.49
+     - 227.9
+     - 12.2 (200)
+
+The port registers are timed against the sign-off mean of their clock, so the port budgets of
+the interface specification count from the clock pin plus that mean. The ``clk`` spread at SS is
+over the design plan's aim of 50 ps, a miss that the plan records under "Configuration and
+clocking". Every port register lies within the sign-off command's port-skew limit.
 
 The timing models carry this insertion delay, so the chip's own tree takes the ``clk`` and
 ``cfg_clk`` pins of every slice as sinks with the latency of the model and balances them against
@@ -291,10 +339,10 @@ inverted.
      - 674, a lockup latch, then 1,194
      - ``cfg_clk``, then ``clk``
 
-These lengths are those of the layout of run ``signoff_03``, whose final netlist ``scan-sim``
-flushed in that run. They follow the netlist of each build, and the stitching stage
-writes the flops of every chain in order to ``scan_chains.txt`` in the flow's build folder
-(``build/pnr``), which is not one of the hand-off views.
+These lengths are those of the layout of run ``release_03``, whose final netlist ``scan-sim``
+flushed in that run. They follow the netlist of each build, and the stitching stage writes the
+flops of every chain in order to ``scan_chains.txt`` in the flow's build folder (``build/pnr``),
+which is not one of the hand-off views.
 
 In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at 10 ns
 (``constraints/shift.sdc``). ``rst_n`` and ``cfg_rst_n`` then act directly and must be held

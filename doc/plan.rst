@@ -388,10 +388,11 @@ size. The pipelining that closed placement timing added registers, and the run
 
 Run ``place_05_constants_into_regfile`` placed the same RTL with the register file's constant
 address bits pushed into it during synthesis, which took the register file from 9,208 to 3,838
-cells and the placed count to 128,777. The specification's ceiling of 100,000 cells bounds the
-synthesized logic (150,000 with the size check's allowance for buffers and ties), which the
-netlist meets. The placed count is about 2.6 times the statement of work's figure of about 50,000
-cells, which was an estimate.
+cells and the placed count to 128,777, about 2.6 times the statement of work's figure of about
+50,000 cells, which was an estimate. The specification's ceiling of 100,000 cells bounds the
+synthesized logic (150,000 with the size check's allowance for buffers and ties). In run
+``release_03`` synthesis gave 126,879 cells, of which the size check counts 118,912 without
+buffers and ties, and the finished layout holds 133,245 placed cells.
 
 Floorplan
 ---------
@@ -407,7 +408,9 @@ gave 14,929 um2 of cells (after synthesis buffers are removed) and 3,335 um2 of 
 more than 55% of the core at the start. The RTL changes of the wide adds and of the multiplies
 (see RTL freeze) give 15,585 and 16,431 um2 of synthesized cells (runs ``place_10_fast_add`` and
 ``place_11_fast_mul``), and no run record gives their utilization at the start. Scan, the clock
-trees and repair then raise the utilization, which the run records give for each stage.
+trees and repair then raise the utilization, which the run records give for each stage. On the
+finished layout of run ``release_03`` cells and macros fill 58.95% of the core
+(``make layout-figures``).
 
 The floorplan follows the data flow from the west edge, where the FFT and IFFT column abuts.
 
@@ -448,23 +451,25 @@ the core, and M7 straps 0.544 um wide at a 10.8 um pitch are the block's supply 
 the chip's M8 straps connect. The V6 cut arrays get an explicit pitch of 0.34 um, because the
 grid generator's default packs them below the layout rules' spacing.
 
-The SRAM power is an estimate. Sign-off counts what the macros' typical Liberty view states
-(clock and pin energies) and adds the limits file's assumed power to each instance
-(``power.macro_mw``: 3 mW for each register file and 4 mW for ``fakeram7_64x256``, 25 mW over the
-eight macros), so every power and IR-drop figure of the block is an estimate. On that basis the
-SRAMs draw most of the block's current (69.2 of 95.2 mW at TT on the workload in run
-``signoff_01``, about 99 mA at 0.7 V, so 12 mA a macro on average) through horizontal M4
-rails. The core's M5 pairs cross an 8.36 um wide register-file macro only once or twice, so a
-macro's rails reached M5 at 44 to 88 cuts a net, and the drop peaked there (3.08% on VSS at
-``ring_macro[1]``, 3.01% on VDD at ``bank_macro[2]``, against a limit of 3%, run ``signoff_01``).
-The macro grid therefore has its own M5 pairs (0.12 um wide) at a quarter of the core pitch, 1.35
-um, which replace the core's M5 over each macro and tie down to every M4 rail and up to the
-core's M6. On a delay-ring macro that gives six pairs and 246 cuts a net instead of one or two
-pairs, which divides the share of the drop in the rail-to-M5 path by about five. The aim is 2.7%
-or less on each rail. The macro grid has no halo above and below the macros, because the macros
-of a column abut and overlapping macro grids cut each other's M5 short of the end rails. The
-power-grid stage counts the M4 to M5 cuts on every M4 rail of every macro and stops if a rail has
-fewer than three (six on every register-file rail and 25 on the state macro's).
+The SRAM power is an estimate. Sign-off counts what the macros' typical Liberty view states (clock
+and pin energies) and adds the limits file's assumed power to each instance (``power.macro_mw``: 3
+mW for each register file and 4 mW for ``fakeram7_64x256``, 25 mW over the eight macros), so every
+power and IR-drop figure of the block is an estimate. On that basis the SRAMs draw most of the
+block's current through horizontal M4 rails (on the first routed layout 69.2 of 95.2 mW at TT on
+the workload, run ``signoff_01``, about 99 mA at 0.7 V, so 12 mA a macro on average). The core's M5
+pairs cross an 8.36 um wide register-file macro only once or twice, so a macro's rails reached M5
+at 44 to 88 cuts a net, and the drop peaked there (3.08% on VSS at ``ring_macro[1]``, 3.01% on VDD
+at ``bank_macro[2]``, against a limit of 3%, run ``signoff_01``). The macro grid therefore has its
+own M5 pairs (0.12 um wide) at a quarter of the core pitch, 1.35 um, which replace the core's M5
+over each macro and tie down to every M4 rail and up to the core's M6. On a delay-ring macro that
+gives six pairs and 246 cuts a net instead of one or two pairs, which divides the share of the drop
+in the rail-to-M5 path by about five. The aim is 2.7% or less on each rail. On the finished layout
+of run ``release_03`` the drop is 1.90% on VSS (at ``bank_macro[1]``) and 2.08% on VDD (at
+``bank_macro[2]``), with the SRAMs at an estimated 69.2 of 96.0 mW at TT on the workload. The macro
+grid has no halo above and below the macros, because the macros of a column abut and overlapping
+macro grids cut each other's M5 short of the end rails. The power-grid stage counts the M4 to M5
+cuts on every M4 rail of every macro and stops if a rail has fewer than three (six on every
+register-file rail and 25 on the state macro's).
 
 Configuration and clocking
 --------------------------
@@ -538,29 +543,35 @@ violators back from the timer, which applied it to no pin, so that it passed the
 pins that sign-off found at up to 107.8 ps on the layout of ``signoff_02``; on that layout the
 check now counts the same 14 pins.
 
-In run ``cts_03`` the balance took the registers' spread at SS from 136.3 to 66.5 ps with 343
-delay buffers, and the ``cfg_clk`` registers' spread to 18.4 ps with 16, while the mean ``clk``
-insertion rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole and
-the largest groups' own spread lifts the latest arrival once their centres reach the target.
-Hold repair after the tree needed 6,577 buffers, against 12,945 in the tree of the first routed
-layout (run ``cts_02``). On the finished layout of run ``signoff_02`` the ``clk`` spread at SS
-over every register and SRAM clock pin is 91.8 ps (mean insertion 489.7 ps). As read in run
-``grt_05_clock_layers``, the registers span 455.9 to 528.7 ps there, and both ends
-lie in one gated group, engine 1's divider clock: a level-5 net of that subtree carries ten
-leaves over 28.7 fF, and its far leaves arrive 60 ps after the near ones. The SRAM clock pins
-span 448.3 to 540.2 ps (an estimate, from the macros' typical view); the latest, the smoothing
-memory's, hangs on a buffer 49.6 um from its pin. A third arrangement, the clock nets routed on
-M4 to M7 to match the M5 resistance that the tree was balanced on (run ``grt_05_clock_layers``,
-judged at global routing), took 15 ps off the mean insertion and 24 ps off the spread at FF but
-left the spread at SS at 100.0 ps (100.8 ps in ``grt_04``). The spread is in the structure of
-the large gated groups' subtrees, which only a new tree and route can change; the 50 ps aim
-stays missed after three kinds of tree, and ``signoff/pending`` carries it with its figure.
+In run ``cts_03`` the balance took the registers' spread at SS from 136.3 to 66.5 ps with 343 delay
+buffers, and the ``cfg_clk`` registers' spread to 18.4 ps with 16, while the mean ``clk`` insertion
+rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole and the largest
+groups' own spread lifts the latest arrival once their centres reach the target. Hold repair after
+the tree needed 6,577 buffers, against 12,945 in the tree of the first routed layout (run
+``cts_02``). On the finished layout of run ``release_03`` the ``clk`` spread at SS over every
+register and SRAM clock pin is 91.84 ps, with a mean insertion of 490.2 ps and a latest arrival of
+540.7 ps (``make clock-tree``), as on the layout of ``signoff_02`` (91.8 ps, mean 489.7 ps). The
+arrivals group by group were read on the layout of ``signoff_02`` (run ``grt_05_clock_layers``) and
+not again in ``release_03``. The registers span 455.9 to 528.7 ps there, and both ends lie in one
+gated group, engine 1's divider clock: a level-5 net of that subtree carries ten leaves over 28.7
+fF, and its far leaves arrive 60 ps after the near ones. The SRAM clock pins span 448.3 to 540.2 ps
+(an estimate, from the macros' typical view); the latest, the smoothing memory's, hangs on a buffer
+49.6 um from its pin. A third arrangement, the clock nets routed on M4 to M7 to match the M5
+resistance that the tree was balanced on (run ``grt_05_clock_layers``, judged at global routing),
+took 15 ps off the mean insertion and 24 ps off the spread at FF but left the spread at SS at 100.0
+ps (100.8 ps in ``grt_04``). The spread is in the structure of the large gated groups' subtrees,
+which only a new tree and route can change; the 50 ps aim stays missed after three kinds of tree,
+and ``signoff/pending`` carries it with its figure.
 
-On that layout 14 ``cfg_clk`` pins (the ``cfg_crossing`` and ``cfg_decoder`` registers and the
-lockup latch of chain 7) had 80 to 108 ps of transition at TT. They hung on one leaf that the
-design repair had extended by a buffer 95 um away from them. The ECO stage now buffers any
-clock sink over 55 ps at SS (slews set by the wire are within 3 ps at SS, TT and FF there) at the
-centre of those sinks (runs ``eco_04`` and ``eco_05``).
+On the layout of ``signoff_02`` 14 ``cfg_clk`` pins (the ``cfg_crossing`` and ``cfg_decoder``
+registers and the lockup latch of chain 7) had 80 to 108 ps of transition at TT. They hung on one
+leaf that the design repair had extended by a buffer 95 um away from them. The ECO stage now
+buffers any clock sink over 55 ps at SS (slews set by the wire are within 3 ps at SS, TT and FF
+there) at the centre of those sinks (runs ``eco_04`` and ``eco_05``). In run ``release_03`` it
+found 14 such sinks, all on one clock net, and gave them two buffers. On that finished layout
+none of the 15,041 register, latch, clock-gate and macro clock pins is over 60 ps at TT (worst
+46.5 ps, ``make clock-tree``), while 84 of the tree's own 4,414 buffer and clock-gate pins are,
+up to 132.6 ps, which the check reports without judging.
 
 The block is one flat level with no hardened partition inside it, so the flat timing that a
 hierarchy would need is the sign-off command's own timing of the whole block: both modes at
@@ -626,37 +637,47 @@ Two repairs of the ECO stage work on the extracted wires themselves, because its
 ``repair_design`` sees wire-load models only (EST-0027) once the parasitics come from a SPEF.
 Each net with a slew miss has its loads halved by location, along the longer side, until a group
 holds at most 12 loads within 30 um of half-perimeter, and each group gets a ``BUFx6f`` at its
-centre; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``.
+centre; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``,
+and three nets of 68 to 71 loads again in ``release_03``.
 Each clock sink over 55 ps at SS gets a ``BUFx12`` at the centre of its net's slow sinks, one
 buffer a group, so that they gain one buffer's delay.
 
 The ECO's routing sessions hold every other wire as special wiring, and against such wiring the
 detailed router keeps neither the technology LEF's corner rule nor the deck's M2.S.6 and M3.S.6:
 ``eco_05`` left 12 LEF corner-spacing violations on M2 to M4 that sign-off's ``routing`` group
-found (``signoff_03``). After each routing session the stage therefore reads the layout twice:
-the deck's corner rules on M2 and M3 over the whole layout (``flow/eco_corner.drc``, KLayout on
-the stage's DEF, in the background), and the detailed router's own rule check (``drt::check_drc``)
-in the 25 um tiles around the shapes that the session added (a shape that a net had before it was
-routed again is not new), in a session of its own on a database
-written for it (``flow/eco_check.tcl``; a check run twice in one session kept reading the first
-wires, ``eco_07``). The check's regions are 8.064 um, a whole number of every layer's track
-pitch, so that their edges cut no wire on a track; a marker near a region's edge counts only if
-a check with other regions finds it again. In a trial on the finished layout of ``eco_05`` (run
-``eco_07``) this check found the 12 violations that sign-off's ``routing`` group had listed, at
-the same places. At each marker between
-two nets the net that the stage routed (else the smaller) is routed again under an obstruction
-that reaches the layer's corner spacing past the marker, four rounds at most; a routing session
-that leaves violations hands the nets named in them, and only those, to a second session, and
-drops an obstruction that a routed net shorts against. Where a later check finds a marker at a
+found (``signoff_03``). After each routing session the stage therefore reads the layout twice: the
+deck's corner rules on M2 and M3 over the whole layout (``flow/eco_corner.drc``, KLayout on the
+stage's DEF, in the background), and the detailed router's own rule check (``drt::check_drc``) in
+the 25 um tiles around the shapes that the session added (a shape that a net had before it was
+routed again is not new), in a session of its own on a database written for it
+(``flow/eco_check.tcl``; a check run twice in one session kept reading the first wires,
+``eco_07``). The check's regions are 8.064 um, a whole number of every layer's track pitch, so that
+their edges cut no wire on a track; a marker near a region's edge counts only if a check with other
+regions finds it again. In a trial on the finished layout of ``eco_05`` (run ``eco_07``) this check
+found the 12 violations that sign-off's ``routing`` group had listed, at the same places. At each
+marker between two nets the net that the stage routed (else the smaller) is routed again under an
+obstruction that reaches the layer's corner spacing past the marker, four rounds at most. A routing
+session that leaves violations hands the nets named in them to a further session, which routes them
+together with the nets of every earlier session's violations and drops an obstruction that a routed
+net shorts against (in ``release_02`` the nets at one pin cluster on M2 took turns shorting while
+each session held the others, and the stage stopped). Where a later check finds a marker at a
 corner that a round already tried, the other net is routed again: in ``eco_08`` one net came back
 to the same corner next to its own pins three rounds in a row. A session's repair passes end after
 two passes that mend nothing. In ``eco_09`` four rounds took the router's markers between two nets
-from 31 to 8, 1, 1 and 0 (the deck's from 24 to 0 alike), and the stage took 74 minutes.
-Sign-off's ``routing`` group then found one corner-spacing violation on M3 on that layout (run
+from 31 to 8, 1, 1 and 0 (the deck's from 24 to 0 alike), and the stage took 74 minutes. Sign-off's
+``routing`` group then found one corner-spacing violation on M3 on that layout (run
 ``signoff_corner_09``), away from every shape that the ECO had added. The stage therefore also
 reads the whole routed layout with the router's check, tile by tile in the background beside the
-deck, the extraction and the repair, and the nets at its markers are routed again in the repair's
-session. No recorded run has used this check yet.
+deck, the extraction and the repair, and the nets at its corner-spacing markers are routed again in
+the repair's session.
+
+In run ``release_03`` that check read 70 tiles of the routed layout and found 20 markers between
+two nets, 5 of them corner spacing. The five checks after routing then counted 35, 9, 2, 1 and 0
+router markers between two nets, and 25, 8, 1, 1 and 0 of the deck's. The first corner round
+needed three sessions, the later two routing the nets of the earlier violations together. The
+stage added 39 buffers and ended at +7.6 ps of setup at SS and +5.2 ps of hold at FF on its own
+extraction. On that layout sign-off's ``routing`` group found no violation, short or open, and
+its ``drc`` group no judged marker in the 80 of the die's 400 windows that the deck read.
 
 Verification
 ------------
@@ -751,9 +772,9 @@ kill were killed by new stimulus (the output scale sweep with exact ties in ``ar
 k = 15 in ``restart_k``, status reads during a core reset, more than 2^11 windows in
 ``cfg_packets``, and a bin in ``arith_limits`` whose q is not positive and whose Im r12 is
 negative). The last run on the frozen RTL (``signoff run --only mutants``, default draw)
-caught 29 of 30 and 16 of 20. These counts are in no run record, and the mutants check that
-passed again in ``signoff_03``, on the RTL of commit 0fcfea5, left its counts unrecorded. The
-five survivors of the counted run cannot change an output:
+caught 29 of 30 and 16 of 20, counts that no run record holds. Run ``release_03``, on the RTL of
+commit 0fcfea5, caught the same 29 of 30 and 16 of 20 and left the same five survivors, none of
+which can change an output:
 
 .. list-table::
    :header-rows: 1
@@ -785,14 +806,13 @@ five survivors of the counted run cannot change an output:
        overwritten before any refresh reads it, because a refresh follows a complete X and Y
        block, whose 64 words rewrite every row.
 
-Coverage over all runs is 98.2% of lines and 96.9% of branches (``signoff run --only
-coverage`` on the frozen RTL, 13362f4), and CI runs the same check. These figures are in no run
-record, and the coverage check that passed again in ``signoff_03``, on the RTL of commit 0fcfea5,
-left its figures unrecorded. No code is excluded. The branches not reached are the saturation of
-a + f at 65535 in the engine, an eD of exactly 1, the low and high clamps of the weight shift,
-two arms of the pilot capture's state decode, the saturation of the smoothed sample in
-``mce_smoothing``, and the ``test_mode`` bypass of the reset synchronizers, which the functional
-bench holds low.
+Coverage over all runs is 98.2% of lines (882 of 898) and 96.96% of branches (319 of 329) in
+run ``release_03``, and CI runs the same check. No code is excluded, and the tool leaves out only
+the 9 points in constant functions or in code that constants switch off. The branches not reached
+are the saturation of a + f at 65535 in the engine, an eD of exactly 1, the low and high clamps
+of the weight shift, two arms of the pilot capture's state decode, the saturation of the smoothed
+sample in ``mce_smoothing``, and the ``test_mode`` bypass of the reset synchronizers, which the
+functional bench holds low.
 
 Four-state simulation. ``tb/fourstate`` holds both resets, releases them and runs idle
 cycles, configuration words, a pilot pair and data blocks in Icarus Verilog, and fails if a
@@ -801,7 +821,7 @@ control output (``ifft_valid``, ``ifft_block_start``, ``ifft_pilot``, ``scan_out
 fourstate``) and on the processes Yosys reads from the RTL (``make fourstate-elaborated``). The
 second form turns every ``if`` into a multiplexer, which is more pessimistic about unknown
 selects than the RTL. Both pass with no unknown control output in 973 samples (runs
-``signoff_02`` and ``signoff_03``).
+``signoff_02``, ``signoff_03`` and ``release_03``).
 
 Layout checks. Beside the sign-off command, ``make signoff`` writes the hand-off views and runs
 the project's own checks on the finished layout and its views. Their results are written to
