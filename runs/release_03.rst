@@ -81,6 +81,12 @@ command does not judge it, so its verdict is PASS. The statement of work counts 
 when those scripts pass too, so the slice is released with this miss listed. ``signoff run --release`` was
 started afterwards on the same build with its own output folder; its outcome is recorded in the README.
 
+After the run, ``make views-check-dropped-port checks-bad`` on the same build (80 s) saw every own check fail
+on its bad input, as it must: the views check on an abstract without ``fft_valid``, the four-state run with
+the core reset held off and with an unknown valid, the layout figures on a placement with two west pins
+swapped, the clock-tree and register-file checks on missing or unreadable SPEF, and the column check with
+``fft_valid`` moved 2.736 um north (``west_pin_order`` missed in all 64 slices).
+
 Not run in this run: a second drc draw with another ``--seed`` (the deck read 80 of the die's 400 windows), and
 any check of the seams of an abutted column beyond the project's column check. The stage times come from the
 modification times of each stage's database and report.

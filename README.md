@@ -90,7 +90,7 @@ misstate the requirements.
 - DRC coverage: the deck read 80 of the die's 400 windows, the sign-off command's default draw;
   no other draw (`--seed`) was run on the released layout.
 - CI takes 17.2 minutes on a clean clone (commit 7a1be8b, empty home folder), under the
-  20-minute aim.
+  20-minute aim, and took 18.5 minutes at commit 33b0e95 with a sign-off run sharing the machine.
 
 ## Building
 
