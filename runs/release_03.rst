@@ -78,8 +78,15 @@ final netlist; the netlist with chain 3 cut fails chain 3 alone) pass. ``clock-t
 
 That row stands in ``signoff/pending`` after three kinds of tree (see the README's open items). The sign-off
 command does not judge it, so its verdict is PASS. The statement of work counts the design as signed off only
-when those scripts pass too, so the slice is released with this miss listed. ``signoff run --release`` was
-started afterwards on the same build with its own output folder; its outcome is recorded in the README.
+when those scripts pass too, so the slice is released with this miss listed. Afterwards ``signoff run
+signoff/snowfinch_mce.toml --release -j 10 --out build/signoff_release`` read the same build with the release
+bars, in 51 minutes, and also gave SIGNOFF PASS (29 groups; its ``record`` group found each of the 16 recorded
+figures of ``runs/signoff.csv`` within its tolerance):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS snowfinch_mce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 After the run, ``make views-check-dropped-port checks-bad`` on the same build (80 s) saw every own check fail
 on its bad input, as it must: the views check on an abstract without ``fft_valid``, the four-state run with

@@ -20,7 +20,9 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 **SIGNOFF PASS** from the `signoff` command in both modes at SS, TT and FF, in run `release_03`:
 one `make signoff` from a clean checkout of commit 7a1be8b with an empty build folder, 2 hours 57
 minutes on one machine of 15 cores and 47 GB (`runs/release_03.rst`). Every group passed (28),
-and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Beside it, the
+and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). The same build,
+read again with the release bars (`signoff run --release`), also gave SIGNOFF PASS, its record
+group finding every figure of `runs/signoff.csv` again. Beside it, the
 project's own checks passed on that layout, register-file ports, layout figures, four-state,
 views, the 64-slice column and the scan shift simulation, with one exception: the `clk` spread
 at SS is 91.8 ps against the plan's aim of 50 ps (`make clock-tree`). That aim was missed by
