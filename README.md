@@ -22,9 +22,9 @@ one `make signoff` from a clean checkout of commit 7a1be8b with an empty build f
 minutes on one machine of 15 cores and 47 GB (`runs/release_03.rst`). Every group passed (28),
 and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). The same build,
 read again with the release bars (`signoff run --release`), also gave SIGNOFF PASS, its record
-group finding every figure of `runs/signoff.csv` again. Beside it, the
-project's own checks passed on that layout, register-file ports, layout figures, four-state,
-views, the 64-slice column and the scan shift simulation, with one exception: the `clk` spread
+group finding every figure of `runs/signoff.csv` again. Beside the release run, the
+project's own checks passed on that layout (register-file ports, layout figures, four-state,
+views, the 64-slice column and the scan shift simulation) with one exception: the `clk` spread
 at SS is 91.8 ps against the plan's aim of 50 ps (`make clock-tree`). That aim was missed by
 three different kinds of tree, and it stands in `signoff/pending` with its figure and cause.
 The statement of work counts the design as signed off only when those own checks pass as well,
