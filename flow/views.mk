@@ -22,16 +22,35 @@ ifeq ($(VIEWS_ROUTED),1)
   views_files += $(views_parasitics) $(VIEWS_DIR)/snowfinch_mce.gds
 endif
 
-.PHONY: views views-files views-check views-check-dropped-port views-trial
+.PHONY: views views-files views-check views-check-dropped-port views-lef-notch-bad views-trial
 
 views: $(views_files)
 	$(call views_run,flow/views_check.tcl,check)
 
 views-files: $(views_files)
 
-# abstract
-$(VIEWS_DIR)/snowfinch_mce.lef: $(VIEWS_ODB) $(call content,views_lef,$(views_tcl) flow/views_lef.tcl)
-	$(call views_run,flow/views_lef.tcl,lef)
+# abstract, with the obstruction cut back around every edge pin as far as the stream shows room
+views_lef_inputs := $(VIEWS_ODB)
+ifeq ($(VIEWS_ROUTED),1)
+  views_lef_inputs += $(VIEWS_GDS)
+endif
+
+$(VIEWS_DIR)/snowfinch_mce.lef: $(views_lef_inputs) $(call content,views_lef,$(views_tcl) flow/views_lef.tcl flow/views_lef_notches.py)
+	export VIEWS_GDS=$(VIEWS_GDS); $(call views_run,flow/views_lef.tcl,lef)
+
+# the notch proof must fail once the notches reach ten spacings past the pins, over the neighbouring
+# wires, and once its wide-wire reach takes in the M5 straps, 1 um and more from the pins
+views_notch_proof = $${PYTHON_EXE:-python3} flow/views_lef_notches.py --abstract $(VIEWS_DIR)/notches/abstract.lef \
+  --output $(VIEWS_DIR)/notches/bad.lef --spacing $(VIEWS_DIR)/notches/spacing.txt \
+  --blocks $(VIEWS_DIR)/notches/blocks.txt --gds $(VIEWS_GDS) --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+views-lef-notch-bad: $(VIEWS_DIR)/snowfinch_mce.lef
+	rm -f $(VIEWS_DIR)/notches/bad.lef
+	set -o pipefail; ! $(views_notch_proof) --spacings 10 2>&1 | tee $(VIEWS_DIR)/logs/lef_notch_bad.log
+	grep -q 'holds a foreign shape' $(VIEWS_DIR)/logs/lef_notch_bad.log
+	set -o pipefail; ! $(views_notch_proof) --wide-spacings 60 2>&1 | tee $(VIEWS_DIR)/logs/lef_notch_wide_bad.log
+	grep -q 'a shape wider than' $(VIEWS_DIR)/logs/lef_notch_wide_bad.log
+	test ! -e $(VIEWS_DIR)/notches/bad.lef
 
 # parasitics, one extraction written under each corner's name
 $(VIEWS_DIR)/parasitics.txt $(foreach corner,$(views_corners),$(VIEWS_DIR)/snowfinch_mce_$(corner).spef) &: \
