@@ -71,6 +71,11 @@ regfile-ports-bad:
 	grep -q '^regfile_ports_func_slow - - FAIL$$' build/checks/regfile_ports_bad.txt
 
 # 64 slices in one column, from the hand-off views
+# The column's pitch is the slice and a routing channel, twelve periods of the chip's M8 grid.
+# Release 1.0 abutted the slices at their height, and that column must fail.
+COLUMN_PITCH := 259.2
+COLUMN_PITCH_ABUTTED := 246.24
+
 # The column check runs at one thread and keeps the verdict rules of openroad_check.sh: a run that
 # leaves no result file, or a FAIL line in it, exits 2.
 column_check = ( mkdir -p build/checks; rm -f build/checks/$(1).txt; status=0; \
@@ -82,16 +87,45 @@ column_check = ( mkdir -p build/checks; rm -f build/checks/$(1).txt; status=0; \
   fi; \
   exit $$status )
 
-.PHONY: column-check column-check-bad
+# the chip's nets of every north and south pin, routed in the channels
+column_route = CHECK_VIEWS_DIR=$(VIEWS_DIR) scripts/checks/column_route.sh $(3) $(1) $(2)
+
+.PHONY: column-check column-check-bad column-check-abutted column-route-open
 
 column-check:
-	$(call column_check,column_check,CHECK_REPORT_ONLY=$(if $(filter 1,$(CHECKS_REPORT_ONLY)),1,0))
+	status=0; \
+	$(call column_check,column_check,COLUMN_PITCH=$(COLUMN_PITCH) CHECK_REPORT_ONLY=$(if $(filter 1,$(CHECKS_REPORT_ONLY)),1,0)) \
+	  || status=$$?; \
+	$(call column_route,column_route,$(COLUMN_PITCH),$(checks_flags)) || status=$$(( $$? > status ? $$? : status )); \
+	exit $$status
 
 # fft_valid moved 2.736 um north, between ifft_valid and fft_block_start
-column-check-bad:
+column-check-bad: column-check-abutted column-route-open
 	mkdir -p build/checks
 	awk '/^  PIN fft_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 2.736; $$5 += 2.736 } \
 	  /^  END fft_valid$$/ { pin = 0 } { print }' $(VIEWS_DIR)/snowfinch_mce.lef > build/checks/moved_west_pin.lef
 	! cmp -s $(VIEWS_DIR)/snowfinch_mce.lef build/checks/moved_west_pin.lef
-	$(call expect_exit,1,$(call column_check,column_check_bad,CHECK_LEF=build/checks/moved_west_pin.lef))
+	$(call expect_exit,1,$(call column_check,column_check_bad,COLUMN_PITCH=$(COLUMN_PITCH) CHECK_LEF=build/checks/moved_west_pin.lef))
 	grep -q '^west_pin_order .* MISS$$' build/checks/column_check_bad.txt
+
+# release 1.0's abutted column: off the chip's grid, and its seam pins cannot be routed
+column-check-abutted:
+	$(call expect_exit,1,$(call column_check,column_check_abutted,COLUMN_PITCH=$(COLUMN_PITCH_ABUTTED)))
+	grep -q '^pitch_off_m8_period .* MISS$$' build/checks/column_check_abutted.txt
+	$(call expect_exit,1,$(call column_route,column_route_abutted,$(COLUMN_PITCH_ABUTTED)))
+	grep -q '^global_route_overflow .* MISS$$' build/checks/column_route_abutted.txt
+	grep -q '^edge_pins_reached 0 5760 MISS$$' build/checks/column_route_abutted.txt
+
+# one routed net of the column loses its wires, and the judge must find it open
+column-route-open:
+	rm -rf build/checks/column_route_open
+	mkdir -p build/checks/column_route_open/window_00_07
+	cp build/checks/column_route/window_00_07/summary.txt build/checks/column_route_open/window_00_07/
+	COLUMN_ROUTE_ODB=build/checks/column_route/window_00_07/column_route.odb \
+	  COLUMN_ROUTE_OPEN_ODB=build/checks/column_route_open/window_00_07/column_route.odb \
+	  openroad -no_init -exit -threads 1 scripts/checks/column_route_open.tcl > build/checks/column_route_open.log 2>&1
+	status=0; COLUMN_ROUTE_DIR=build/checks/column_route_open COLUMN_ROUTE_RESULT=build/checks/column_route_open.txt \
+	  openroad -python -no_init -exit scripts/checks/column_route.py > build/checks/column_route_open.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|MISS|REPORT|FAIL) ' build/checks/column_route_open.log; \
+	  if [ $$status -ne 1 ]; then echo "FAIL   expected exit 1, got $$status"; exit 1; fi
+	grep -q '^open_nets 1 0 MISS$$' build/checks/column_route_open.txt

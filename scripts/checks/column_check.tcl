@@ -181,19 +181,21 @@ foreach bterm [$block getBTerms] {
 target unconnected_pins [llength $unconnected] max 0 [lrange $unconnected 0 2]
 target column_slices [llength [$block getInsts]] equal $slices
 
-# Placement. The slices are stacked at the documented pitch, so a slice that is not exactly one
-# pitch tall shows as an overlap or a gap.
-set pitch [ord::microns_to_dbu 246.24]
+# Placement. The slices are stacked at the column's pitch above a channel of the same height as
+# the channels between them, so a slice that is not exactly one pitch apart shows as an overlap,
+# a gap or an offset.
+set pitch [ord::microns_to_dbu $::env(COLUMN_PITCH)]
 set width [$master getWidth]
-$block setDieArea [odb::Rect column_die 0 0 $width [expr {$slices * $pitch}]]
+set channel [expr {$pitch - [$master getHeight]}]
+$block setDieArea [odb::Rect column_die 0 0 $width [expr {$slices * $pitch + $channel}]]
 for {set index 0} {$index < $slices} {incr index} {
   set inst [$block findInst slice_$index]
   $inst setOrient R0
-  $inst setOrigin 0 [expr {$index * $pitch}]
+  $inst setOrigin 0 [expr {$channel + $index * $pitch}]
   $inst setPlacementStatus FIRM
 }
 
-# legality: no overlap, inside the die, edge to edge
+# legality: no overlap, inside the die, one pitch apart
 set die [$block getDieArea]
 set boxes {}
 for {set index 0} {$index < $slices} {incr index} {
@@ -201,7 +203,7 @@ for {set index 0} {$index < $slices} {incr index} {
 }
 set overlaps 0
 set outside 0
-set gaps 0
+set off_pitch 0
 for {set index 0} {$index < $slices} {incr index} {
   set box [lindex $boxes $index]
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
@@ -215,17 +217,23 @@ for {set index 0} {$index < $slices} {incr index} {
   }
   if {$index > 0} {
     set below [lindex $boxes [expr {$index - 1}]]
-    if {[$box yMin] != [$below yMax] || [$box xMin] != [$below xMin] || [$box xMax] != [$below xMax]} {
-      incr gaps
+    if {[$box yMin] - [$below yMin] != $pitch || [$box xMin] != [$below xMin] || [$box xMax] != [$below xMax]} {
+      incr off_pitch
     }
   }
 }
-set detail [format "slice %.3f x %.3f um, pitch %.3f um" [ord::dbu_to_microns $width] \
-  [ord::dbu_to_microns [$master getHeight]] [ord::dbu_to_microns $pitch]]
+set detail [format "slice %.3f x %.3f um, pitch %.3f um, channel %.3f um" [ord::dbu_to_microns $width] \
+  [ord::dbu_to_microns [$master getHeight]] [ord::dbu_to_microns $pitch] [ord::dbu_to_microns $channel]]
 target slice_overlaps $overlaps max 0 $detail
 target slices_outside_die $outside max 0 [format "die %.3f x %.3f um" [ord::dbu_to_microns [$die dx]] \
   [ord::dbu_to_microns [$die dy]]]
-target slice_seams_not_abutted $gaps max 0 "of [expr {$slices - 1}] seams"
+target slices_off_pitch $off_pitch max 0 "of [expr {$slices - 1}] neighbours"
+
+# the chip's M8 straps meet every slice at the same offset only if the pitch is a whole number of
+# their period
+set m8_period [ord::microns_to_dbu 21.6]
+target pitch_off_m8_period [ord::dbu_to_microns [expr {$pitch % $m8_period}]] max 0 \
+  "[expr {$pitch / $m8_period}] whole periods of 21.6 um"
 
 # west pins of every slice, centres in database units
 set west {}
@@ -244,6 +252,21 @@ for {set index 0} {$index < $slices} {incr index} {
     }
   }
 }
+
+# west pins as the FFT and IFFT column sees them, from the column's south-west corner
+set handle [open build/checks/column_west_pins.csv w]
+puts $handle "slice,port,x_um,y_um"
+for {set index 0} {$index < $slices} {incr index} {
+  set rows {}
+  dict for {name center} [dict get $west $index] {
+    lappend rows [list $name {*}$center]
+  }
+  foreach row [lsort -integer -index 2 $rows] {
+    lassign $row name x y
+    puts $handle [format "%d,%s,%.3f,%.3f" $index $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+close $handle
 
 # each west pin one pitch above the same pin of the slice below
 set misaligned {}
