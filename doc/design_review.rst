@@ -209,11 +209,13 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        clock, reset and scan pins on the north and south edges from outside the slice or from
        M6 above them.
      - high
-     - None yet. Opening access above those pins needs the layout kept free of M6 and M7 over
-       them and an abstract that leaves that space open. Until then the chip leaves a routing
-       channel between slices, and the pitch of the west pins grows by the channel's height
-       (Snowfinch-MCE integration notes, "Column").
-     - ``make column-check`` places 64 slices from the views and checks pins, connections,
-       seams and the west pins (every item passes on the views of ``signoff_02``, ``signoff_03``
-       and ``release_03``). Partly covered, because the check reads abstracts only and does not
-       test pin access at the seams.
+     - Fixed in the column, with the slice unchanged. The chip leaves a routing channel of
+       12.96 um below each slice and above the last, so the slice pitch is 259.20 um, twelve
+       periods of the chip's M8 grid, and feeds every channel from the column's east side. The
+       abstract cuts its M4 and M5 obstructions back around each of the 224 edge pins, each
+       notch proven empty in the layout (Snowfinch-MCE integration notes, "Column").
+     - ``make column-check`` places the 64 slices at that pitch and routes all 5,760 north and
+       south pins to chip ports in the channels with OpenROAD's global and detailed routers on
+       the abstract: no overflow, violation or open, every pin reached (views of
+       ``release_03``). ``make column-check-abutted`` fails on release 1.0's abutted column,
+       and ``make views-lef-notch-bad`` fails on notches wide enough to hold other wires.

@@ -23,7 +23,8 @@ the ECO stage of commit 7a1be8b), which gave SIGNOFF PASS, and from the views wr
      - layout, streamed with the kit's layer map; the SRAM cells are empty, because the kit's
        SRAM abstracts have no layout
    * - ``snowfinch_mce.lef``
-     - abstract, with VDD and VSS as M7 pins
+     - abstract, with VDD and VSS as M7 pins and the M4 and M5 obstructions open at the edge
+       pins (see Column)
    * - ``snowfinch_mce_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing models at SS, FF and TT, each written in a session of its own with the clock tree
        propagated, from the functional constraints without input drivers
@@ -80,26 +81,89 @@ Column
 ------
 
 The chip places 64 unchanged instances of ``snowfinch_mce`` in one column beside the FFT and
-IFFT column. Every slice is placed in R0 with its west edge on the west edge of the column, and
-slice n has its origin at y = 246.24 n um, the height of the die. The slices therefore abut
-edge to edge in a column 153.90 um wide and 15,759.36 um tall, and each west pin repeats every
-246.24 um at the same x. Along the column the data pins follow the pin order of the interface
-specification once per slice, from slice 0 at the south end.
+IFFT column, with a routing channel 12.96 um tall below every slice and one above the last. The
+slice pitch is therefore 259.20 um, twelve periods of the chip's M8 grid (21.6 um per net).
+Every slice is placed in R0 with its west edge on the west edge of the column. With the column's
+origin at the floor of the lowest channel, slice n has its origin at y = 12.96 + 259.20 n um, and
+the column is 153.90 um wide and 64 x 259.20 + 12.96 = 16,601.76 um tall.
+
+Channel k lies below slice k (k = 0 to 63), and channel 64 lies above slice 63. Channel k carries
+the 68 north pins of slice k - 1 (the configuration port) and the 22 south pins of slice k (the
+clocks, resets, test and scan pins), and the chip feeds all of them from the column's east side.
+The slice's east edge has no pins, so the chip's wires reach every channel along the east side
+of the column.
+
+Channel height
+~~~~~~~~~~~~~~
+
+The channel must hold one horizontal track for each of its 90 nets and a row for the chip's
+clock buffers, which drive the ``clk`` and ``cfg_clk`` pins of each slice from the channel. At
+every other M4 track (0.096 um, which leaves room for the vias down from M5), the nets take
+8.64 um, and four standard-cell rows of 0.27 um for the buffers and their taps take 1.08 um,
+so at least 9.72 um is needed. The next height at which the pitch is a whole number of M8
+periods is 12.96 um (246.24 + 12.96 = 12 x 21.6). That height is 48 standard-cell rows,
+270 M4 tracks and 162 M8 tracks, so every slice also meets the chip's rows and routing tracks at
+the same offset. M6, the other horizontal layer below M8, adds 202 tracks of 0.064 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - slice pitch
+     - 259.20 um (12 periods of 21.6 um)
+   * - channel height
+     - 12.96 um (48 rows, 270 M4 tracks)
+   * - nets of one channel
+     - 90 (68 north pins of the slice below, 22 south pins of the slice above)
+   * - chip's layers in the channel
+     - M2 to M7, horizontal wires on M4 and M6, M5 down to the pins
+   * - chip's feed
+     - east side of the column, at the height of each channel
+
+Pin positions in the column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A west pin with centre y_pin in the slice's own frame (``snowfinch_mce_pins.csv``) lies at
+y = 12.96 + 259.20 n + y_pin um in slice n, at x = 0.120 um, so the FFT and IFFT column must
+present its pins at the same 259.20 um pitch. ``fft_valid`` of slice 0, for example, is at
+y = 14.940 um and that of slice 1 at y = 274.140 um. ``make column-check`` writes every west pin
+of the column in that frame to ``build/checks/column_west_pins.csv`` (8,576 pins). The north pins
+of slice n lie at y = 259.20 (n + 1) um and its south pins at y = 12.96 + 259.20 n um, on M5 at
+the x of ``snowfinch_mce_pins.csv``.
 
 R0 is the only orientation allowed, and no slice is mirrored. Under MX the west pins of a slice
 would run in the reverse order from the south (``ifft_b1_yq[7]`` first), and they would leave
 the M4 tracks, because the pins sit at y = 0.012 + 0.048 k um and a mirrored pin lands 0.024 um
 off that grid. MX would also swap the configuration edge with the clock edge. MY and R180 put
-the data pins on the east edge. ``make column-check`` places every slice in R0.
+the data pins on the east edge.
 
 The slices share no signal with each other. ``clk`` and ``cfg_clk`` of every slice come from the
 chip's two clocks, ``test_mode`` and ``scan_en`` may be shared (see Scan), and every other port
 of a slice is wired at the chip level on its own.
 
-``make column-check`` builds a netlist of that column, with both clocks shared and every other
-port of each slice on a top-level port of its own. It reads the netlist with the abstract and
-the three timing models from the views folder (``VIEWS_DIR``, ``build/pnr/views`` by default),
-places the slices as above and reports the following items in ``build/checks/column_check.txt``.
+Abstract
+~~~~~~~~
+
+The abstract obstructs M1 to M7 over the slice. ``write_abstract_lef -bloat_occupied_layers``
+writes each occupied layer as one rectangle, which also covers every edge pin on the pin's own
+layer. OpenROAD's detailed router still reaches such a pin, but a router that takes an
+obstruction as it is written cannot. ``flow/views_lef.tcl`` therefore cuts a notch into the M4
+and M5 obstructions at each of the 224 edge pins. A notch is the pin's rectangle widened by the
+layer's minimum spacing (0.024 um) on both sides and deepened by the same amount past the pin's
+inner end, so it is 0.072 um wide and 0.264 um deep for a north or south pin, and it admits a wire
+on the pin's own track only. Before the abstract is written, ``flow/views_lef_notches.py`` reads
+every notch in the stream and fails if any shape lies there that does not touch the pin, and if
+an SRAM lies there. ``make views-lef-notch-bad`` runs the same proof with notches ten spacings
+wide, and it must fail. On the layout of run ``release_03`` it finds 29 other shapes.
+
+Column check
+~~~~~~~~~~~~
+
+``make column-check`` reads the abstract and the three timing models from the views folder
+(``VIEWS_DIR``, ``build/pnr/views`` by default). It builds a netlist of the column, with both
+clocks shared and every other port of each slice on a top-level port of its own, places the
+slices as above and reports the following items in ``build/checks/column_check.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +178,13 @@ places the slices as above and reports the following items in ``build/checks/col
        and every top-level port reaches a slice
    * - ``column_slices``
      - the column holds 64 slices
-   * - ``slice_overlaps``, ``slices_outside_die``, ``slice_seams_not_abutted``
-     - no two slices overlap, every slice lies inside the column, and each slice starts at the
-       north edge of the one below it with the same west and east edges
+   * - ``slice_overlaps``, ``slices_outside_die``, ``slices_off_pitch``
+     - no two slices overlap, every slice lies inside the column, and each slice starts exactly
+       one pitch above the one below it with the same west and east edges
+   * - ``pitch_off_m8_period``
+     - the pitch is a whole number of periods of 21.6 um
    * - ``west_pins_misaligned``
-     - every west pin has the x of the same pin in the slice below and lies exactly 246.24 um
+     - every west pin has the x of the same pin in the slice below and lies exactly one pitch
        above it
    * - ``west_pin_order``
      - the west pins of the whole column, sorted from the south, are the order of the interface
@@ -129,22 +195,56 @@ places the slices as above and reports the following items in ``build/checks/col
 The setup report puts the port budgets of the interface specification on the top-level ports
 and keeps the top clocks ideal. OpenSTA then leaves the clock tree delay carried by each timing
 model out of the slice arcs, so the reported slack shows that the column links and times, not
-that the chip meets its port budgets. The check reads abstracts only, so the layout across the
-seams is left to the chip's own DRC.
+that the chip meets its port budgets.
 
-Pin access at the seams is open. The north pins of one slice and the south pins of the slice
-above lie on the same seam, 0.24 um deep on M5 and at least 0.072 um apart, so they do not
-touch. The abstract, however, is written with every occupied layer as one obstruction over the
-whole slice (M1 to M7), so in an abutted column the chip's router cannot reach the
-configuration, clock, reset and scan pins from outside the slice or from M6 above them. The
-column check does not test pin access. Until the abstract opens access above those pins (which
-needs the layout kept free of M6 and M7 over them), the chip leaves a routing channel between
-slices, and the pitch of the west pins then grows by the channel's height.
+The same target then routes the chip's nets of the channels with OpenROAD's global and detailed
+routers on the abstract (``scripts/checks/column_route.sh``), and reports the following items in
+``build/checks/column_route.txt``. Each of the 5,760 north and south pins gets a net of its own
+to a chip port on the column's east edge, on M4 at the height of its channel: the north pins of
+the slice below on every other track upward from the channel's floor, the south pins of the
+slice above on every other track downward from its ceiling. The clock pins get a net each too,
+because the chip's clock buffers in the channel drive them. The west pins are left out, since
+they abut the FFT and IFFT column. The routers may use M2 to M7.
 
-``make column-check-bad`` moves ``fft_valid`` 2.736 um north in a copy of the abstract, between
-``ifft_valid`` and ``fft_block_start``, and expects ``west_pin_order`` to miss. On the views of
-the layout of run ``release_03`` every item passes, with a worst setup slack at SS of 332.8 ps on
-``clk`` and 1,406.6 ps on ``cfg_clk``.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - passes when
+   * - ``edge_pins_in_abstract``
+     - the abstract has 90 signal pins on its north and south edges
+   * - ``global_route_overflow``
+     - the global router leaves no congested routing cell
+   * - ``detailed_route_violations``
+     - the detailed router leaves no violation
+   * - ``channel_nets``
+     - the column has a net for every north and south pin of every slice (5,760)
+   * - ``open_nets``
+     - in every net the wires join the chip port and the slice pin, read from the routed shapes
+   * - ``edge_pins_reached``
+     - every north and south pin of every slice, as the abstract lists them, is joined by a wire
+
+A router run on the whole column, 16.6 mm tall, needs more memory than the 47 GB of the machine
+(the global router took 7.4 GB for 16 slices and grows faster than the height), so the column is
+routed in eight windows of eight channels (the last one nine), two at a time with four threads
+each. Each window holds its channels and the slices on both sides of them, at their place in the
+column. No net or track crosses from one channel into another, since every net runs from its
+channel's east end to its pin, so the windows together route the same nets as the whole column.
+
+On the views of the layout of run ``release_03`` with the notched abstract, every item passes:
+5,760 nets and pins, no overflow, no violation and no open, in 812 s with another routing run
+sharing the machine (``runs/column_01.rst``). The worst setup slack at SS
+is 332.8 ps on ``clk`` and 1,406.6 ps on ``cfg_clk``. The check reads abstracts only, so the
+layout across the channel is left to the chip's own DRC.
+
+Three targets show that the check fails where it must. ``make column-check-bad`` moves
+``fft_valid`` 2.736 um north in a copy of the abstract, between ``ifft_valid`` and
+``fft_block_start``, and expects ``west_pin_order`` to miss. ``make column-check-abutted`` runs
+both parts on the column of release 1.0, with the slices abutted at 246.24 um, and expects
+``pitch_off_m8_period``, ``global_route_overflow`` and ``edge_pins_reached`` to miss. There the
+north pins of one slice and the south pins of the next lie on the same seam under the
+obstruction, and the global router finds no way to them. ``make column-route-open`` removes the
+wires of one routed net and expects ``open_nets`` to find it.
 
 Power
 -----
@@ -178,13 +278,13 @@ supply pins. ``flow/pdn.tcl`` draws them in pairs, VSS first, with the first VSS
 The chip's grid must cross every M7 strap with horizontal M8 straps of the same net at the
 crossings of the table, because sign-off feeds the block at exactly those points (154 on VSS and
 168 on VDD). The feed points are written by ``scripts/power_sources.tcl`` into
-``signoff/power_sources.toml``. In the column the crossings of slice s lie 246.24 s um above
-those of slice 0. The slice height is not a multiple of 21.6 um, so a uniform M8 grid at that
-pitch would meet each slice at an offset that moves by 8.64 um from one slice to the next and
-repeats only every fifth slice. The chip therefore starts its M8 pattern again at the origin of
-every slice, or it writes the feed points again for each offset (and for any other pitch) and has
-the drop measured again. M9 runs vertically like M7, so the chip's M9 straps need no alignment
-with the block and only feed the M8 straps.
+``signoff/power_sources.toml``. The slice pitch of the column (259.20 um) is twelve periods of
+21.6 um, so one uniform M8 grid over the whole column meets every slice at the same offset. With
+the column's origin at the floor of the lowest channel, the chip's VDD straps on M8 are centred at
+y = 18.36 + 21.6 m um and its VSS straps at y = 29.16 + 21.6 m um (m = 0, 1, 2 and so on), and
+each slice then sees the crossings of the table and the feed points of ``power_sources.toml``
+unchanged. In each slice pitch one VSS strap falls in the channel and feeds no slice. M9 runs vertically
+like M7, so the chip's M9 straps need no alignment with the block and only feed the M8 straps.
 
 Every crossing is joined by an array of V7 cuts. A V7 cut is 32 nm square, and the technology
 LEF of the kit generates M7 to M8 arrays at a cut pitch of 0.078 um, which leaves 46 nm between
@@ -205,11 +305,31 @@ the 96.0 mW, and the block's power and these drops are estimates too.
 
 Sign-off takes the feed points as ideal sources, so the block's figure covers the M7 straps and
 everything below them. The drop of the chip's grid from its own supply down to the feed points
-(M9, M8 and the V7 cuts) adds to it on the same rail. The rule for the chip is that its own drop
-at the feed points plus the block's figure stays within 3% on each rail. The block is judged
-against the whole 3% (``ir_drop_pct`` in its limits), so as the limits stand the grid above M7
-has no share. The split of the 3% between the block and the chip's grid is open, because no
-limit sets it and the block's figures alone cannot give it.
+(M9, M8 and the V7 cuts) adds to it on the same rail, and the specification's 3% holds for the
+sum. The block takes what its layout needs, and the chip's grid gets the rest on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block, supply to cells (run ``release_03``, TT)
+     - chip, supply to feed points
+     - sum
+   * - VSS
+     - 1.90% (13.3 mV)
+     - at most 1.10% (7.7 mV)
+     - 3%
+   * - VDD
+     - 2.08% (14.6 mV)
+     - at most 0.92% (6.4 mV)
+     - 3%
+
+The chip's share holds at the workload's power at TT with every slice of the column drawing
+96.0 mW, measured at the crossings of the table, which the chip's grid must keep. The block's
+figures are estimates, because the SRAM views are typical only, so the chip should keep margin
+below its share. The block is judged against the whole 3% (``ir_drop_pct`` in its limits), so the
+limits file does not hold this split, and the block's figure must not grow in a later release
+without the chip's share being set again.
 
 Clocks
 ------

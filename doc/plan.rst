@@ -858,8 +858,9 @@ fails it. The views check and ``scan-sim`` fail the target on any fault.
      - not negative in ``func``; in ``shift`` the ports carry no captured path and are
        reported as untimed
    * - ``column-check``
-     - 64 slices in one column from the abstract and timing models of the views, as described
-       in the Snowfinch-MCE integration notes ("Column")
+     - 64 slices in one column at a pitch of 259.20 um from the abstract and timing models of
+       the views, and the chip's nets of every north and south pin routed in the channels, as
+       described in the Snowfinch-MCE integration notes ("Column")
      - every item passes; the setup slack with ideal top clocks reported only
    * - ``scan-sim``
      - a pattern flushed through every chain of the final netlist, and each chain's length
@@ -873,8 +874,9 @@ address nets with ports 0 and 2, and read ports 1 and 2 (and 5 and 6) share addr
 shared net is reported under the port whose name it kept, so the write 1 and write 3 figures
 cover their data paths only.
 
-Each check has a run on a bad input that must fail (``make checks-bad``,
-``make views-check-dropped-port`` and ``make scan-sim-bad``), and ``make signoff`` runs
+Each check has a run on a bad input that must fail (``make checks-bad``, which includes the
+abutted column of release 1.0 and a routed net cut open, ``make views-check-dropped-port``,
+``make views-lef-notch-bad`` and ``make scan-sim-bad``), and ``make signoff`` runs
 ``scan-sim-bad`` alone among them. The throughput and both latencies are judged by the sign-off
 command's goals, from the ``FIGURE`` lines of the workload run.
 

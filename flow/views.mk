@@ -89,7 +89,7 @@ define views_readme
 snowfinch_mce hand-off views
 
 snowfinch_mce.gds             layout, as streamed by the flow
-snowfinch_mce.lef             abstract, supplies VDD and VSS as M7 pins
+snowfinch_mce.lef             abstract, supplies VDD and VSS as M7 pins, M4 and M5 obstructions open at the edge pins
 snowfinch_mce_CORNER.lib      timing model at slow (SS), fast (FF) and typical (TT), clocks propagated
 snowfinch_mce_CORNER.spef     parasitics, see parasitics.txt for what each corner holds
 snowfinch_mce.v               netlist for integration, without taps, fill and decap

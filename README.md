@@ -110,7 +110,7 @@ sign-off; only its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flo
 | `make final` | clock trees, global and detailed routing, the ECO stage (`make eco`; `FLOW_ECO=0` leaves it out), fill, the final database and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin list) and their check |
 | `make signoff` | the finished layout, then the full `signoff run` (`SIGNOFF_JOBS`, 10 by default, and `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) with the views, the project's own checks (`make checks`) and the scan shift simulation beside it |
-| `make checks-bad`, `make scan-sim-bad` | each own check on a bad input, where it must fail |
+| `make checks-bad`, `make views-check-dropped-port`, `make views-lef-notch-bad`, `make scan-sim-bad` | each own check on a bad input, where it must fail |
 | `make ci` | what continuous integration runs |
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`: the model
