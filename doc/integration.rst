@@ -13,6 +13,8 @@ Views
 routed database. Every view comes from the committed scripts, and none is committed. The
 figures in these notes come from the layout of run ``release_03`` (the route of ``route_04`` with
 the ECO stage of commit 7a1be8b), which gave SIGNOFF PASS, and from the views written from it.
+Run ``release_04`` (release 1.1, commit 2b38901) rebuilt the same layout to the byte and wrote
+the views again with the abstract described under Column.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +235,8 @@ channel's east end to its pin, so the windows together route the same nets as th
 
 On the views of the layout of run ``release_03`` with the notched abstract, every item passes:
 5,760 nets and pins, no overflow, no violation and no open, in 812 s with another routing run
-sharing the machine (``runs/column_01.rst``). The worst setup slack at SS
+sharing the machine (``runs/column_01.rst``), and again in run ``release_04`` in 798 s beside the
+sign-off command. The worst setup slack at SS
 is 332.8 ps on ``clk`` and 1,406.6 ps on ``cfg_clk``. The check reads abstracts only, so the
 layout across the channel is left to the chip's own DRC.
 

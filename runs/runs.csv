@@ -42,3 +42,4 @@ release_02,release run from an empty build folder (commit ac69fe7; stopped in th
 release_03,release run from an empty build folder (commit 7a1be8b): make signoff SIGNOFF_FLAGS=--record,7.6 (sign-off SS),0.0,5.2 (sign-off FF),0,0 (sign-off routing and drc),18334.4,133245,153.90x246.24,"177 min: synthesis 5, floorplan 1, placement 6, tree 9, global route 10, detailed route 47 at 14 threads, ECO 40, finish 7, sign-off command 52 (views and own checks beside it, 14)",release_03.rst
 drc_seeds_01,sign-off drc group alone with seeds 2 and 3 (layout of release_03),not run,not run,not run,not run,0 judged markers in each draw (80 of 400 windows),not recorded,not recorded,153.90x246.24,"692 s and 702 s at 5 cores each, side by side",drc_seeds_01.rst
 column_01,column check: 64 slices at 259.20 um with the chip's 5760 north and south nets routed (views of release_03),not run,not run,not run,0 (abutted column at 246.24 um: 20000 in each window),0 (router; abutted column not detail routed),not recorded,not recorded,153.90x16601.76 (column),"656 s (abstract of release_03), 812 s (notched abstract); abutted column 2286 s",column_01.rst
+release_04,release run from an empty build folder (commit 2b38901): make signoff SIGNOFF_FLAGS=--record,7.6 (sign-off SS),0.0,5.2 (sign-off FF),0,0 (sign-off routing and drc),18334.4,133245,153.90x246.24,"189 min: synthesis 5, floorplan 1, placement 6, tree 9, global route 10, detailed route 50 at 14 threads, ECO 51, finish 5, sign-off command 52 (views and own checks beside it, 25, of which the column check's routing 13)",release_04.rst

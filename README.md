@@ -9,7 +9,7 @@ weights within 310 cycles of the last pilot bin. The slice is the flat hard macr
 `snowfinch_mce` in ASAP7 with eight SRAM macros, for a core clock of 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C, and a 250 MHz configuration clock.
 
-![routed layout of run release_03](runs/route.png)
+![routed layout of run release_03, which release_04 repeated](runs/route.png)
 
 The design plan (the specification, with the floorplan, clocking and closure), the interface
 specification, the integration notes and the design review are in `doc/`. Runs and their
@@ -17,56 +17,57 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 
 ## Status
 
-**SIGNOFF PASS** from the `signoff` command in both modes at SS, TT and FF, in run `release_03`:
-one `make signoff` from a clean checkout of commit 7a1be8b with an empty build folder, 2 hours 57
-minutes on one machine of 15 cores and 47 GB (`runs/release_03.rst`). Every group passed (28),
-and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). The same build,
-read again with the release bars (`signoff run --release`), also gave SIGNOFF PASS, its record
-group finding every figure of `runs/signoff.csv` again. Beside the release run, the
-project's own checks passed on that layout (register-file ports, layout figures, four-state,
-views, the 64-slice column and the scan shift simulation) with one exception: the `clk` spread
-at SS is 91.8 ps against the plan's aim of 50 ps (`make clock-tree`). That aim was missed by
-three different kinds of tree, and it stands in `signoff/pending` with its figure and cause.
-The statement of work counts the design as signed off only when those own checks pass as well,
-so the slice is **released with that miss listed, and is not signed off in full**. Release 1.0
-is the tag `v1.0` on commit 7a1be8b, the commit of `release_03`.
+**SIGNOFF PASS** from the `signoff` command in both modes at SS, TT and FF, in run `release_04`:
+one `make signoff` from a clean checkout of commit 2b38901 with an empty build folder, 3 hours 9 minutes
+on one machine of 15 cores and 47 GB (`runs/release_04.rst`). Every group passed (28), and six
+had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Every figure of
+`runs/signoff.csv` came out as in `release_03`, since the flow and the layout did not change.
+Beside the release run, the project's own checks passed on that layout (register-file ports,
+layout figures, four-state, views, the 64-slice column with the chip's channel nets routed, and
+the scan shift simulation) with one exception: the `clk` spread at SS is 91.8 ps against the
+plan's aim of 50 ps (`make clock-tree`). That aim was missed by three different kinds of tree,
+and it stands in `signoff/pending` with its figure and cause. The statement of work counts the
+design as signed off only when those own checks pass as well, so the slice is **released with
+that miss listed, and is not signed off in full**. Release 1.1 is the tag `v1.1` on commit
+2b38901, the commit of `release_04`.
 
 ## Targets and results
 
-Every figure comes from run `release_03` (commit 7a1be8b), from the sign-off command's report or
-from the own checks run beside it, unless the run column names another.
+Every figure comes from run `release_04` (commit 2b38901), from the sign-off command's report or
+from the own checks run beside it, unless the run column names another. The layout is that of
+`release_03` (release 1.0) to the figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 2 bins per cycle | 2.000 | `release_03` bench (workload) |
-| data latency | at most 392 cycles | 390 | `release_03` bench (workload) |
-| new weights live | at most 320 cycles after the last pilot bin | 310 | `release_03` bench (workload) |
-| bit-exact against the reference model | every bench run | 11 of 11 runs on the RTL; gate-level runs on the synthesized and final netlists from four start states each | `release_03` bench, gatesim |
-| mutants caught, coverage | 85% of all, 70% in control; 90% of lines and branches | 29 of 30 and 16 of 20 (survivors listed by the run); 98.2% of lines, 97.0% of branches | `release_03` mutants, coverage |
-| synthesized cells | at most 150,000 | 118,912 without buffers and ties (126,879 in all) | `release_03` size |
-| netlists equal to the RTL | proved | equiv and rtl pass (9 of 47,209 compare points of rtl rest on 20,000 random cycles) | `release_03` equiv, rtl |
-| setup, routed and extracted | met in both modes at SS, TT and FF | pass; +7.6 ps at SS, +237 ps at TT, +346 ps at FF in func | `release_03` slack |
-| hold, routed and extracted | met in both modes at SS, TT and FF | pass; +5.2 ps at FF, +11.0 ps at SS in func | `release_03` slack |
-| register-file ports, func, every corner | no negative slack | all 12 ports pass; read 7 +47.5 ps and read 3 +56.2 ps of setup at SS, write 0 +8.0 ps of hold at FF | `release_03` `regfile-ports` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | pass: worst slew 311 ps of 320 at FF, worst load 16.4 fF of 23.0; neither Liberty nor the SDC limits fanout | `release_03` electrical |
-| clock slew at TT | at most 60 ps | pass, 46.6 ps; port skew at every corner passes (15.7 ps at SS on `clk`, limit 47.1) | `release_03` clocks, `make clock-tree` |
-| static IR drop per rail | at most 3% | pass: 1.90% on VSS, 2.08% on VDD at TT | `release_03` ir |
-| power, workload at TT | not specified | 96.0 mW (the SRAM macros at the limits file's estimate) | `release_03` power |
-| DRC, LVS | no judged marker; LVS clean | pass: no judged marker in 80 of 400 windows; LVS pass (metal traced to the pins, no device extraction in the kit) | `release_03` drc, lvs |
-| routing rules of the technology LEF | no violation | pass: 0 violations, 0 shorts, 0 opens | `release_03` routing |
-| detailed routing | no violation | 0 after eight passes; 0 after the ECO's routing sessions | `release_03` |
-| clock spread, `clk` at SS | 50 ps (the plan's aim) | **91.8 ps** over all register and SRAM clock pins, after three kinds of tree | `release_03` `make clock-tree`, `cts_03`, `grt_05_clock_layers`, pending |
-| hold buffers | an order of magnitude fewer than 12,945 (aim) | 6,577 after the tree, 886 at global route | `cts_03`, `grt_04` (not recounted in `release_03`) |
-| utilization, cells and macros over the core | 50% at the start | 51.6% at the start (the outline is fixed, the synthesized area grew slightly), 58.9% final | `release_03` floorplan log, `layout-figures` |
-| SLVT share | at most 25% of cells | 19.8% of 133,245 | `release_03` `layout-figures` |
-| outline | 153.90 x 246.24 um (die-area goal) | 153.90 x 246.24 um | `release_03` placement, goals |
-| west pin order, east edge empty | as specified | pass | `release_03` `layout-figures`; floorplan check in CI |
-| scan chains | 8, near-equal, lockup at a domain change | 1,869 and 7 x 1,868 flops; every chain flushed in the final netlist; the netlist with a chain cut fails that chain | `release_03` `scan-sim` |
-| four-state simulation, no unknown control output after reset | pass | pass on the RTL and on the elaborated form (973 samples) | `release_03` `fourstate` |
-| hand-off views | every view built and consistent | pass: 224 signal pins in the abstract, the netlist, the pin list and each Liberty view; M7 supply pins | `release_03` `make views` |
-| 64 slices in one column | legal, pins aligned and in order, timing links | pass; setup at SS +332.8 ps on `clk`, +1,406.6 ps on `cfg_clk` | `release_03` `make column-check` |
-| placed cells | about 50,000 (estimate) | 133,245 | `release_03` `layout-figures` |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `release_03` |
+| throughput | 2 bins per cycle | 2.000 | `release_04` bench (workload) |
+| data latency | at most 392 cycles | 390 | `release_04` bench (workload) |
+| new weights live | at most 320 cycles after the last pilot bin | 310 | `release_04` bench (workload) |
+| bit-exact against the reference model | every bench run | 11 of 11 runs on the RTL; gate-level runs on the synthesized and final netlists from four start states each | `release_04` bench, gatesim |
+| mutants caught, coverage | 85% of all, 70% in control; 90% of lines and branches | 29 of 30 and 16 of 20 (survivors listed by the run); 98.2% of lines, 97.0% of branches | `release_04` mutants, coverage |
+| synthesized cells | at most 150,000 | 118,912 without buffers and ties (126,879 in all) | `release_04` size |
+| netlists equal to the RTL | proved | equiv and rtl pass (9 of 47,209 compare points of rtl rest on 20,000 random cycles) | `release_04` equiv, rtl |
+| setup, routed and extracted | met in both modes at SS, TT and FF | pass; +7.6 ps at SS, +237 ps at TT, +346 ps at FF in func | `release_04` slack |
+| hold, routed and extracted | met in both modes at SS, TT and FF | pass; +5.2 ps at FF, +11.0 ps at SS in func | `release_04` slack |
+| register-file ports, func, every corner | no negative slack | all 12 ports pass; read 7 +47.5 ps and read 3 +56.2 ps of setup at SS, write 0 +8.0 ps of hold at FF | `release_04` `regfile-ports` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | pass: worst slew 311 ps of 320 at FF, worst load 16.4 fF of 23.0; neither Liberty nor the SDC limits fanout | `release_04` electrical |
+| clock slew at TT | at most 60 ps | pass, 46.6 ps; port skew at every corner passes (15.7 ps at SS on `clk`, limit 47.1) | `release_04` clocks, `make clock-tree` |
+| static IR drop per rail | at most 3% | pass: 1.90% on VSS, 2.08% on VDD at TT (estimate), which leaves the chip's grid 1.10% and 0.92% | `release_04` ir |
+| power, workload at TT | not specified | 96.0 mW (the SRAM macros at the limits file's estimate) | `release_04` power |
+| DRC, LVS | no judged marker; LVS clean | pass: no judged marker in 80 of 400 windows, nor in two other draws of 80 on the same layout; LVS pass (metal traced to the pins, no device extraction in the kit) | `release_04` drc, lvs; `drc_seeds_01` |
+| routing rules of the technology LEF | no violation | pass: 0 violations, 0 shorts, 0 opens | `release_04` routing |
+| detailed routing | no violation | 0 after eight passes; 0 after the ECO's routing sessions | `release_04` |
+| clock spread, `clk` at SS | 50 ps (the plan's aim) | **91.8 ps** over all register and SRAM clock pins, after three kinds of tree | `release_04` `make clock-tree`, `cts_03`, `grt_05_clock_layers`, pending |
+| hold buffers | an order of magnitude fewer than 12,945 (aim) | 6,577 after the tree, 886 at global route, 13 in the ECO | `release_04` flow logs |
+| utilization, cells and macros over the core | 50% at the start | 51.6% at the start (the outline is fixed, the synthesized area grew slightly), 58.9% final | `release_04` floorplan log, `layout-figures` |
+| SLVT share | at most 25% of cells | 19.8% of 133,245 | `release_04` `layout-figures` |
+| outline | 153.90 x 246.24 um (die-area goal) | 153.90 x 246.24 um | `release_04` placement, goals |
+| west pin order, east edge empty | as specified | pass | `release_04` `layout-figures`; floorplan check in CI |
+| scan chains | 8, near-equal, lockup at a domain change | 1,869 and 7 x 1,868 flops; every chain flushed in the final netlist; the netlist with a chain cut fails that chain | `release_04` `scan-sim` |
+| four-state simulation, no unknown control output after reset | pass | pass on the RTL and on the elaborated form (973 samples) | `release_04` `fourstate` |
+| hand-off views | every view built and consistent | pass: 224 signal pins in the abstract, the netlist, the pin list and each Liberty view; M7 supply pins; the M4 and M5 obstructions open at all 224 edge pins, each opening free of other shapes | `release_04` `make views` |
+| 64 slices in one column | legal, pins aligned and in order, timing links, every north and south pin wired by the chip's router | pass at a pitch of 259.20 um (12.96 um channel): 5,760 nets routed, no overflow, violation or open, every pin reached (798 s); setup at SS +332.8 ps on `clk`, +1,406.6 ps on `cfg_clk`; the abutted column of release 1.0 fails | `release_04` `make column-check`; `column_01` |
+| placed cells | about 50,000 (estimate) | 133,245 | `release_04` `layout-figures` |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `release_04` |
 
 The placed cell count is about 2.7 times the estimate; the plan ("Size and engine count")
 explains why. The refresh length of 310 cycles is the design's fixed count, under the limit
@@ -79,20 +80,29 @@ fault of the `signoff` command, and no row is. No limit of the specification was
 misstate the requirements.
 
 - Clock spread (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS on the layouts of
-  `signoff_03` and `release_03`. Three kinds of tree were tried: the stock builder (`cts_01`,
-  `cts_02`, 127 to 148 ps), the branch balance with a buffer of its own for each SRAM clock pin
-  (`cts_03`, 66.5 ps among the registers), and the clock nets routed on M4 to M7 to match the
-  resistance the tree was balanced on (`grt_05_clock_layers`, 100.0 against 100.8 ps at global
-  route). The spread lies inside engine 1's gated clock group, whose subtree has a far level-5
-  net with leaves 60 ps apart; only a new tree and route can change that. Setup, hold, clock
-  slew and port skew pass at every corner with this spread.
-- Integration: in an abutted column the north and south pins lie on the seams under an
-  abstract that obstructs M1 to M7, so the chip cannot reach them without a channel between
-  slices (integration notes, "Column").
-- DRC coverage: the deck read 80 of the die's 400 windows, the sign-off command's default draw;
-  no other draw (`--seed`) was run on the released layout.
-- CI takes 17.2 minutes on a clean clone (commit 7a1be8b, empty home folder), under the
-  20-minute aim, and took 18.5 minutes at commit 33b0e95 with a sign-off run sharing the machine.
+  `signoff_03`, `release_03` and `release_04`. Three kinds of tree were tried: the stock builder
+  (`cts_01`, `cts_02`, 127 to 148 ps), the branch balance with a buffer of its own for each SRAM
+  clock pin (`cts_03`, 66.5 ps among the registers), and the clock nets routed on M4 to M7 to
+  match the resistance the tree was balanced on (`grt_05_clock_layers`, 100.0 against 100.8 ps
+  at global route). The spread lies inside engine 1's gated clock group, whose subtree has a far
+  level-5 net with leaves 60 ps apart; only a new tree and route can change that. Setup, hold,
+  clock slew and port skew pass at every corner with this spread.
+- Integration: the column needs the chip's routing channel of 12.96 um below every slice and
+  above the last (a pitch of 259.20 um), fed from the east side; an abutted column cannot be
+  wired (integration notes, "Column"). The column check routes the channels in eight windows of
+  eight channels, because one router run over the whole 16.6 mm column needs more memory than
+  the machine has, and it reads the abstract, so the layout across the channel is left to the
+  chip's DRC. The opened abstract relies on `DESIGNRULEWIDTH`; a router that ignores it needs
+  the wide spacing (0.072 um) and finds no room in the openings.
+- IR drop: the chip's grid may drop at most 1.10% on VSS and 0.92% on VDD from its supply to the
+  block's feed points, since the block takes 1.90% and 2.08% of the specification's 3%. The
+  block's figures are estimates (typical-only SRAM views), and the limits file does not hold the
+  split.
+- DRC coverage: the deck read 80 of the die's 400 windows in each of three draws on the released
+  layout (default, seeds 2 and 3, `drc_seeds_01`), with no judged marker; how far the draws
+  overlap is not reported, so at most 240 windows have been read.
+- CI takes 16.6 minutes on a clean clone (commit 2b38901, empty home folder), under the 20-minute
+  aim.
 
 ## Building
 
@@ -124,22 +134,41 @@ placed database. Its time on this machine is given under Open items.
 and 47 GB: synthesis, floorplan, placement, clock tree and global route at 8 threads, detailed
 routing alone at 14, the ECO at 8 (its check of the whole routed layout beside it at 6), the
 finish, and then `signoff run -j 10` with the views, the own checks and the scan simulation
-beside it. In `release_03` it took 177 minutes: synthesis 5, floorplan 1, placement 6, tree 9,
-global route 10, detailed route 47, ECO 40, finish 7 and the sign-off command 52, with the
-views and own checks done 14 minutes into it. `runs/runs.csv` holds every run's stage times.
-The flow is deterministic at these thread counts: the three release runs repeated `route_04`'s
-detailed-routing passes to the figure.
+beside it. In `release_04` it took 189 minutes: synthesis 5, floorplan 1, placement 6, tree 9,
+global route 10, detailed route 50, ECO 51, finish 5 and the sign-off command 52, with the
+views and own checks done 25 minutes into it (the column check's routing 13 of them). `runs/runs.csv` holds every run's stage times.
+The flow is deterministic at these thread counts: the four release runs repeated `route_04`'s
+detailed-routing passes to the figure, and `release_04` wrote the final DEF of `release_03` byte
+for byte.
 
 `build/` holds every result and is not committed. It can be a link to a folder elsewhere. A
 flow stage reruns when the content of its sources and scripts changes.
+
+## Release 1.1
+
+Release 1.1 is the tag `v1.1` on commit 2b38901. At that commit, run `release_04` built the
+layout with one `make signoff` from a clean checkout with `build/` emptied first, and the
+sign-off command gave SIGNOFF PASS with every figure of release 1.0. The layout is that of
+release 1.0 (the final DEF is identical); what changed is the column the chip builds from it
+and the abstract. The slices stand at a pitch of 259.20 um with a routing channel of 12.96 um,
+twelve periods of the chip's M8 grid, so the feed points of `signoff/power_sources.toml` hold in
+every slice. The abstract opens its M4 and M5 obstructions at the 224 edge pins, each opening
+proven free of other shapes in the layout. `make column-check` routes all 5,760 north and south
+pins of the 64 slices to the chip's ports in the channels with OpenROAD's global and detailed
+routers, with no overflow, violation or open. The integration notes give the pitch, the
+channel's derivation, the west pins in the column's frame, the chip's M8 pattern and the split
+of the IR drop per rail. The clock-spread aim stays missed and listed (Open items), so as with
+release 1.0 the slice is released with that miss and is not signed off in full. Later commits on
+the main branch add only run records and documents.
 
 ## Release 1.0
 
 Release 1.0 is the tag `v1.0` on commit 7a1be8b. At that commit, run `release_03` built the
 layout with one `make signoff` from a clean checkout with `build/` emptied first, and the
 sign-off command gave SIGNOFF PASS. The project's own clock-spread aim is missed and listed
-(Open items), so the release goes on with the slice not signed off in full. Later commits on
-the main branch add only run records, documents and the wording of the pending row.
+(Open items), so the release goes on with the slice not signed off in full. The commits up to
+release 1.1 changed run records, documents, the wording of the pending row, the abstract and
+the column check, and left the layout as it was.
 
 The release holds the RTL, constraints, flow and checks of this repository. The hand-off views
 are built by `make views` from the final layout into `build/pnr/views/`, and are not committed:
