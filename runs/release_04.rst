@@ -74,5 +74,18 @@ No figure of the layout moved. The register-file ports, layout figures, clock tr
 the same files as in ``release_03``. The column check's result file differs only in its placement items, which
 now judge the pitch and the M8 period in place of abutted seams.
 
-Not run on this build: ``signoff run --release`` (run on ``release_03``'s identical layout) and further DRC draws
-(``drc_seeds_01`` ran two on ``release_03``'s layout).
+Afterwards, on the same build, ``make views-check-dropped-port views-lef-notch-bad checks-bad`` ended with
+status 0 in 2,203 s: every own check failed on its bad input as it must. The abutted column of release 1.0 took
+2,134 s of it:
+
+.. code-block:: text
+
+   views check: snowfinch_mce.lef lacks port fft_valid
+   views lef: 29 foreign shapes in 224 notches (M4 134, M5 90), abstract not written
+   views lef: 426 foreign shapes in 224 notches (M4 134, M5 90), abstract not written
+   MISS   pitch_off_m8_period              8.64         limit max 0      11 whole periods of 21.6 um
+   MISS   global_route_overflow            160000       limit max 0      congested gcells
+   MISS   edge_pins_reached                0            limit 5760       slice_0/cfg_clk slice_0/cfg_data[0] slice_0/cfg_data[10]
+   MISS   open_nets                        1            limit max 0      slice_0_clk
+
+Not run on this build: further DRC draws (``drc_seeds_01`` ran two on ``release_03``'s identical layout).
