@@ -88,4 +88,7 @@ status 0 in 2,203 s: every own check failed on its bad input as it must. The abu
    MISS   edge_pins_reached                0            limit 5760       slice_0/cfg_clk slice_0/cfg_data[0] slice_0/cfg_data[10]
    MISS   open_nets                        1            limit max 0      slice_0_clk
 
+``signoff run --release -j 8 --out build/signoff_release`` on the same build also gave SIGNOFF PASS (29 groups,
+the record group finding every figure of ``runs/signoff.csv`` again) in 2,932 s.
+
 Not run on this build: further DRC draws (``drc_seeds_01`` ran two on ``release_03``'s identical layout).

@@ -21,7 +21,9 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 one `make signoff` from a clean checkout of commit 2b38901 with an empty build folder, 3 hours 9 minutes
 on one machine of 15 cores and 47 GB (`runs/release_04.rst`). Every group passed (28), and six
 had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Every figure of
-`runs/signoff.csv` came out as in `release_03`, since the flow and the layout did not change.
+`runs/signoff.csv` came out as in `release_03`, since the flow and the layout did not change,
+and the same build read again with the release bars (`signoff run --release`) also gave SIGNOFF
+PASS.
 Beside the release run, the project's own checks passed on that layout (register-file ports,
 layout figures, four-state, views, the 64-slice column with the chip's channel nets routed, and
 the scan shift simulation) with one exception: the `clk` spread at SS is 91.8 ps against the
