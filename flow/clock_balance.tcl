@@ -12,8 +12,11 @@ set balance_tolerance 6.0
 set balance_rounds 6
 set retap_radius [dbu 80.0]
 set retap_window 150.0
-set sram_lead 20.0
+# the SRAMs' clock leads the registers' by this much: it eases the 50 ps hold of their inputs and gives
+# their read paths time, and it counts in the clk spread over every register and SRAM clock pin
+set sram_lead 10.0
 set balance_count 0
+set balance_moves 1
 
 proc iterm_pin {iterm} {
   return [sta::find_pin [$iterm getName]]
@@ -151,6 +154,10 @@ proc add_delay_buffer {iterm} {
   global balance_buffer balance_count
   set block [ord::get_db_block]
   set source [$iterm getNet]
+  # names taken by an earlier stage's balance are passed over
+  while {[$block findInst clock_balance_$balance_count] ne "NULL" || [$block findNet clock_balance_net_$balance_count] ne "NULL"} {
+    incr balance_count
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] clock_balance_$balance_count]
   set net [odb::dbNet_create $block clock_balance_net_$balance_count]
   $net setSigType CLOCK
@@ -269,13 +276,14 @@ proc balance_clock {port_name} {
   note [format "clock balance %s: %d branches (%d leaves that also feed gates or SRAMs stay), registers %d from %.1f to %.1f ps, spread %.1f ps, target %.1f ps" \
     $port_name $branch_count $skipped $count $low $high $spread $target]
 
-  # late branches, once
+  # late branches, once (not in a second pass, whose moves would load nets that are sized already)
+  global balance_moves
   driver_arrivals
   set moved 0
   set unmoved 0
   foreach entry [branch_errors $port_name $target] {
     lassign $entry pin error now
-    if {$error > $balance_tolerance} {
+    if {$balance_moves && $error > $balance_tolerance} {
       if {[move_branch $pin $now [expr {$now - $error}]]} {
         incr moved
       } else {
@@ -310,4 +318,230 @@ proc balance_clock {port_name} {
       break
     }
   }
+}
+
+# Clock transitions: the specification holds clock pins to 60 ps at TT, and the own clock-tree check reads
+# every pin of the tree's buffers and clock gates against it. The flow has no TT view loaded, so a driver
+# of a clock net is sized up while any pin of the net is over clock_slew_limit_ss at SS, one step of its
+# family at a time. The SS limit is the TT one: a transition that the wire sets is about the same at both
+# corners (a net of 72 ps at SS read 67 ps at TT in cts_08). The clock ports get a buffer at the
+# pin first: the port's own driver (the SDC's BUFx4) drove 122 um of wire to the tree's root in cts_04.
+set clock_slew_limit_ss 58.0
+set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+proc buffer_clock_port {port_name} {
+  global primary_vt
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin] + 1000, min([$core xMax] - 3000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + 1000, min([$core yMax] - 1000, ([$box yMin] + [$box yMax]) / 2))}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx16f_ASAP7_75t_$primary_vt \
+    -location [list [um $x] [um $y]] -buffer_name clock_port_$port_name -net_name clock_port_${port_name}_net
+  note [format "clock ports: %s buffered at (%.1f, %.1f) um" $port_name [um $x] [um $y]]
+}
+
+proc slow_scene_slew {iterm} {
+  global slow_scenes
+  set worst 0.0
+  foreach vertex [[iterm_pin $iterm] vertices] {
+    foreach edge {rise fall} {
+      set text [string trim [$vertex slew_scenes_string $edge $slow_scenes max 0 2]]
+      if {![string is double -strict $text]} {
+        error "clock sizing: unparsed slew '$text' at [$iterm getName]"
+      }
+      set worst [expr {max($worst, $text)}]
+    }
+  }
+  return $worst
+}
+
+proc next_master {master_name} {
+  global buffer_ladder gate_ladder
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\S+)$} $master_name -> base flavour]} {
+    return ""
+  }
+  foreach ladder [list $buffer_ladder $gate_ladder] {
+    set index [lsearch -exact $ladder $base]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$flavour]
+    }
+  }
+  return ""
+}
+
+# a buffer at the top of its family whose net is still slow: its loads are split by location into two
+# halves, the second driven by a copy of the buffer at its centre, the buffer itself moved to the first's
+set split_count 0
+proc split_clock_net {driver} {
+  global split_count
+  set block [ord::get_db_block]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set input [[$driver findITerm A] getNet]
+  set output [[$driver findITerm Y] getNet]
+  set records {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [iterm_xy $iterm] x y
+      lappend records [list [$iterm getInst] $x $y $iterm]
+    }
+  }
+  if {[llength $records] < 2} {
+    return 0
+  }
+  set halves [location_clusters $records [expr {([llength $records] + 1) / 2}] [dbu 10000.0]]
+  if {[llength $halves] != 2} {
+    return 0
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$split_count]
+  set net [odb::dbNet_create $block clock_split_net_$split_count]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $net
+  foreach record [lindex $halves 1] {
+    set iterm [lindex $record 3]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach target [list $driver $copy] half $halves {
+    lassign [cluster_centre $half] x y
+    $target setLocation $x $y
+    $target setPlacementStatus PLACED
+  }
+  incr split_count
+  return 1
+}
+
+proc size_clock_drivers {port_names {allow_split 1}} {
+  global clock_slew_limit_ss tree_domain tree_driver slow_scenes
+  array set slow_keys {-corner slow}
+  set slow_scenes [sta::parse_scenes_or_all slow_keys]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set sized 0
+    set split 0
+    set unsized 0
+    foreach port_name $port_names {
+      walk_clock_tree $port_name
+      foreach name [lsort [array names tree_domain]] {
+        if {![info exists tree_driver($name)]} {
+          continue
+        }
+        set worst 0.0
+        foreach iterm [[$block findNet $name] getITerms] {
+          set worst [expr {max($worst, [slow_scene_slew $iterm])}]
+        }
+        if {$worst <= $clock_slew_limit_ss} {
+          continue
+        }
+        set driver $tree_driver($name)
+        set bigger [next_master [[$driver getMaster] getName]]
+        if {$bigger eq "" || $bigger eq "NULL"} {
+          if {$allow_split && [split_clock_net $driver]} {
+            incr split
+          } else {
+            incr unsized
+          }
+          continue
+        }
+        $driver swapMaster $bigger
+        incr sized
+      }
+    }
+    note "clock sizing round $round: $sized drivers sized up, $split nets split, $unsized over [format %.0f $clock_slew_limit_ss] ps at SS left as they are"
+    if {!$sized && !$split} {
+      break
+    }
+  }
+}
+
+# The trunk: a clock net of one or two loads whose farthest load lies more than trunk_wire_limit from its
+# driver gets a repeater at the middle of that distance, until none does. 120 um of M5 from the port
+# buffer to the tree's root read 72 ps at TT at its far end in cts_05 with the strongest buffer driving it,
+# and two trunk nets of the builder's own repair (81 and 102 um) 62 to 78 ps. A general repair of long clock
+# wires (repair_clock_nets -max_wire_length 50, cts_06) also buffered 19 nets of the tree's branches and
+# left the registers 139 ps apart ahead of the balance.
+set trunk_wire_limit 50.0
+set repeat_count 0
+# insert_buffer -net makes the new buffer the net's driver and moves the old driver to a new net, so the
+# repeaters are inserted from the far end back towards the driver, n - 1 of them for n equal segments
+proc repeat_trunk_nets {port_names} {
+  global trunk_wire_limit repeat_count primary_vt tree_domain tree_driver
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach port_name $port_names {
+    walk_clock_tree $port_name
+    foreach name [lsort [array names tree_domain]] {
+      set net [$block findNet $name]
+      set driver_xy {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_xy [iterm_xy $iterm]
+        } else {
+          lappend loads [iterm_xy $iterm]
+        }
+      }
+      if {![llength $driver_xy] || ![llength $loads] || [llength $loads] > 2} {
+        continue
+      }
+      lassign $driver_xy driver_x driver_y
+      set far {}
+      set reach 0
+      foreach load $loads {
+        lassign $load x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $reach} {
+          set reach $distance
+          set far $load
+        }
+      }
+      if {[um $reach] > $trunk_wire_limit} {
+        lappend candidates [list $name $driver_x $driver_y {*}$far [um $reach]]
+      }
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate name driver_x driver_y far_x far_y reach
+    set segments [expr {int(ceil($reach / $trunk_wire_limit))}]
+    set target $name
+    for {set index [expr {$segments - 1}]} {$index >= 1} {incr index -1} {
+      set x [um [expr {$driver_x + ($far_x - $driver_x) * $index / $segments}]]
+      set y [um [expr {$driver_y + ($far_y - $driver_y) * $index / $segments}]]
+      insert_buffer -net [get_nets $target] -buffer_cell BUFx16f_ASAP7_75t_$primary_vt -location [list $x $y] \
+        -buffer_name clock_repeat_$repeat_count -net_name clock_repeat_net_$repeat_count
+      # the old driver now drives the new net, named as given or with a number appended
+      set inst [$block findInst clock_repeat_$repeat_count]
+      if {$inst eq "NULL"} {
+        set inst [lindex [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] clock_repeat_${repeat_count}*] 0]
+        set inst [$block findInst $inst]
+      }
+      set target [[[$inst findITerm A] getNet] getName]
+      incr repeat_count
+    }
+    note [format "clock trunk: %s, %.1f um to its far load, %d repeaters" $name $reach [expr {$segments - 1}]]
+  }
+}
+
+# One round of delay cells towards a fixed target, with the parasitics as they stand; for the global
+# routing stage, which routes the new nets between rounds. Returns the number of branches delayed.
+proc balance_round {port_name target} {
+  global balance_tolerance balance_step_estimate
+  set delayed 0
+  foreach entry [branch_errors $port_name $target] {
+    lassign $entry pin error now
+    if {$error < -$balance_tolerance} {
+      set count [expr {max(1, int(0.7 * -$error / $balance_step_estimate))}]
+      for {set index 0} {$index < $count} {incr index} {
+        add_delay_buffer $pin
+      }
+      incr delayed
+    }
+  }
+  return $delayed
 }

@@ -32,9 +32,21 @@ note "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock nets"
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 # the builder picks its dummy loads from the fast library, which has no physical master (CTS-0118)
+# Only the clock ports' nets get a tree: each clone of a clock gate drives its cluster of at most 24
+# registers itself (flow/clock_gate_clones.tcl), sized below for the transition limit, since a leaf buffer
+# under every clone (cts_10) cost a BUFx12 a cluster and half the clock network's power again over
+# release 1.1; the builder then leaves the gated branches unbalanced, which the balance below takes on
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $clock_buffer -root_buf $clock_buffer \
-  -balance_levels -dont_use_dummy_load
+  -balance_levels -dont_use_dummy_load -clk_nets {clk cfg_clk}
 set tree_buffers [expr {[count_buffers] - $start_buffers}]
+
+# each clock port drives a strong buffer at its pin, ahead of the tree's root (flow/clock_balance.tcl)
+source flow/clock_gate_clones.tcl
+source flow/clock_balance.tcl
+buffer_clock_port clk
+buffer_clock_port cfg_clk
+# and the trunk's long wires get a repeater at their middle (flow/clock_balance.tcl)
+repeat_trunk_nets {clk cfg_clk}
 
 # leaf nets of a tree: clock nets reached from the root through the tree's buffers that
 # drive register clock pins, gated branches excluded
@@ -109,10 +121,21 @@ foreach entry $sram_clock_pins {
     [[$iterm getMTerm] getName] [$buffer getName] $leaf_name [um $distance]]
 }
 
-# the tree is balanced by delay, branch by branch (flow/clock_balance.tcl)
-source flow/clock_balance.tcl
+# drivers sized for the clock transition limit, then the tree balanced by delay, branch by branch, and sized
+# once more for the loads that the balance moved (flow/clock_balance.tcl)
+size_clock_drivers {clk cfg_clk}
 balance_clock clk
 balance_clock cfg_clk
+# the late branches that the balance moved load their new nets: those drivers are sized up or split, which
+# moves some branches by up to 30 ps (cts_07), so the balance runs once more, without moves, delaying
+# only a branch more than half a delay cell early
+size_clock_drivers {clk cfg_clk}
+set balance_moves 0
+set balance_tolerance 8.0
+balance_clock clk
+balance_clock cfg_clk
+lassign [clock_spread clk] spread low high count
+note [format "clock balance clk after sizing: registers from %.1f to %.1f ps, spread %.1f ps" $low $high $spread]
 
 # port budgets now follow the built tree
 set ::clock_tree_built 1
@@ -127,13 +150,18 @@ set design_buffers [expr {[count_buffers] - $start_buffers - $tree_buffers}]
 repair_timing -setup -repair_tns 100 -max_passes 4
 set setup_buffers [expr {[count_buffers] - $start_buffers - $tree_buffers - $design_buffers}]
 
-# hold with the scan controls free, so the shift paths are repaired too; the margin leaves room for the
-# buffers that the SRAM inputs need near their pins
+# hold with the scan controls free, so the shift paths are repaired too. No margin over the SDC's hold
+# uncertainty here: global routing repairs hold again to its margin on routed parasitics, and the tree
+# stage's own 12 ps margin (up to release 1.1) bought buffers on placement estimates for paths that the
+# routed wires then gave the delay anyway
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 0
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# the repairs leave two upper nets of the register tree at up to 98 ps at TT (cts_11): a last sizing pass
+size_clock_drivers {clk cfg_clk} 0
 set hold_buffers [expr {[count_buffers] - $start_buffers - $tree_buffers - $design_buffers - $setup_buffers}]
 
 detailed_placement

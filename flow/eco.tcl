@@ -701,6 +701,27 @@ proc capture_slack {pins} {
 set skew_buffer BUFx2_ASAP7_75t_$primary_vt
 set skew_margin 10.0
 set skew_limit 6
+
+# the plan holds the clk spread over every register and SRAM clock pin to 50 ps at SS: a delayed flop's
+# clock stays within skew_spread_limit of the earliest clk pin, 8 ps short of the plan's figure for the
+# new nets' missing parasitics and the derate in these arrivals
+set skew_spread_limit 42.0
+proc clk_sink_pins {} {
+  set pins [all_registers -clock clk -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend pins [sta::find_pin [$iterm getName]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+set clk_earliest [tcl::mathfunc::min {*}[lmap pin [clk_sink_pins] {get_property $pin arrival_max_rise}]]
+set skew_ceiling [expr {$clk_earliest + $skew_spread_limit}]
+note [format "eco: earliest clk arrival %.1f ps, a delayed clock stays at or below %.1f ps" $clk_earliest $skew_ceiling]
 array set skew_loads {}
 foreach path_end [failing_endpoints slow max] {
   set pin [get_property $path_end endpoint]
@@ -757,7 +778,8 @@ foreach leaf [lsort [array names skew_loads]] {
     incr skew_count
     set launch [launch_slack $flops]
     set hold [hold_slack $flops]
-    if {$launch < $skew_margin || $hold < $skew_margin} {
+    set delayed_arrival [get_property [lindex $pins 0] arrival_max_rise]
+    if {$launch < $skew_margin || $hold < $skew_margin || $delayed_arrival > $skew_ceiling} {
       set buffer [net_driver [[lindex $clock_iterms 0] getNet]]
       set buffered [[lindex $clock_iterms 0] getNet]
       foreach iterm $clock_iterms {
@@ -774,7 +796,7 @@ foreach leaf [lsort [array names skew_loads]] {
     }
   }
   if {!$added} {
-    note [format "eco: no skew on %s, one buffer leaves launch slack %.1f ps and hold slack %.1f ps" $leaf $launch $hold]
+    note [format "eco: no skew on %s, one buffer leaves launch slack %.1f ps, hold slack %.1f ps and the clock at %.1f ps" $leaf $launch $hold $delayed_arrival]
     continue
   }
   note [format "eco: %d flops on %s delayed by %.1f ps with %d %s, capture slack %.1f -> %.1f ps, launch slack %.1f ps, hold slack %.1f ps" \

@@ -74,7 +74,7 @@ power-sources: $(FLOORPLAN_ODB)
 	SOURCES_ODB=$(FLOORPLAN_ODB) $(openroad) scripts/power_sources.tcl
 
 # placement
-$(GLOBAL_PLACE_ODB): $(pnr_dir)/2_3_scan.odb $(call content,global_place,flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc)
+$(GLOBAL_PLACE_ODB): $(pnr_dir)/2_3_scan.odb $(call content,global_place,flow/global_place.tcl flow/clock_gate_clones.tcl flow/scan_stitch.tcl constraints/func.sdc)
 	$(call run_stage,flow/global_place.tcl,3_1_global_place)
 
 $(pnr_dir)/3_2_repair.odb: $(GLOBAL_PLACE_ODB) $(call content,repair,flow/repair_place.tcl)

@@ -20,6 +20,8 @@ if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
 }
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+source flow/clock_gate_clones.tcl
+clone_clock_gates
 source flow/scan_stitch.tcl
 
 # legalized already here, so the keep-out and tap checks of CI see every cell on a row

@@ -12,8 +12,10 @@ proc note {text} {
   puts $summary $text
 }
 
-# M1 carries cell pins only, M8 and M9 are the chip's
-set_routing_layers -signal M2-M7 -clock M2-M7
+# M1 carries cell pins only, M8 and M9 are the chip's. Clock nets go on M4 to M7, whose resistance is near
+# M5's, on which the tree was built and balanced (set_wire_rc -clock -layer M5): on M2 and M3 the far
+# leaves of a long clock net came late (grt_05_clock_layers), which the balance had not seen
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # the placer leaves M3 the busiest layer and M4 nearly empty, so the lower layers give up more of their
 # tracks and the router moves longer nets up, which leaves detailed routing room for pin access
@@ -27,16 +29,44 @@ estimate_parasitics -global_routing
 note "grt: after global routing"
 report_corner_slack note
 
+# The tree was balanced on placement estimates; on the routed clock nets the clk registers came 13 ps
+# further apart (cts_08 to grt_08: 37.3 to 50.8 ps at SS). The branches are balanced once more here on the
+# global router's parasitics, delay cells only (flow/clock_balance.tcl), with the new nets routed between
+# rounds.
+source flow/clock_balance.tcl
+set balance_tolerance 8.0
+proc note_spread {label} {
+  lassign [clock_spread clk] spread low high count
+  note [format "grt: clk %s: registers from %.1f to %.1f ps, spread %.1f ps" $label $low $high $spread]
+}
+set_propagated_clock [all_clocks]
+note_spread "before the balance"
+lassign [balance_target clk] target branch_count skipped
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set delayed [balance_round clk $target]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_balance.rpt
+  estimate_parasitics -global_routing
+  note_spread "balance round $round, $delayed branches delayed"
+  if {!$delayed} {
+    break
+  }
+}
+report_corner_slack note
+
 # slew and capacitance on the routed parasitics: grt_03 left 24 slew misses here that nothing after this
 # stage repaired; the margin covers the detailed router's longer wires
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair to a margin over the global router's estimate. In grt_03 detailed routing took 5.7 ps of setup
 # (+3.0 to -2.7 ps at SS) and 5.9 ps of hold at FF (+4.9 to -1.0 ps) from this stage's figures, and a
-# block's hold reads 4 to 6 ps worse in the chip's flat timing than alone: setup is repaired to 10 ps and
-# hold to 12 ps, the clock-tree stage's hold margin.
+# block's hold reads 4 to 6 ps worse in the chip's flat timing than alone: setup is repaired to 10 ps, and
+# hold to 8 ps, 6 ps for the chip's flat timing and 2 ps for detailed routing (up to release 1.1 it was
+# 12 ps, which the tree stage also added on placement estimates; the tree stage now repairs to the SDC's
+# uncertainty alone)
 set setup_margin 10.0
-set hold_margin 12.0
+set hold_margin 8.0
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 4
 }

@@ -16,10 +16,10 @@ eco: $(ECO_ODB)
 final: $(FINAL_ODB) $(pnr_dir)/reports/route_paths.txt
 gds: $(FINAL_GDS)
 
-$(CTS_ODB): $(PLACE_ODB) $(call content,cts,flow/corners.tcl flow/cts.tcl constraints/func.sdc)
+$(CTS_ODB): $(PLACE_ODB) $(call content,cts,flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/clock_gate_clones.tcl constraints/func.sdc)
 	$(call run_stage,flow/cts.tcl,4_1_cts)
 
-$(GRT_ODB): $(CTS_ODB) $(call content,global_route,flow/corners.tcl flow/global_route.tcl)
+$(GRT_ODB): $(CTS_ODB) $(call content,global_route,flow/corners.tcl flow/global_route.tcl flow/clock_balance.tcl)
 	$(call run_stage,flow/global_route.tcl,5_1_global_route)
 
 $(ROUTE_ODB): $(GRT_ODB) $(call content,detail_route,flow/detail_route.tcl)
@@ -40,3 +40,13 @@ $(FINAL_ODB) $(FINAL_GDS) &: $(FINISH_INPUT) $(call content,finish,flow/corners.
 $(pnr_dir)/reports/route_paths.txt: $(FINAL_ODB) $(call content,report_route,flow/report_route.tcl)
 	export FLOW_IMAGE=$(abspath runs/route.png) FLOW_CONGESTION_IMAGE=$(abspath runs/route_congestion.png) \
 	  QT_QPA_PLATFORM=offscreen; $(call run_stage,flow/report_route.tcl,6_report_route)
+
+# clock tree, hold buffers and instance kinds of one database (flow/report_clock.tcl), for the run records
+REPORT_ODB ?= $(FINAL_ODB)
+REPORT_PARASITICS ?= $(pnr_dir)/views
+REPORT_TAG ?= final
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(FLOW_BUILD)/reports
+	REPORT_ODB=$(REPORT_ODB) REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_OUT=$(FLOW_BUILD)/reports/clock_$(REPORT_TAG).txt \
+	  $(openroad) flow/report_clock.tcl > $(FLOW_BUILD)/reports/clock_$(REPORT_TAG).log 2>&1

@@ -1,4 +1,5 @@
-# scan chains stitched by clock-gate group and placed location, eight of near-equal length
+# scan chains stitched by clock-gate group and placed location, eight of near-equal length; the groups are
+# the clusters of flow/clock_gate_clones.tcl, one clone or one ungated cluster each
 
 set scan_chains 8
 set scan_strip_um 4.0
@@ -139,6 +140,20 @@ foreach record $domain_flops(clk) {
   }
   lappend group_flops($group) $record
 }
+# the ungated flops in clusters of the clock gates' bounds (flow/clock_gate_clones.tcl), so that their
+# links stay inside one leaf of the tree as well
+if {[info exists group_flops(free)]} {
+  set free_records $group_flops(free)
+  unset group_flops(free)
+  set group_names [lsearch -all -inline -not -exact $group_names free]
+  set index 0
+  foreach cluster [location_clusters $free_records $clone_sinks [ord::microns_to_dbu $clone_span]] {
+    set group_flops(free_$index) $cluster
+    lappend group_names free_$index
+    incr index
+  }
+  puts "scan: [llength $free_records] ungated flops in $index clusters"
+}
 set group_records {}
 foreach group $group_names {
   set sum_x 0
@@ -154,8 +169,7 @@ set core_order {}
 foreach group_record [serpentine $group_records $group_strip_dbu] {
   lappend core_order {*}[serpentine $group_flops([lindex $group_record 0]) $strip_dbu]
 }
-set free_count [expr {[info exists group_flops(free)] ? [llength $group_flops(free)] : 0}]
-puts "scan: [llength $group_names] clock-gate groups among the clk flops, $free_count flops ungated"
+puts "scan: [llength $group_names] clock-gate and location groups among the clk flops"
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set core_length [expr {$chain == $last ? $length($chain) - $config_count : $length($chain)}]

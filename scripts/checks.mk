@@ -45,12 +45,19 @@ layout-figures-bad:
 	  scripts/checks/layout_figures.tcl build/checks/swapped_west_pins.odb)
 	grep -q '^west_pin_order .* MISS$$' build/checks/layout_figures_bad.txt
 
-# parasitics that cannot be read
+# parasitics that cannot be read, then a tree whose most loaded clock buffer is the weakest one
+CHECKS_CTS_ODB ?= build/pnr/4_1_cts.odb
 clock-tree-bad:
 	mkdir -p build/checks/unreadable_views
 	for corner in slow fast typical; do echo "not a SPEF file" > build/checks/unreadable_views/snowfinch_mce_$$corner.spef; done
 	$(call expect_exit,2,CHECK_RESULT_NAME=clock_tree_bad CHECK_SPEF_DIR=build/checks/unreadable_views \
 	  scripts/checks/openroad_check.sh scripts/checks/clock_tree.tcl $(CHECKS_PLACED_ODB))
+	mkdir -p build/checks/no_views
+	CHECK_ODB=$(CHECKS_CTS_ODB) CHECK_BAD_ODB=build/checks/weak_clock_buffer.odb \
+	  openroad -no_init -exit -threads 4 scripts/weaken_clock_buffer.tcl > build/checks/weak_clock_buffer.log 2>&1
+	$(call expect_exit,1,CHECK_RESULT_NAME=clock_tree_weak_buffer CHECK_SPEF_DIR=build/checks/no_views \
+	  scripts/checks/openroad_check.sh scripts/checks/clock_tree.tcl build/checks/weak_clock_buffer.odb)
+	grep -q '^clock_slew_tree_pins_over_typical .* MISS$$' build/checks/clock_tree_weak_buffer.txt
 
 # worst slack through each register file port, by mode and corner
 regfile-ports:

@@ -186,7 +186,11 @@ foreach clock [lsort $clock_names] {
     } else {
       target clock_skew_${clock}_$corner [expr {$high - $low}] none - $detail
     }
-    target clock_insertion_mean_${clock}_$corner $mean none - $detail
+    if {$clock eq "clk" && $corner eq "slow"} {
+      target clock_insertion_mean_${clock}_$corner $mean none - "$detail; release 1.1 (release_04): 490 ps"
+    } else {
+      target clock_insertion_mean_${clock}_$corner $mean none - $detail
+    }
     target clock_insertion_max_${clock}_$corner $high none - $detail
   }
 }
@@ -196,7 +200,9 @@ foreach clock [lsort $clock_names] {
 # alone, and held to it. The pins of the tree's buffers and the clock gates' outputs are counted too, as a
 # figure. (A limit set by set_max_transition -clock_path and read back from report_check_types was used
 # first: this OpenSTA applied it to no pin, so that check counted none of the 14 cfg_clk pins that sign-off
-# found over 60 ps on the layout of signoff_02.)
+# found over 60 ps on the layout of signoff_02.) The pins of the tree's buffers and the clock gates'
+# outputs are held to the same limit since release 1.2: the plan sizes the tree so that every pin of the
+# clock network stays within it.
 set tree_pins {}
 set gate_pins {}
 foreach name [array names seen] {
@@ -270,7 +276,7 @@ if {![llength $clock_pins]} {
 target clock_slew_pins_over_typical $over(clock_pin) max 0 \
   [format "of %d register, latch, clock-gate and macro clock pins over %.0f ps at TT (worst %.1f ps at %s)" \
     [llength $clock_pins] $clock_slew_limit $worst(clock_pin) $worst_pin(clock_pin)]
-target clock_slew_tree_pins_over_typical $over(tree_pin) none - \
+target clock_slew_tree_pins_over_typical $over(tree_pin) max 0 \
   [format "of %d pins of the tree's buffers and clock gates over %.0f ps at TT (worst %.1f ps at %s)" \
     [llength $tree_pins] $clock_slew_limit $worst(tree_pin) $worst_pin(tree_pin)]
 
