@@ -219,3 +219,18 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        the abstract: no overflow, violation or open, every pin reached (views of
        ``release_03``). ``make column-check-abutted`` fails on release 1.0's abutted column,
        and ``make views-lef-notch-bad`` fails on notches wide enough to hold other wires.
+   * - DR-22
+     - Synthesis gives each enable one clock gate however many registers it has (2,927 on each
+       engine's gate), and the tree builder hangs a six-level subtree below each: on the
+       layout of release 1.1 the ``clk`` spread at SS was 91.84 ps, 84 of the tree's own pins
+       were over 60 ps at TT, and hold repair needed 7,476 buffers.
+     - medium
+     - Fixed in the flow, with the RTL unchanged. The clock gates are cloned by placed location
+       into clusters of at most 24 registers and 20 um a side, each clone drives its cluster
+       without a subtree, scan is stitched cluster by cluster, the clock ports and the trunk are
+       buffered, every clock driver is sized for the transition limit, and the branches are
+       balanced by delay at the tree stage and again on the global router's parasitics
+       (Snowfinch-MCE design plan, "Configuration and clocking").
+     - ``make clock-tree`` (the spread, and since release 1.2 every tree pin at TT), ``make
+       clock-tree-bad``; runs ``clock_cause_01`` and ``tree_01``. Not yet covered by a release
+       run: see the runs table.

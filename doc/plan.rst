@@ -494,29 +494,68 @@ toggle, and data registers that are loaded only while the held word is stable.
      - 4.0 ns (func), 10 ns (shift)
      - configuration decoder, registers, configuration side of both crossings
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mce_clock_gate``. Their test enable is
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mce_clock_gate`` in the netlist; the flow clones
+them by location and sizes the clones up to ``ICGx5_ASAP7_75t_R`` (below). Their test enable is
 ``test_mode | scan_en``, and every enable includes its domain's reset, so a reset reaches
 gated registers. Each synchronized reset lasts at least two cycles of its clock. In
 ``test_mode`` the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through.
 
-Clock tree. ``flow/cts.tcl`` builds the ``clk`` and ``cfg_clk`` trees from ``BUFx12`` cells on the
-placed design, with clock wires estimated on M5. The SRAM clock pins leave the clock nets before the
-build, since the builder would otherwise give them a macro tree of their own about 150 ps ahead of
-the registers. Each then gets a ``BUFx12`` of its own just outside its macro's halo, fed from the
-nearest register leaf.
+Clock tree (release 1.2). The tree of releases 1.0 and 1.1 left a ``clk`` spread at SS of 91.84 ps
+over every register and SRAM clock pin, 84 of its own pins over 60 ps at TT and 7,476 hold buffers.
+Read group by group on that layout (run ``clock_cause_01``), the spread was set by two SRAM clock pins
+46 ps either side of the groups' centres, and among the registers by engine 1's clock gate alone, whose
+2,927 registers hung on a six-level subtree with level-5 nets of up to 20 leaf buffers over 44 x 89 um
+(72.9 ps inside that one group). The rebuild therefore changes the structure below the clock gates, not
+the balance between them:
 
-The builder balances the branches behind the clock gates against the ungated ones by levels, not
-by delay. On the first routed layout (run ``route_02``) the ``clk`` spread at SS was 127.1 ps
-(``make clock-tree`` in run ``signoff_01``), and in the tree of that flow the spread between the
-clock-gate branches was 131 to 138 ps at SS (runs ``cts_02`` and ``grt_02``). No run record gives
-the arrivals group by group. ``flow/clock_balance.tcl`` therefore moves whole
-branches. A branch is the clock pin of a clock gate, the input of an ungated leaf buffer or the
-input of an SRAM's clock buffer. The target is the centre that 95% of the branches reach. A
-later branch is moved once to an earlier net of its own domain within 80 um, so that no register
-leaves its clock gate, and every earlier branch gets ``BUFx2`` delay cells in front of it, in up
-to six rounds that measure again after each and add 70% of the estimated need. The SRAM branches
-are aimed 20 ps ahead of the target, because an SRAM input needs 50 ps of hold in the macros'
-typical view (an estimate at SS and FF) and the flops that drive it launch at the target.
+- Clock gates by location (``flow/clock_gate_clones.tcl``, at global placement, before scan stitching).
+  The registers of each clock gate are split at the median of the longer side of their box until each
+  part has at most 24 registers and a box of at most 20 um a side; each part gets a clone of the gate
+  (same master, clock, enable and test enable) placed at its centre. The 76 gates became 789. The bounds
+  are what one driver can clock within the 60 ps limit with a short net: 24 clock pins of about 0.5 fF
+  and the wire of a 20 x 20 um box load an ``ICGx3`` to ``ICGx5`` to about 25 fF, and the spread inside
+  a cluster came out at most 5 ps on placement estimates (``cts_04``). The enables now fan out to the
+  clones; placement repair buffers them like any other net.
+- No subtree below a clone. The tree builder builds only the port nets' trees (``-clk_nets {clk
+  cfg_clk}``), with the clones and the ungated registers as its sinks, and each clone drives its cluster
+  itself. With a builder's subtree below every clone (``cts_04`` to ``cts_10``) the clock network read
+  27.8 mW against 18.4 mW for release 1.1's tree on the same default-activity estimate; without it 17.0
+  mW and 360 tree buffers against 2,759 (``cts_11``).
+- The trunk. Each clock port drives a ``BUFx16f`` at its pin (the port net ran 94 to 122 um to the
+  tree's root and read 76 to 102 ps at TT), and a clock net of one or two loads whose far load lies more
+  than 50 um away gets ``n - 1`` repeaters for ``n`` equal segments. A general repair of long clock
+  wires was tried and dropped: it also buffered branch nets and left the registers 139 ps apart ahead
+  of the balance (``cts_06``).
+- Sizing for the transition limit. Every driver of a clock net (tree buffer or clone) is sized up one
+  step of its family while a pin of its net is over 58 ps at SS, in up to eight rounds; a buffer at the
+  top of its family has its loads split by location between it and a copy. The flow loads no TT view,
+  so the SS limit is taken at the TT one: a transition that the wire sets is about the same at both
+  corners. Sizing runs before the balance, again after it (with the balance run once more, without
+  moves, since a split moves branches by up to 30 ps), and once after the tree stage's repairs.
+- Balance by delay (``flow/clock_balance.tcl``), as before: branches are the clones' clock pins, the
+  ungated leaves and the SRAM clock buffers; the target is the centre that 95% of the branches reach;
+  a late branch moves once to an earlier net of its domain, an early one gets ``BUFx2`` delay cells.
+  The SRAM branches are aimed 10 ps ahead of the target (20 ps until release 1.1): the lead eases the
+  SRAM inputs' 50 ps of hold and gives the read paths time, and it counts in the spread.
+- Balance again at global routing. On the global router's parasitics the registers came 13 ps further
+  apart than on placement estimates (``cts_08`` to ``grt_08``: 37.3 to 50.8 ps), so the global-routing
+  stage balances the branches again with delay cells, routing the new nets between rounds (``grt_10``:
+  37.4 to 26.0 ps among the registers).
+- Clock wires on the layers they are estimated on. The tree is built and balanced with clock wires
+  estimated on M5 (``set_wire_rc -clock -layer M5``), and global routing puts the clock nets on M4 to
+  M7, whose resistance is near M5's; on M2 and M3 the far leaves of a long clock net came late
+  (``grt_05_clock_layers``).
+- No trunk or H-tree of the project's own and no non-default rule beyond the builder's: with the
+  clones as sinks, the builder's H-tree on the port nets and the balance gave the spread, and the upper
+  tree's pins were brought under the limit by the trunk repeaters and the sizing.
+
+Hold at its cause. The tree stage repairs hold to the SDC's 8 ps of uncertainty alone, and global
+routing to 8 ps over it: 6 ps for the chip's flat timing and 2 ps for detailed routing (in ``grt_03``
+detailed routing moved the worst hold at FF by -1.0 ps). Until release 1.1 the tree stage added 12 ps
+on placement estimates and global routing 12 ps again; in ``grt_06`` and ``grt_07`` that second margin
+alone took back the saving of the clones (3,887 and 3,891 buffers in the two stages), 685 of them on
+shift links. The ECO's useful skew keeps a delayed flop's clock within 42 ps of the earliest ``clk``
+pin, 8 ps inside the plan's 50 ps for the new nets' missing parasitics and the derate.
 
 .. list-table::
    :header-rows: 1
@@ -526,52 +565,32 @@ typical view (an estimate at SS and FF) and the flops that drive it launch at th
      - reason
    * - ``clk`` spread at SS, register and SRAM clock pins
      - 50 ps or less
-     - the spread adds to every path between groups; 50 ps is what the largest groups' own spread
-       (25 to 45 ps) leaves room for, and it keeps the shift links between groups to a buffer or
-       two of hold repair
-   * - clock transition at TT, every register, latch, clock-gate and macro clock pin
+     - the spread adds to every path between groups and to the hold repair
+   * - clock transition at TT, every register, latch, clock-gate and macro clock pin, and every pin
+       of the tree's buffers and clock gates
      - 60 ps or less
-     - the specification's limit (the tree's own buffer pins are reported, not judged)
+     - the specification's limit on clock pins; the tree's own pins are held to it as well, so that
+       the tree's slews do not depend on a corner's margin
    * - mean ``clk`` insertion at SS
-     - reported
-     - the balance raises it by about the spread it removes; the port timing follows the built tree
+     - reported, against 490 ps in release 1.1
+     - the port timing follows the built tree
+   * - hold buffers, all stages
+     - at most 3,738 (half of release 1.1's 7,476), against the aim of about 1,300
+     - a buffer costs area and power and is repaired on estimates
 
 ``make clock-tree`` reports the spread and insertion of both clocks at every corner, judges the
-``clk`` spread at SS and counts the clock pins over 60 ps at TT, reading each pin's slew at the
-typical corner alone. Until commit 3a5229e it set the limit on the clock paths and read the
-violators back from the timer, which applied it to no pin, so that it passed the 14 ``cfg_clk``
-pins that sign-off found at up to 107.8 ps on the layout of ``signoff_02``; on that layout the
-check now counts the same 14 pins.
+``clk`` spread at SS, and counts the clock pins and, since release 1.2, the tree's own buffer and
+clock-gate pins over 60 ps at TT, reading each pin's slew at the typical corner alone. ``make
+clock-tree-bad`` must fail on a tree whose most loaded clock buffer is the weakest one. ``make
+clock-report`` (``flow/report_clock.tcl``) gives each clock domain's sinks, box, own spread and
+centre, the levels below it, the slow tree pins by net, the hold buffers by what they feed and each
+instance's kind, from which ``scripts/reports/power_split.py`` splits the sign-off command's power.
 
-In run ``cts_03`` the balance took the registers' spread at SS from 136.3 to 66.5 ps with 343 delay
-buffers, and the ``cfg_clk`` registers' spread to 18.4 ps with 16, while the mean ``clk`` insertion
-rose to 528 ps. The 50 ps aim was not reached, because a branch moves as a whole and the largest
-groups' own spread lifts the latest arrival once their centres reach the target. Hold repair after
-the tree needed 6,577 buffers, against 12,945 in the tree of the first routed layout (run
-``cts_02``). On the finished layout of run ``release_03`` the ``clk`` spread at SS over every
-register and SRAM clock pin is 91.84 ps, with a mean insertion of 490.2 ps and a latest arrival of
-540.7 ps (``make clock-tree``), as on the layout of ``signoff_02`` (91.8 ps, mean 489.7 ps). The
-arrivals group by group were read on the layout of ``signoff_02`` (run ``grt_05_clock_layers``) and
-not again in ``release_03``. The registers span 455.9 to 528.7 ps there, and both ends lie in one
-gated group, engine 1's divider clock: a level-5 net of that subtree carries ten leaves over 28.7
-fF, and its far leaves arrive 60 ps after the near ones. The SRAM clock pins span 448.3 to 540.2 ps
-(an estimate, from the macros' typical view); the latest, the smoothing memory's, hangs on a buffer
-49.6 um from its pin. A third arrangement, the clock nets routed on M4 to M7 to match the M5
-resistance that the tree was balanced on (run ``grt_05_clock_layers``, judged at global routing),
-took 15 ps off the mean insertion and 24 ps off the spread at FF but left the spread at SS at 100.0
-ps (100.8 ps in ``grt_04``). The spread is in the structure of the large gated groups' subtrees,
-which only a new tree and route can change; the 50 ps aim stays missed after three kinds of tree,
-and ``signoff/pending`` carries it with its figure.
+RESULTS_PLACEHOLDER
 
-On the layout of ``signoff_02`` 14 ``cfg_clk`` pins (the ``cfg_crossing`` and ``cfg_decoder``
-registers and the lockup latch of chain 7) had 80 to 108 ps of transition at TT. They hung on one
-leaf that the design repair had extended by a buffer 95 um away from them. The ECO stage now
-buffers any clock sink over 55 ps at SS (slews set by the wire are within 3 ps at SS, TT and FF
-there) at the centre of those sinks (runs ``eco_04`` and ``eco_05``). In run ``release_03`` it
-found 14 such sinks, all on one clock net, and gave them two buffers. On that finished layout
-none of the 15,041 register, latch, clock-gate and macro clock pins is over 60 ps at TT (worst
-46.5 ps, ``make clock-tree``), while 84 of the tree's own 4,414 buffer and clock-gate pins are,
-up to 132.6 ps, which the check reports without judging.
+Until release 1.1 the ECO stage also buffered any clock sink over 55 ps at SS at the centre of its
+net's slow sinks (runs ``eco_04`` and ``eco_05``; 14 ``cfg_clk`` pins on one leaf in ``release_03``);
+that step stays.
 
 The block is one flat level with no hardened partition inside it, so the flat timing that a
 hierarchy would need is the sign-off command's own timing of the whole block: both modes at
@@ -583,13 +602,16 @@ Scan is full scan in eight chains. Before placement every ``DFFHQN`` flop become
 ``SDFH`` flop of the same drive (``flow/scan_swap.tcl``). The kit's scan flops have only a
 ``QN`` output, so the value inverts at every flop along a chain. The four flops of the two
 reset synchronizers have an asynchronous set and no scan twin, and stay out of the chains.
-After global placement ``flow/scan_stitch.tcl`` orders the ``clk`` flops clock-gate group by
-clock-gate group, and each group by location in a serpentine through 4 um strips. The groups
-follow a serpentine over their centres through 30 um strips, and each chain is a consecutive
-piece of that order. Consecutive flops then share a branch of the clock tree, so a shift link
-sees the small spread inside a group rather than the spread between groups (on the first
-routed layout the chains ran in location bands across all groups, and hold repair added
-12,945 buffers in run ``cts_02``, most of them on shift links). The ``cfg_clk`` flops follow a
+After global placement, and after the clock gates are cloned by location, ``flow/scan_stitch.tcl``
+orders the ``clk`` flops group by group, and each group by location in a serpentine through 4 um
+strips. Since release 1.2 a group is one clone's cluster (at most 24 flops within 20 um a side),
+and the 834 ungated flops are split into clusters of the same bounds (94 of them), so that a group
+is what one driver clocks. The groups follow a serpentine over their centres through 30 um strips,
+and each chain is a consecutive piece of that order. Consecutive flops then share one small clock
+net, so a shift link sees the few picoseconds inside a cluster, and only the link from one cluster
+to the next sees the balance between branches (on the first routed layout the chains ran in
+location bands across all groups, and hold repair added 12,945 buffers in run ``cts_02``, most of
+them on shift links). The ``cfg_clk`` flops follow a
 serpentine of their own. The flop list is written to ``scan_chains.txt`` in the flow's build
 folder.
 
@@ -617,8 +639,9 @@ synchronizers, and ``scan_en`` selects the scan input of every flop. ``scan_en``
 flops through a buffer tree that placement repair builds.
 
 Timing closure. Each stage repairs on its own parasitics. Placement repairs slew and setup with
-the scan controls free, the tree stage repairs hold to 12 ps, and global routing repairs setup to
-10 ps and hold to 12 ps on the global router's parasitics. Those margins come from the step to
+the scan controls free, the tree stage repairs hold to the SDC's uncertainty, and global routing
+repairs setup to 10 ps and hold to 8 ps on the global router's parasitics (12 ps at both stages
+until release 1.1; see "Hold at its cause" above). Those margins come from the step to
 the routed layout: in ``route_03`` detailed routing took 5.7 ps of setup at SS and 5.9 ps of hold
 at FF from the figures of global routing (``grt_03``), and hold inside a block reads some
 picoseconds worse in the chip's flat timing than in the block alone. Hold is always repaired

@@ -53,6 +53,12 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+# the delay cells, made in the database directly, leave the estimator in a state that stops the repairs
+# below (EST-0104, also after estimating again from the global routes alone); estimating from placement
+# first and then from the global routes again clears it (tried on this stage's database)
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+note_spread "after the balance"
 report_corner_slack note
 
 # slew and capacitance on the routed parasitics: grt_03 left 24 slew misses here that nothing after this
