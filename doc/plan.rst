@@ -586,7 +586,13 @@ clock-report`` (``flow/report_clock.tcl``) gives each clock domain's sinks, box,
 centre, the levels below it, the slow tree pins by net, the hold buffers by what they feed and each
 instance's kind, from which ``scripts/reports/power_split.py`` splits the sign-off command's power.
 
-RESULTS_PLACEHOLDER
+Results so far (no release run of this tree yet). On the routed layout of the development run
+``route_05`` (no ECO), ``make clock-tree`` on the extracted parasitics gives a ``clk`` spread at SS of
+42.84 ps, a mean insertion of 451.5 ps (490 in release 1.1), no clock pin over 60 ps at TT and one tree
+pin at 62.0 ps; hold repair added 3,639 buffers (7,476 in release 1.1). Power at TT on the workload rose
+to 102.5 mW from 96.0: the tree's cells take 11.45 mW against 6.65 and the clones 1.82 mW, so the
+balance's delay cells and the clones' sizes are the next step, with the ECO's clock-sink rule (55 ps at
+SS), which the clones' nets exceed (``runs/route_05.rst``).
 
 Until release 1.1 the ECO stage also buffered any clock sink over 55 ps at SS at the centre of its
 net's slow sinks (runs ``eco_04`` and ``eco_05``; 14 ``cfg_clk`` pins on one leaf in ``release_03``);

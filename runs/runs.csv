@@ -43,3 +43,6 @@ release_03,release run from an empty build folder (commit 7a1be8b): make signoff
 drc_seeds_01,sign-off drc group alone with seeds 2 and 3 (layout of release_03),not run,not run,not run,not run,0 judged markers in each draw (80 of 400 windows),not recorded,not recorded,153.90x246.24,"692 s and 702 s at 5 cores each, side by side",drc_seeds_01.rst
 column_01,column check: 64 slices at 259.20 um with the chip's 5760 north and south nets routed (views of release_03),not run,not run,not run,0 (abutted column at 246.24 um: 20000 in each window),0 (router; abutted column not detail routed),not recorded,not recorded,153.90x16601.76 (column),"656 s (abstract of release_03), 812 s (notched abstract); abutted column 2286 s",column_01.rst
 release_04,release run from an empty build folder (commit 2b38901): make signoff SIGNOFF_FLAGS=--record,7.6 (sign-off SS),0.0,5.2 (sign-off FF),0,0 (sign-off routing and drc),18334.4,133245,153.90x246.24,"189 min: synthesis 5, floorplan 1, placement 6, tree 9, global route 10, detailed route 50 at 14 threads, ECO 51, finish 5, sign-off command 52 (views and own checks beside it, 25, of which the column check's routing 13)",release_04.rst
+clock_cause_01,release_04's layout built again (commit e336b1c) and read domain by domain: make clock-report; sign-off power and routing groups,not run,not run,not run,0,not run (sign-off routing: 0 violations),not recorded,not recorded,153.90x246.24,"make final 96 min at the release's thread counts; report 2 min; power and routing groups 15 min",clock_cause_01.rst
+tree_01,tree stage attempts cts_04 to cts_11 and global routing grt_06 to grt_10 on the cloned clock gates (scratch folders),-2.8 to -7.2 (tree stage after repair),not recorded,not recorded,0,not routed,not recorded,not recorded,153.90x246.24,"about 10 min a tree stage and 12 min a global route at 8 threads, up to three side by side",tree_01.rst
+route_05,development run of the rebuilt tree: tree stage (8d7d7f6) and global route (65f1ad4) through detailed routing and finish without the ECO; make clock-tree; sign-off power group,-17.5 (own extraction SS),-37.8,-4.8 (own extraction SS),0,0 (detailed router),not recorded,not recorded,153.90x246.24,"tree 10 min, global route 14, detailed route 29 at 14 threads, finish 5; ECO stopped after 31 min",route_05.rst

@@ -6,7 +6,11 @@ flow/report_clock.tcl writes beside its report (instance, kind), and prints the 
 SRAMs, clock tree buffers, clock gates, registers (their clock pins' internal power is in the
 register's own figure), hold buffers and the other combinational cells.
 
-    power_split.py INSTANCES_TSV KINDS_TSV
+    power_split.py INSTANCES_TSV KINDS_TSV [REPORT_JSON]
+
+With the sign-off command's report.json, the SRAM power that its configuration adds to the macros (the
+limits file's estimate, not in instances.tsv) is shown as a line of its own, and the sum is checked
+against its power_mw figure.
 
 Every instance of either file must be in the other, and every value must parse, or the script fails.
 """
@@ -23,7 +27,7 @@ def read_table(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     header, rows = read_table(sys.argv[1])
     lowered = [name.strip().lower() for name in header]
@@ -35,20 +39,16 @@ def main():
     if total_column is None:
         sys.exit(f"power_split: no total column in {sys.argv[1]}: {header}")
     kinds_header, kind_rows = read_table(sys.argv[2])
-    kinds = {row[0]: row[1] for row in kind_rows}
+    # names compared without the escapes that one side may write before brackets
+    kinds = {row[0].replace("\\", ""): row[1] for row in kind_rows}
     sums = {}
     seen = set()
     for row in rows:
         if len(row) != len(header):
             sys.exit(f"power_split: unparsed line in {sys.argv[1]}: {row}")
-        name = row[name_column]
+        name = row[name_column].replace("\\", "")
         if name not in kinds:
-            # the sign-off command may write names with escapes that the database does not hold
-            unescaped = name.replace("\\", "")
-            match = next((k for k in (unescaped,) if k in kinds), None)
-            if match is None:
-                sys.exit(f"power_split: instance {name} has no kind")
-            name = match
+            sys.exit(f"power_split: instance {name} has no kind")
         seen.add(name)
         kind = kinds[name]
         values = sums.setdefault(kind, [0.0] * len(header) + [0])
@@ -67,7 +67,18 @@ def main():
         values = sums[kind]
         print(f"{kind}\t{values[-1]}\t" + "\t".join(f"{values[i]:.4g}" for i in value_columns)
               + f"\t{100.0 * values[total_column] / grand:.1f}%")
-    print(f"all\t{sum(v[-1] for v in sums.values())}\t\t\t\t{grand:.4g}")
+    if len(sys.argv) == 4:
+        import json
+        figures = json.load(open(sys.argv[3]))["figures"]
+        macro = figures["macro_power_mw"] / 1000.0
+        added = macro - sums.get("sram", [0.0] * (len(header) + 1))[total_column]
+        print(f"sram_estimate_added\t-\t" + "\t".join("-" for i in value_columns[:-1]) + f"\t{added:.4g}\t-")
+        grand += added
+        if abs(grand * 1000.0 - figures["power_mw"]) > 0.01 * figures["power_mw"]:
+            sys.exit(f"power_split: the kinds add up to {grand * 1000.0:.2f} mW, the report gives {figures['power_mw']:.2f}")
+        print(f"# sign-off power_mw {figures['power_mw']:.2f}, macro_power_mw {figures['macro_power_mw']:.2f}")
+    print(f"all\t{sum(v[-1] for v in sums.values())}\t" + "\t".join(
+        f"{sum(v[i] for v in sums.values()):.4g}" for i in value_columns) + "\t100.0%")
 
 
 if __name__ == "__main__":

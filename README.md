@@ -28,10 +28,15 @@ Beside the release run, the project's own checks passed on that layout (register
 layout figures, four-state, views, the 64-slice column with the chip's channel nets routed, and
 the scan shift simulation) with one exception: the `clk` spread at SS is 91.8 ps against the
 plan's aim of 50 ps (`make clock-tree`). That aim was missed by three different kinds of tree,
-and it stands in `signoff/pending` with its figure and cause. The statement of work counts the
+and it stood in `signoff/pending` with its figure and cause (see Open items). The statement of work counts the
 design as signed off only when those own checks pass as well, so the slice is **released with
 that miss listed, and is not signed off in full**. Release 1.1 is the tag `v1.1` on commit
 2b38901, the commit of `release_04`.
+
+Since release 1.1 the main branch holds the clock tree rebuilt by location for release 1.2 (see
+"Release 1.2, in progress" below). Its flow differs from the released one from global placement
+on, it has not had a release run yet, and the figures of the targets table below are those of
+release 1.1, not of the main branch.
 
 ## Targets and results
 
@@ -77,11 +82,23 @@ of 320.
 
 ## Open items
 
-`signoff/pending` holds one row, the clock spread below, with its figure and cause. It is not a
-fault of the `signoff` command, and no row is. No limit of the specification was found to
-misstate the requirements.
+The list of open items is the locked `tb/pending`, which holds the one row `*`; the row for the
+clock spread that `signoff/pending` held up to release 1.1 was taken out with that file, and the
+project's own items are listed here. None is a fault of the `signoff` command (no `tool:` row).
+No limit of the specification was found to misstate the requirements.
 
-- Clock spread (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS on the layouts of
+- Release 1.2 is not made: no release run of the rebuilt tree has been made, and the first
+  attempt (`release_05`, commit 8d7d7f6) stopped at global routing (EST-0104), fixed in commit
+  65f1ad4. The development run `route_05` (below) is the only routed layout of the new tree, and
+  it was not taken through the ECO or the sign-off command.
+- Release 1.2's tree, still to do before its release run: the power (102.5 against 96.0 mW in
+  `route_05`: fewer balance delay cells and smaller clone sizes, since the balance now runs twice
+  and the clones are sized to 58 ps at SS), the ECO's clock-sink rule of 55 ps at SS, which the
+  clones' nets exceed while meeting 60 ps at TT, the one tree pin at 62.0 ps, the input hold path
+  from `cfg_data` on `cfg_clk` (-58.9 ps with the scan controls free, with `cfg_clk`'s insertion at
+  SS up from 358 to 476 ps), and the integration notes' latency table, which still gives release
+  1.1's figures.
+- Clock spread of the released layout (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS on the layouts of
   `signoff_03`, `release_03` and `release_04`. Three kinds of tree were tried: the stock builder
   (`cts_01`, `cts_02`, 127 to 148 ps), the branch balance with a buffer of its own for each SRAM
   clock pin (`cts_03`, 66.5 ps among the registers), and the clock nets routed on M4 to M7 to
@@ -145,6 +162,41 @@ for byte.
 
 `build/` holds every result and is not committed. It can be a link to a folder elsewhere. A
 flow stage reruns when the content of its sources and scripts changes.
+
+## Release 1.2, in progress
+
+The clock tree is rebuilt at its cause (Snowfinch-MCE design plan, "Configuration and clocking"):
+the clock gates are cloned by location into 789 clusters of at most 24 registers within 20 um,
+each clone drives its cluster itself, scan is stitched cluster by cluster, the ports and trunk are
+buffered, every clock driver is sized for the 60 ps limit, and the branches are balanced by delay
+at the tree stage and again on the global router's parasitics. The tree stage repairs hold to the
+SDC's uncertainty and global routing to 8 ps over it. `make clock-tree` now holds the tree's own
+pins to 60 ps at TT, and `make clock-report` with `scripts/reports/power_split.py` gives the
+clock domains, hold buffers by kind and the power by instance kind.
+
+Figures so far, none from a release run:
+
+| figure | release 1.1 (`release_04`) | rebuilt tree, `route_05` (routed, no ECO) |
+|---|---|---|
+| `clk` spread at SS, `make clock-tree` | 91.84 ps | 42.84 ps (pass, limit 50) |
+| mean `clk` insertion at SS | 490 ps | 451.5 ps |
+| clock pins over 60 ps at TT | 0 | 0 (worst 57.8 ps) |
+| tree buffer and clock-gate pins over 60 ps at TT | 84 | **1** (62.0 ps, now judged: miss) |
+| hold buffers, all stages | 7,476 | 3,639 (tree 2,259, global route 1,380; no ECO run) |
+| power at TT on the workload | 96.0 mW | **102.5 mW** (miss) |
+| of it: clock tree buffers, clock gates | 6.65, 0.03 mW | 11.45, 1.82 mW |
+| of it: registers, other logic, hold buffers | 8.51, 11.23, 0.41 mW | 8.62, 11.22, 0.26 mW |
+| SRAMs (Liberty plus the specification's estimate) | 69.18 mW | 69.18 mW |
+| signal wire | 726,059 um | 730,260 um |
+
+The rebuilt tree meets the spread and halves the hold buffers, but on this layout it costs 6.5 mW
+more than release 1.1: 4,969 tree cells (about 1,900 of them balance delay cells) and 789 clock gate
+clones sized up to `ICGx5`. One tree pin is 2 ps over the limit, setup and hold miss by a few ps
+before the ECO (-17.5 ps and -4.8 ps at SS), and the ECO stage, which buffers every clock sink over
+55 ps at SS, found 8,455 of them on the clones' nets and was stopped (`runs/route_05.rst`).
+
+The reading of release 1.1's tree that set these changes is `runs/clock_cause_01.rst`, and the
+attempts at the tree and global routing are `runs/tree_01.rst`.
 
 ## Release 1.1
 
