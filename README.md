@@ -120,8 +120,11 @@ No limit of the specification was found to misstate the requirements.
 - DRC coverage: the deck read 80 of the die's 400 windows in each of three draws on the released
   layout (default, seeds 2 and 3, `drc_seeds_01`), with no judged marker; how far the draws
   overlap is not reported, so at most 240 windows have been read.
-- CI takes 16.6 minutes on a clean clone (commit 2b38901, empty home folder), under the 20-minute
+- CI takes 14.2 minutes on a clean clone (commit 65f1ad4, empty home folder), under the 20-minute
   aim.
+- Not yet run: `make clock-tree-bad` with its new fault (the most loaded clock buffer made the
+  weakest), so the tree-pin item of `make clock-tree` has not been seen to fail on a bad input; it
+  did report its one miss on `route_05`.
 
 ## Building
 
