@@ -531,11 +531,20 @@ the balance between them:
   top of its family has its loads split by location between it and a copy. The flow loads no TT view,
   so the SS limit is taken at the TT one: a transition that the wire sets is about the same at both
   corners. Sizing runs before the balance, again after it (with the balance run once more, without
-  moves, since a split moves branches by up to 30 ps), and once after the tree stage's repairs.
+  moves, since a split moves branches by up to 30 ps), and once after the tree stage's repairs. Global
+  routing sizes and splits again on its own parasitics, one round between incremental routes, ahead of
+  its balance: an upper net that the tree stage had split (a ``BUFx24`` with three loads over 55 x 83
+  um) read 16 fF on placement estimates and 25.6 fF and 77.6 ps at TT on the global routes
+  (``grt_11``).
 - Balance by delay (``flow/clock_balance.tcl``), as before: branches are the clones' clock pins, the
   ungated leaves and the SRAM clock buffers; the target is the centre that 95% of the branches reach;
   a late branch moves once to an earlier net of its domain, an early one gets ``BUFx2`` delay cells.
-  The SRAM branches are aimed 10 ps ahead of the target (20 ps until release 1.1): the lead eases the
+  The delay cells go as high in the tree as the branches allow: a tree buffer's input needs the least
+  delay that any branch below it needs, and each round puts its cells at the highest inputs whose need
+  exceeds the tolerance. Put at each branch instead, as in ``route_05``, they came to 4,567 cells in
+  chains of four to six under each leaf buffer, mostly equal under one net, and took 7.1 of that
+  layout's 13.3 mW of clock network; hoisted, the tree stage made 891 in place of 4,001 for the same
+  spread (``cts_12``, ``runs/tree_02.rst``). The SRAM branches are aimed 10 ps ahead of the target (20 ps until release 1.1): the lead eases the
   SRAM inputs' 50 ps of hold and gives the read paths time, and it counts in the spread.
 - Balance again at global routing. On the global router's parasitics the registers came 13 ps further
   apart than on placement estimates (``cts_08`` to ``grt_08``: 37.3 to 50.8 ps), so the global-routing
@@ -595,8 +604,11 @@ balance's delay cells and the clones' sizes are the next step, with the ECO's cl
 SS), which the clones' nets exceed (``runs/route_05.rst``).
 
 Until release 1.1 the ECO stage also buffered any clock sink over 55 ps at SS at the centre of its
-net's slow sinks (runs ``eco_04`` and ``eco_05``; 14 ``cfg_clk`` pins on one leaf in ``release_03``);
-that step stays.
+net's slow sinks (runs ``eco_04`` and ``eco_05``; 14 ``cfg_clk`` pins on one leaf in ``release_03``).
+That step stays, judged at TT since release 1.2, where the specification gives the limit: the ECO
+stage loads the typical corner beside the slow and fast ones. The SS reading held for a leaf whose
+transition the wire sets, but a clone's transition is set by the clone, and on ``route_05`` the rule
+at SS found 8,455 sinks to buffer where the rule at TT found 7, on one net (``eco_10``).
 
 The block is one flat level with no hardened partition inside it, so the flat timing that a
 hierarchy would need is the sign-off command's own timing of the whole block: both modes at

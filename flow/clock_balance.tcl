@@ -9,7 +9,7 @@ set balance_buffer BUFx2_ASAP7_75t_$primary_vt
 set balance_step_estimate 16.0
 set balance_quantile 0.95
 set balance_tolerance 6.0
-set balance_rounds 6
+set balance_rounds 10
 set retap_radius [dbu 80.0]
 set retap_window 150.0
 # the SRAMs' clock leads the registers' by this much: it eases the 50 ps hold of their inputs and gives
@@ -225,6 +225,84 @@ proc move_branch {iterm now wanted} {
   return 1
 }
 
+# Delay cells go as far up the tree as the branches below allow. Each branch needs the difference between
+# the target and its centre; a tree buffer's input needs the least of what its loads need (a load that is no
+# branch and no tree buffer, such as a register on an upper net, needs nothing), and a round puts its cells
+# at the highest inputs whose need exceeds the tolerance, leaving the rest to later rounds. In route_05 the
+# cells went at each branch: 4,567 BUFx2 in chains of four to six under each leaf buffer, most of them equal
+# under one net (one leaf net carried four chains of five), 7.1 of that layout's 13.3 mW of clock network.
+proc tree_need {iterm} {
+  global branch_need need_memo tree_domain
+  set name [$iterm getName]
+  if {[info exists branch_need($name)]} {
+    return $branch_need($name)
+  }
+  if {[info exists need_memo($name)]} {
+    return $need_memo($name)
+  }
+  set need 0.0
+  set inst [$iterm getInst]
+  if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [info exists tree_domain([$output getName])]} {
+      set need {}
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal]} {
+          set load_need [tree_need $load]
+          if {$need eq "" || $load_need < $need} {
+            set need $load_need
+          }
+        }
+      }
+      if {$need eq ""} {
+        set need 0.0
+      }
+    }
+  }
+  set need_memo($name) $need
+  return $need
+}
+
+proc hoisted_round {port_name target} {
+  global balance_tolerance balance_step_estimate branch_need need_memo
+  array unset branch_need
+  array unset need_memo
+  foreach entry [branch_errors $port_name $target] {
+    lassign $entry pin error now
+    set branch_need([$pin getName]) [expr {-$error}]
+  }
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $port_name] getNet]]
+  set points 0
+  set cells 0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set need [tree_need $iterm]
+      if {$need > $balance_tolerance} {
+        set count [expr {max(1, int(0.7 * $need / $balance_step_estimate))}]
+        for {set index 0} {$index < $count} {incr index} {
+          add_delay_buffer $iterm
+        }
+        incr points
+        incr cells $count
+      } elseif {![info exists branch_need([$iterm getName])]} {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
+      }
+    }
+  }
+  return [list $points $cells]
+}
+
 proc clock_spread {port_name} {
   lassign [clock_branches $port_name] branches skipped
   set arrivals {}
@@ -298,22 +376,11 @@ proc balance_clock {port_name} {
 
   # early branches, by delay buffers, towards the target fixed above
   for {set round 1} {$round <= $balance_rounds} {incr round} {
-    set delayed 0
-    set before $balance_count
-    foreach entry [branch_errors $port_name $target] {
-      lassign $entry pin error now
-      if {$error < -$balance_tolerance} {
-        set count [expr {max(1, int(0.7 * -$error / $balance_step_estimate))}]
-        for {set index 0} {$index < $count} {incr index} {
-          add_delay_buffer $pin
-        }
-        incr delayed
-      }
-    }
+    lassign [hoisted_round $port_name $target] delayed cells
     estimate_parasitics -placement
     lassign [clock_spread $port_name] spread low high count
-    note [format "clock balance %s round %d: %d branches delayed with %d buffers; registers from %.1f to %.1f ps, spread %.1f ps" \
-      $port_name $round $delayed [expr {$balance_count - $before}] $low $high $spread]
+    note [format "clock balance %s round %d: %d tree inputs delayed with %d buffers; registers from %.1f to %.1f ps, spread %.1f ps" \
+      $port_name $round $delayed $cells $low $high $spread]
     if {!$delayed} {
       break
     }
@@ -397,6 +464,10 @@ proc split_clock_net {driver} {
   if {[llength $halves] != 2} {
     return 0
   }
+  # names taken by an earlier stage's sizing are passed over
+  while {[$block findInst clock_split_$split_count] ne "NULL" || [$block findNet clock_split_net_$split_count] ne "NULL"} {
+    incr split_count
+  }
   set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$split_count]
   set net [odb::dbNet_create $block clock_split_net_$split_count]
   $net setSigType CLOCK
@@ -416,43 +487,104 @@ proc split_clock_net {driver} {
   return 1
 }
 
-proc size_clock_drivers {port_names {allow_split 1}} {
+# one round of sizing on the parasitics as they stand; returns {sized split unsized}
+proc size_clock_round {port_names allow_split} {
   global clock_slew_limit_ss tree_domain tree_driver slow_scenes
   array set slow_keys {-corner slow}
   set slow_scenes [sta::parse_scenes_or_all slow_keys]
   set block [ord::get_db_block]
+  set sized 0
+  set split 0
+  set unsized 0
+  foreach port_name $port_names {
+    walk_clock_tree $port_name
+    foreach name [lsort [array names tree_domain]] {
+      if {![info exists tree_driver($name)]} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [[$block findNet $name] getITerms] {
+        set worst [expr {max($worst, [slow_scene_slew $iterm])}]
+      }
+      if {$worst <= $clock_slew_limit_ss} {
+        continue
+      }
+      set driver $tree_driver($name)
+      set bigger [next_master [[$driver getMaster] getName]]
+      if {$bigger eq "" || $bigger eq "NULL"} {
+        if {$allow_split eq "repeat" && [repeat_far_load $driver]} {
+          incr split
+        } elseif {$allow_split eq "1" && [split_clock_net $driver]} {
+          incr split
+        } else {
+          incr unsized
+        }
+        continue
+      }
+      $driver swapMaster $bigger
+      incr sized
+    }
+  }
+  return [list $sized $split $unsized]
+}
+
+# A buffer at the top of its family whose net of at most four loads is slow because of one long branch:
+# the farthest load gets a repeater at the middle of its distance, and the other loads stay as they are.
+# Splitting such a net between the buffer and a copy (split_clock_net) lengthens the net above it: at
+# global routing that moved a 77.6 ps pin on a split upper net to 100.5 ps on the register tree's root
+# net (grt_12).
+proc repeat_far_load {driver} {
+  global repeat_count primary_vt trunk_wire_limit
+  set block [ord::get_db_block]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set output [[$driver findITerm Y] getNet]
+  lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
+  set loads {}
+  set far {}
+  set reach 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    lassign [iterm_xy $iterm] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach} {
+      set reach $distance
+      set far [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] > 4 || [um $reach] <= $trunk_wire_limit} {
+    return 0
+  }
+  while {[$block findInst clock_repeat_$repeat_count] ne "NULL" || [$block findNet clock_repeat_net_$repeat_count] ne "NULL"} {
+    incr repeat_count
+  }
+  lassign $far iterm far_x far_y
+  # made in the database directly: insert_buffer -load_pins stops in the placer's legality check in this
+  # session (signal 8 in dpl::Opendp::pointOffMacro, grt_13)
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_vt] clock_repeat_$repeat_count]
+  set net [odb::dbNet_create $block clock_repeat_net_$repeat_count]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $output
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  note [format "clock repeater: %s, %.1f um from %s to its far load %s" clock_repeat_$repeat_count [um $reach] \
+    [$output getName] [$iterm getName]]
+  incr repeat_count
+  return 1
+}
+
+proc size_clock_drivers {port_names {allow_split 1}} {
+  global clock_slew_limit_ss
   for {set round 1} {$round <= 8} {incr round} {
     estimate_parasitics -placement
-    set sized 0
-    set split 0
-    set unsized 0
-    foreach port_name $port_names {
-      walk_clock_tree $port_name
-      foreach name [lsort [array names tree_domain]] {
-        if {![info exists tree_driver($name)]} {
-          continue
-        }
-        set worst 0.0
-        foreach iterm [[$block findNet $name] getITerms] {
-          set worst [expr {max($worst, [slow_scene_slew $iterm])}]
-        }
-        if {$worst <= $clock_slew_limit_ss} {
-          continue
-        }
-        set driver $tree_driver($name)
-        set bigger [next_master [[$driver getMaster] getName]]
-        if {$bigger eq "" || $bigger eq "NULL"} {
-          if {$allow_split && [split_clock_net $driver]} {
-            incr split
-          } else {
-            incr unsized
-          }
-          continue
-        }
-        $driver swapMaster $bigger
-        incr sized
-      }
-    }
+    lassign [size_clock_round $port_names $allow_split] sized split unsized
     note "clock sizing round $round: $sized drivers sized up, $split nets split, $unsized over [format %.0f $clock_slew_limit_ss] ps at SS left as they are"
     if {!$sized && !$split} {
       break
@@ -529,19 +661,7 @@ proc repeat_trunk_nets {port_names} {
 }
 
 # One round of delay cells towards a fixed target, with the parasitics as they stand; for the global
-# routing stage, which routes the new nets between rounds. Returns the number of branches delayed.
+# routing stage, which routes the new nets between rounds. Returns the number of tree inputs delayed.
 proc balance_round {port_name target} {
-  global balance_tolerance balance_step_estimate
-  set delayed 0
-  foreach entry [branch_errors $port_name $target] {
-    lassign $entry pin error now
-    if {$error < -$balance_tolerance} {
-      set count [expr {max(1, int(0.7 * -$error / $balance_step_estimate))}]
-      for {set index 0} {$index < $count} {incr index} {
-        add_delay_buffer $pin
-      }
-      incr delayed
-    }
-  }
-  return $delayed
+  return [lindex [hoisted_round $port_name $target] 0]
 }

@@ -1,10 +1,12 @@
-# slow and fast views as two corners, the SRAMs' typical view in both
+# slow and fast views as two corners, the SRAMs' typical view in both; a stage that judges a limit given
+# at TT (the ECO's clock transitions) adds the typical corner by setting flow_corners first
 # views are named by release, because the kit's RVT FF SIMPLE view also lies under a second name
+set flow_corners {slow SS fast FF}
 proc read_corner_views {} {
-  global platform_dir sram_masters vt_tags
+  global platform_dir sram_masters vt_tags flow_corners
   suppress_message STA 1212
-  define_corners slow fast
-  foreach {corner process} {slow SS fast FF} {
+  define_corners {*}[dict keys $flow_corners]
+  foreach {corner process} $flow_corners {
     foreach vt $vt_tags {
       foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123} {
         read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$release.lib*]

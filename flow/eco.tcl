@@ -3,6 +3,8 @@ set threads [thread_count]
 source flow/setup.tcl
 set_thread_count $threads
 source flow/corners.tcl
+# the typical corner as well, for the clock transitions, whose limit is given at TT (below)
+set flow_corners {slow SS fast FF typical TT}
 
 set ::clock_tree_built 1
 file delete -force $pnr_dir/5_3_eco.odb
@@ -40,7 +42,7 @@ proc extract_corners {spef} {
     odb::dbWire_destroy $copy
   }
   write_spef $spef
-  foreach corner {slow fast} {
+  foreach corner [dict keys $::flow_corners] {
     read_spef -corner $corner $spef
   }
 }
@@ -410,19 +412,41 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 note [format "eco: worst hold with the scan controls free %.1f ps" $free_hold]
 
-# clock sinks whose transition is set by a long wire (see the splitting of long nets below)
-set split_clock_slew 55.0
+# Clock sinks whose transition is set by a long wire (see the splitting of long nets below), judged at TT
+# against the specification's limit of 60 ps there. Up to release 1.1 the rule read 55 ps at SS, which
+# holds for a wire-set transition (the same within 3 ps at SS, TT and FF); the rebuilt tree's clock gate
+# clones drive their clusters themselves, and their transitions are set by the driver: 55 to 65 ps at SS
+# and at most 57.8 ps at TT on the routed layout of route_05, where the SS rule found 8,455 sinks to
+# buffer. No margin below the limit: a buffer delays its sinks by about 30 ps, and on route_05 (eco_10) a
+# rule of 55 ps at TT buffered seven sinks at 57.8 ps and took the clk spread at SS from 42.8 to 58.8 ps.
+set split_clock_slew 60.0
+array set typical_keys {-corner typical}
+set typical_scenes [sta::parse_scenes_or_all typical_keys]
+proc typical_slew {pin} {
+  global typical_scenes
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set text [string trim [$vertex slew_scenes_string $edge $typical_scenes max 0 2]]
+      if {![string is double -strict $text]} {
+        error "eco: unparsed slew '$text' at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $text)}]
+    }
+  }
+  return $worst
+}
 proc slow_clock_sinks {} {
   global split_clock_slew
   set slow {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $split_clock_slew} {
+    if {[typical_slew $pin] > $split_clock_slew} {
       lappend slow $pin
     }
   }
   return $slow
 }
-note [format "eco: %d clock sinks over %.0f ps" [llength [slow_clock_sinks]] $split_clock_slew]
+note [format "eco: %d clock sinks over %.0f ps at TT" [llength [slow_clock_sinks]] $split_clock_slew]
 
 # nothing to mend: the routed database passes on unchanged
 if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min] >= 0 && $free_hold >= 0 &&
@@ -605,7 +629,7 @@ dict for {net_name iterms} $slow_sinks {
   if {$driver eq "NULL"} {
     error "eco: clock net $net_name has no driving cell"
   }
-  set worst [tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [sta::find_pin [$iterm getName]] slew_max}]]
+  set worst [tcl::mathfunc::max {*}[lmap iterm $iterms {typical_slew [sta::find_pin [$iterm getName]]}]]
   foreach group [group_loads $iterms $split_loads $split_span] {
     lassign [centre $group] cx cy
     split_insert $split_clock_buffer $group [list $cx $cy]

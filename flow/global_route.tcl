@@ -33,6 +33,7 @@ report_corner_slack note
 # further apart (cts_08 to grt_08: 37.3 to 50.8 ps at SS). The branches are balanced once more here on the
 # global router's parasitics, delay cells only (flow/clock_balance.tcl), with the new nets routed between
 # rounds.
+source flow/clock_gate_clones.tcl
 source flow/clock_balance.tcl
 set balance_tolerance 8.0
 proc note_spread {label} {
@@ -40,15 +41,33 @@ proc note_spread {label} {
   note [format "grt: clk %s: registers from %.1f to %.1f ps, spread %.1f ps" $label $low $high $spread]
 }
 set_propagated_clock [all_clocks]
+
+# The tree's drivers are sized on the global router's parasitics too, ahead of the balance: the split of
+# an upper net at the tree stage left clknet_1_1_0_clk_regs (a BUFx24, three loads over 55 x 83 um) at
+# 16 fF on placement estimates, 25.6 fF and 77.6 ps at TT here (grt_11), and 62.0 ps at TT routed
+# (route_05). One round of sizing between incremental routes, until none is left to do; a top-size buffer
+# of a few loads gets a repeater on its longest branch (repeat_far_load), not a split.
+for {set round 1} {$round <= 4} {incr round} {
+  global_route -start_incremental
+  lassign [size_clock_round {clk cfg_clk} repeat] sized split unsized
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_sizing.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  note "grt: clock sizing round $round: $sized drivers sized up, $split repeaters, $unsized over [format %.0f $clock_slew_limit_ss] ps at SS left as they are"
+  if {!$sized && !$split} {
+    break
+  }
+}
 note_spread "before the balance"
 lassign [balance_target clk] target branch_count skipped
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   global_route -start_incremental
   set delayed [balance_round clk $target]
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_balance.rpt
   estimate_parasitics -global_routing
-  note_spread "balance round $round, $delayed branches delayed"
+  note_spread "balance round $round, $delayed tree inputs delayed"
   if {!$delayed} {
     break
   }
@@ -67,12 +86,16 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Repair to a margin over the global router's estimate. In grt_03 detailed routing took 5.7 ps of setup
 # (+3.0 to -2.7 ps at SS) and 5.9 ps of hold at FF (+4.9 to -1.0 ps) from this stage's figures, and a
-# block's hold reads 4 to 6 ps worse in the chip's flat timing than alone: setup is repaired to 10 ps, and
-# hold to 8 ps, 6 ps for the chip's flat timing and 2 ps for detailed routing (up to release 1.1 it was
-# 12 ps, which the tree stage also added on placement estimates; the tree stage now repairs to the SDC's
-# uncertainty alone)
-set setup_margin 10.0
+# block's hold reads 4 to 6 ps worse in the chip's flat timing than alone: setup was repaired to 10 ps
+# up to release 1.1 (30 ps since, below), and hold to 8 ps, 6 ps for the chip's flat timing and 2 ps for
+# detailed routing (up to release 1.1 it was 12 ps, which the tree stage also added on placement
+# estimates; the tree stage now repairs to the SDC's uncertainty alone)
 set hold_margin 8.0
+# Setup to 30 ps: on the rebuilt tree detailed routing took 27 ps from the global router's figure
+# (route_05: +9.9 ps at global routing, -17.5 ps routed and extracted, on an engine-0 path whose capture
+# clock sits under the derate of a 400 ps tree), and the ECO's own repair to +6.2 ps on the extracted
+# parasitics came back at -11.3 ps after its routing (eco_10)
+set setup_margin 30.0
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 4
 }

@@ -19,7 +19,7 @@ gds: $(FINAL_GDS)
 $(CTS_ODB): $(PLACE_ODB) $(call content,cts,flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/clock_gate_clones.tcl constraints/func.sdc)
 	$(call run_stage,flow/cts.tcl,4_1_cts)
 
-$(GRT_ODB): $(CTS_ODB) $(call content,global_route,flow/corners.tcl flow/global_route.tcl flow/clock_balance.tcl)
+$(GRT_ODB): $(CTS_ODB) $(call content,global_route,flow/corners.tcl flow/global_route.tcl flow/clock_balance.tcl flow/clock_gate_clones.tcl)
 	$(call run_stage,flow/global_route.tcl,5_1_global_route)
 
 $(ROUTE_ODB): $(GRT_ODB) $(call content,detail_route,flow/detail_route.tcl)
