@@ -232,5 +232,6 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        balanced by delay at the tree stage and again on the global router's parasitics
        (Snowfinch-MCE design plan, "Configuration and clocking").
      - ``make clock-tree`` (the spread, and since release 1.2 every tree pin at TT), ``make
-       clock-tree-bad``; runs ``clock_cause_01`` and ``tree_01``. Not yet covered by a release
-       run: see the runs table.
+       clock-tree-bad``; runs ``clock_cause_01``, ``tree_01``, ``tree_02`` and ``release_06``
+       (spread 41.29 ps at SS, no pin over 60 ps at TT, 3,168 hold buffers). That release run
+       failed sign-off on routing, so no released layout carries the fix yet.

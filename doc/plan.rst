@@ -595,13 +595,16 @@ clock-report`` (``flow/report_clock.tcl``) gives each clock domain's sinks, box,
 centre, the levels below it, the slow tree pins by net, the hold buffers by what they feed and each
 instance's kind, from which ``scripts/reports/power_split.py`` splits the sign-off command's power.
 
-Results so far (no release run of this tree yet). On the routed layout of the development run
-``route_05`` (no ECO), ``make clock-tree`` on the extracted parasitics gives a ``clk`` spread at SS of
-42.84 ps, a mean insertion of 451.5 ps (490 in release 1.1), no clock pin over 60 ps at TT and one tree
-pin at 62.0 ps; hold repair added 3,639 buffers (7,476 in release 1.1). Power at TT on the workload rose
-to 102.5 mW from 96.0: the tree's cells take 11.45 mW against 6.65 and the clones 1.82 mW, so the
-balance's delay cells and the clones' sizes are the next step, with the ECO's clock-sink rule (55 ps at
-SS), which the clones' nets exceed (``runs/route_05.rst``).
+Results. On the layout of release run ``release_06`` (commit 8334bd5), ``make clock-tree`` on the
+hand-off SPEF gives a ``clk`` spread at SS of 41.29 ps (91.84 ps in release 1.1), a mean insertion of
+453.8 ps (490.2 ps), no clock pin and no tree pin over 60 ps at TT (84 tree pins before), and a
+``cfg_clk`` spread of 45.54 ps with a mean of 480.4 ps at SS (358.1 ps). Hold repair added 3,168
+buffers: 2,165 at the tree stage, 978 at global routing and 25 in the ECO (7,476 in release 1.1).
+The tree has 1,612 buffers, 1,208 of them the balance's delay cells, and the 789 clones, and power
+at TT on the workload is 97.8 mW (96.0 mW in release 1.1; the clones take 1.8 mW). That run failed
+sign-off on 11 routing-rule violations that the ECO's corner repair left in the register file, so
+release 1.2 is not made (``runs/release_06.rst``). The development run ``route_05``, with the delay cells at each branch,
+had 4,969 tree buffers and read 102.5 mW (``runs/route_05.rst``, ``runs/tree_02.rst``).
 
 Until release 1.1 the ECO stage also buffered any clock sink over 55 ps at SS at the centre of its
 net's slow sinks (runs ``eco_04`` and ``eco_05``; 14 ``cfg_clk`` pins on one leaf in ``release_03``).

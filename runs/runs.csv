@@ -46,3 +46,7 @@ release_04,release run from an empty build folder (commit 2b38901): make signoff
 clock_cause_01,release_04's layout built again (commit e336b1c) and read domain by domain: make clock-report; sign-off power and routing groups,not run,not run,not run,0,not run (sign-off routing: 0 violations),not recorded,not recorded,153.90x246.24,"make final 96 min at the release's thread counts; report 2 min; power and routing groups 15 min",clock_cause_01.rst
 tree_01,tree stage attempts cts_04 to cts_11 and global routing grt_06 to grt_10 on the cloned clock gates (scratch folders),-2.8 to -7.2 (tree stage after repair),not recorded,not recorded,0,not routed,not recorded,not recorded,153.90x246.24,"about 10 min a tree stage and 12 min a global route at 8 threads, up to three side by side",tree_01.rst
 route_05,development run of the rebuilt tree: tree stage (8d7d7f6) and global route (65f1ad4) through detailed routing and finish without the ECO; make clock-tree; sign-off power group,-17.5 (own extraction SS),-37.8,-4.8 (own extraction SS),0,0 (detailed router),not recorded,not recorded,153.90x246.24,"tree 10 min, global route 14, detailed route 29 at 14 threads, finish 5; ECO stopped after 31 min",route_05.rst
+tree_02,"tree stage cts_12 with the balance's delay cells hoisted, and global routing grt_11 to grt_14 on its database (scratch folders, 8 threads)","+29.4 (grt_14 after repair, SS estimate)",0.0,"+6.9 (grt_14 after repair, FF estimate)",0,not routed,not recorded,133336 after the tree stage,153.90x246.24,"tree stage about 10 min, global routing 16 to 19 min",tree_02.rst
+eco_10,"ECO stage with its clock-sink rule at TT on route_05's routed database (scratch folder, 7 threads)",-11.3 (own extraction SS),-32.3,+5.4 (own extraction SS),0,0 markers between two nets after its corner rounds,not recorded,not recorded,153.90x246.24,58 min,eco_10.rst
+release_06,release run from an empty build folder (commit 8334bd5): make signoff SIGNOFF_FLAGS=--record; SIGNOFF FAIL on routing (11 violations left by the ECO's corner rounds),11.6 (sign-off SS),0.0,5.0 (sign-off FF),0,"11 (sign-off routing); drc pass (default draw and seed 2), seed 3: 2 M4.S.2",18009.9,129193,153.90x246.24,"184 min: synthesis 5, floorplan and placement 20, tree 10, global route 16, detailed route 28, ECO 36, finish 6, sign-off command 64",release_06.rst
+eco_11,"ECO stage variant on release_06's routed database: from the third corner round both nets of a marker routed again, six rounds (scratch folder, 6 threads; not committed)",not recorded,not recorded,not recorded,0,10 deck and 15 router markers between two nets left,not recorded,not recorded,153.90x246.24,about 70 min beside the sign-off command,release_06.rst

@@ -38,7 +38,7 @@ grt_12     as grt_11, sizing and splitting again on    32.6      516.6       1,1
            the global router's parasitics
 grt_13     as grt_12, a repeater on the long branch    stopped   -           -      -      -
            of a top-size buffer (insert_buffer)
-grt_14     as grt_13, the repeater made in the         see below
+grt_14     as grt_13, the repeater made in the         28.7      514.0       978    1,612   0
            database; setup repaired to 30 ps
 =========  ==========================================  ========  ==========  =====  ======  ===========
 
@@ -50,3 +50,12 @@ the load to the net above: the register tree's root net then read 48.1 fF and 10
 162 um. ``grt_13`` gave the top-size buffer's farthest load a repeater at the middle of its distance
 instead, with ``insert_buffer -load_pins``, which stopped with signal 8 in the placer's legality check
 (``dpl::Opendp::pointOffMacro``) in this session; ``grt_14`` makes the repeater in the database.
+
+``grt_14`` put two repeaters (88.3 um from ``clknet_1_0_0_clk_regs`` and 125.8 um from
+``clknet_1_1_0_clk_regs`` to their far loads) and sized up 53 drivers in three rounds; 400 drivers
+stayed over 58 ps at SS, clock gate clones at ``ICGx5`` whose pins stay under 60 ps at TT. After its
+repair: setup +29.4 ps at SS and hold +7.7 ps (SS) and +6.9 ps (FF) on the global router's
+parasitics, ``clk`` at SS from 501.6 to 530.3 ps (28.7 ps), hold buffers 2,165 at the tree stage
+and 978 here (3,143, of which 2,091 functional, 35 functional and shift, 443 shift and 574 SRAM
+inputs). The committed flow of commit 8334bd5 is ``cts_12`` and ``grt_14``; its release run started
+from a placed database identical to the one of these runs (same checksum).

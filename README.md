@@ -34,51 +34,11 @@ that miss listed, and is not signed off in full**. Release 1.1 is the tag `v1.1`
 2b38901, the commit of `release_04`.
 
 Since release 1.1 the main branch holds the clock tree rebuilt by location for release 1.2 (see
-"Release 1.2, in progress" below). Its flow differs from the released one from global placement
-on, it has not had a release run yet, and the figures of the targets table below are those of
-release 1.1, not of the main branch.
-
-## Targets and results
-
-Every figure comes from run `release_04` (commit 2b38901), from the sign-off command's report or
-from the own checks run beside it, unless the run column names another. The layout is that of
-`release_03` (release 1.0) to the figure.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | 2 bins per cycle | 2.000 | `release_04` bench (workload) |
-| data latency | at most 392 cycles | 390 | `release_04` bench (workload) |
-| new weights live | at most 320 cycles after the last pilot bin | 310 | `release_04` bench (workload) |
-| bit-exact against the reference model | every bench run | 11 of 11 runs on the RTL; gate-level runs on the synthesized and final netlists from four start states each | `release_04` bench, gatesim |
-| mutants caught, coverage | 85% of all, 70% in control; 90% of lines and branches | 29 of 30 and 16 of 20 (survivors listed by the run); 98.2% of lines, 97.0% of branches | `release_04` mutants, coverage |
-| synthesized cells | at most 150,000 | 118,912 without buffers and ties (126,879 in all) | `release_04` size |
-| netlists equal to the RTL | proved | equiv and rtl pass (9 of 47,209 compare points of rtl rest on 20,000 random cycles) | `release_04` equiv, rtl |
-| setup, routed and extracted | met in both modes at SS, TT and FF | pass; +7.6 ps at SS, +237 ps at TT, +346 ps at FF in func | `release_04` slack |
-| hold, routed and extracted | met in both modes at SS, TT and FF | pass; +5.2 ps at FF, +11.0 ps at SS in func | `release_04` slack |
-| register-file ports, func, every corner | no negative slack | all 12 ports pass; read 7 +47.5 ps and read 3 +56.2 ps of setup at SS, write 0 +8.0 ps of hold at FF | `release_04` `regfile-ports` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | pass: worst slew 311 ps of 320 at FF, worst load 16.4 fF of 23.0; neither Liberty nor the SDC limits fanout | `release_04` electrical |
-| clock slew at TT | at most 60 ps | pass, 46.6 ps; port skew at every corner passes (15.7 ps at SS on `clk`, limit 47.1) | `release_04` clocks, `make clock-tree` |
-| static IR drop per rail | at most 3% | pass: 1.90% on VSS, 2.08% on VDD at TT (estimate), which leaves the chip's grid 1.10% and 0.92% | `release_04` ir |
-| power, workload at TT | not specified | 96.0 mW (the SRAM macros at the limits file's estimate) | `release_04` power |
-| DRC, LVS | no judged marker; LVS clean | pass: no judged marker in 80 of 400 windows, nor in two other draws of 80 on the same layout; LVS pass (metal traced to the pins, no device extraction in the kit) | `release_04` drc, lvs; `drc_seeds_01` |
-| routing rules of the technology LEF | no violation | pass: 0 violations, 0 shorts, 0 opens | `release_04` routing |
-| detailed routing | no violation | 0 after eight passes; 0 after the ECO's routing sessions | `release_04` |
-| clock spread, `clk` at SS | 50 ps (the plan's aim) | **91.8 ps** over all register and SRAM clock pins, after three kinds of tree | `release_04` `make clock-tree`, `cts_03`, `grt_05_clock_layers`, pending |
-| hold buffers | an order of magnitude fewer than 12,945 (aim) | 6,577 after the tree, 886 at global route, 13 in the ECO | `release_04` flow logs |
-| utilization, cells and macros over the core | 50% at the start | 51.6% at the start (the outline is fixed, the synthesized area grew slightly), 58.9% final | `release_04` floorplan log, `layout-figures` |
-| SLVT share | at most 25% of cells | 19.8% of 133,245 | `release_04` `layout-figures` |
-| outline | 153.90 x 246.24 um (die-area goal) | 153.90 x 246.24 um | `release_04` placement, goals |
-| west pin order, east edge empty | as specified | pass | `release_04` `layout-figures`; floorplan check in CI |
-| scan chains | 8, near-equal, lockup at a domain change | 1,869 and 7 x 1,868 flops; every chain flushed in the final netlist; the netlist with a chain cut fails that chain | `release_04` `scan-sim` |
-| four-state simulation, no unknown control output after reset | pass | pass on the RTL and on the elaborated form (973 samples) | `release_04` `fourstate` |
-| hand-off views | every view built and consistent | pass: 224 signal pins in the abstract, the netlist, the pin list and each Liberty view; M7 supply pins; the M4 and M5 obstructions open at all 224 edge pins, each opening free of other shapes | `release_04` `make views` |
-| 64 slices in one column | legal, pins aligned and in order, timing links, every north and south pin wired by the chip's router | pass at a pitch of 259.20 um (12.96 um channel): 5,760 nets routed, no overflow, violation or open, every pin reached (798 s); setup at SS +332.8 ps on `clk`, +1,406.6 ps on `cfg_clk`; the abutted column of release 1.0 fails | `release_04` `make column-check`; `column_01` |
-| placed cells | about 50,000 (estimate) | 133,245 | `release_04` `layout-figures` |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `release_04` |
-
-The placed cell count is about 2.7 times the estimate; the plan ("Size and engine count")
-explains why. The refresh length of 310 cycles is the design's fixed count, under the limit
-of 320.
+"Release 1.2, in progress" below). Its release run `release_06` (commit 8334bd5) met every clock
+target and every own check, but the sign-off command gave **SIGNOFF FAIL** on 11 routing-rule
+violations that the ECO stage's corner repair left in the register file (`runs/release_06.rst`), so
+release 1.2 is not made and not tagged. The figures of the targets table below are those of
+release 1.1.
 
 ## Open items
 
@@ -87,17 +47,19 @@ clock spread that `signoff/pending` held up to release 1.1 was taken out with th
 project's own items are listed here. None is a fault of the `signoff` command (no `tool:` row).
 No limit of the specification was found to misstate the requirements.
 
-- Release 1.2 is not made: no release run of the rebuilt tree has been made, and the first
-  attempt (`release_05`, commit 8d7d7f6) stopped at global routing (EST-0104), fixed in commit
-  65f1ad4. The development run `route_05` (below) is the only routed layout of the new tree, and
-  it was not taken through the ECO or the sign-off command.
-- Release 1.2's tree, still to do before its release run: the power (102.5 against 96.0 mW in
-  `route_05`: fewer balance delay cells and smaller clone sizes, since the balance now runs twice
-  and the clones are sized to 58 ps at SS), the ECO's clock-sink rule of 55 ps at SS, which the
-  clones' nets exceed while meeting 60 ps at TT, the one tree pin at 62.0 ps, the input hold path
-  from `cfg_data` on `cfg_clk` (-58.9 ps with the scan controls free, with `cfg_clk`'s insertion at
-  SS up from 358 to 476 ps), and the integration notes' latency table, which still gives release
-  1.1's figures.
+- Release 1.2 is not made: its release run `release_06` (commit 8334bd5) gave SIGNOFF FAIL on the
+  `routing` group, 11 violations of the technology LEF's corner-spacing and M4 end-of-line rules
+  around three nets of the register file's write data near (89 to 99, 41 to 56) um; the DRC draw of
+  seed 3 fails on the same M4 place. Detailed routing left none: the ECO stage's corner-repair rounds
+  routed those nets again next to each other and did not converge (23, 1, 8, 19, 16 markers), and a
+  variant that routes both nets of a marker together (`eco_11`) did no better. That repair, and then
+  a new release run, come next. Everything else of that run passed (27 sign-off groups and every own
+  check), and it meets the plan's clock targets: `clk` spread at SS 41.29 ps, no clock or tree pin
+  over 60 ps at TT, 3,168 hold buffers.
+- Release 1.2's power is 97.8 mW at TT on the workload against release 1.1's 96.0 mW: the 789 clock
+  gate clones take 1.8 mW where release 1.1's 76 gates took 0.03 mW (`runs/release_06.rst`).
+- The integration notes' clock table gives release 1.1's figures, the released views; release_06's
+  are in its run record (`clk` mean at SS 453.8 ps, `cfg_clk` 480.4 ps).
 - Clock spread of the released layout (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS on the layouts of
   `signoff_03`, `release_03` and `release_04`. Three kinds of tree were tried: the stock builder
   (`cts_01`, `cts_02`, 127 to 148 ps), the branch balance with a buffer of its own for each SRAM
@@ -120,11 +82,10 @@ No limit of the specification was found to misstate the requirements.
 - DRC coverage: the deck read 80 of the die's 400 windows in each of three draws on the released
   layout (default, seeds 2 and 3, `drc_seeds_01`), with no judged marker; how far the draws
   overlap is not reported, so at most 240 windows have been read.
-- CI takes 14.2 minutes on a clean clone (commit 65f1ad4, empty home folder), under the 20-minute
-  aim.
-- Not yet run: `make clock-tree-bad` with its new fault (the most loaded clock buffer made the
-  weakest), so the tree-pin item of `make clock-tree` has not been seen to fail on a bad input; it
-  did report its one miss on `route_05`.
+- `make clock-tree-bad` with its new fault (the most loaded clock buffer made the weakest) was run
+  on the tree database of `release_06` and failed as it must (49 tree pins over 60 ps at TT).
+- CI took 16.7 minutes on a clean clone at commit 8334bd5 (empty home folder, run at low priority
+  beside the release run), under the 20-minute aim; later commits change only documents and records.
 
 ## Building
 
@@ -171,35 +132,32 @@ flow stage reruns when the content of its sources and scripts changes.
 The clock tree is rebuilt at its cause (Snowfinch-MCE design plan, "Configuration and clocking"):
 the clock gates are cloned by location into 789 clusters of at most 24 registers within 20 um,
 each clone drives its cluster itself, scan is stitched cluster by cluster, the ports and trunk are
-buffered, every clock driver is sized for the 60 ps limit, and the branches are balanced by delay
-at the tree stage and again on the global router's parasitics. The tree stage repairs hold to the
-SDC's uncertainty and global routing to 8 ps over it. `make clock-tree` now holds the tree's own
-pins to 60 ps at TT, and `make clock-report` with `scripts/reports/power_split.py` gives the
-clock domains, hold buffers by kind and the power by instance kind.
+buffered, every clock driver is sized for the 60 ps limit (again at global routing on the router's
+parasitics, with a repeater on a top-size buffer's long branch), and the branches are balanced by
+delay cells placed as high in the tree as the branches below allow, at the tree stage and again at
+global routing. The tree stage repairs hold to the SDC's uncertainty, global routing to 8 ps over
+it and setup to 30 ps, and the ECO judges clock sinks at TT against the specification's 60 ps.
+`make clock-tree` holds the tree's own pins to 60 ps at TT, and `make clock-report` with
+`scripts/reports/power_split.py` gives the clock domains, hold buffers by kind and the power by
+instance kind.
 
-Figures so far, none from a release run:
+| figure | release 1.1 (`release_04`) | `route_05` (routed, no ECO) | release run `release_06` |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | not run | **SIGNOFF FAIL** (routing: 11) |
+| `clk` spread at SS, `make clock-tree` | 91.84 ps | 42.84 ps | 41.29 ps (pass, limit 50) |
+| mean `clk` insertion at SS | 490.2 ps | 451.5 ps | 453.8 ps |
+| clock pins over 60 ps at TT | 0 | 0 | 0 |
+| tree buffer and clock-gate pins over 60 ps at TT | 84 | 1 | 0 |
+| hold buffers (tree, global route, ECO) | 7,476 (6,577, 886, 13) | 3,639 (2,259, 1,380, none) | 3,168 (2,165, 978, 25) |
+| clock tree cells, their power | not counted here, 6.65 mW | 4,969, 11.45 mW | 1,612, 6.69 mW |
+| power at TT on the workload | 96.0 mW | 102.5 mW | 97.8 mW |
+| setup at SS, hold at FF (sign-off) | +7.6, +5.2 ps | not run | +11.6, +5.0 ps |
+| placed cells, utilization | 133,245, 58.95% | not recorded | 129,193, 58.07% |
+| signal wire | 726,059 um | 730,260 um | 722,060 um |
 
-| figure | release 1.1 (`release_04`) | rebuilt tree, `route_05` (routed, no ECO) |
-|---|---|---|
-| `clk` spread at SS, `make clock-tree` | 91.84 ps | 42.84 ps (pass, limit 50) |
-| mean `clk` insertion at SS | 490 ps | 451.5 ps |
-| clock pins over 60 ps at TT | 0 | 0 (worst 57.8 ps) |
-| tree buffer and clock-gate pins over 60 ps at TT | 84 | **1** (62.0 ps, now judged: miss) |
-| hold buffers, all stages | 7,476 | 3,639 (tree 2,259, global route 1,380; no ECO run) |
-| power at TT on the workload | 96.0 mW | **102.5 mW** (miss) |
-| of it: clock tree buffers, clock gates | 6.65, 0.03 mW | 11.45, 1.82 mW |
-| of it: registers, other logic, hold buffers | 8.51, 11.23, 0.41 mW | 8.62, 11.22, 0.26 mW |
-| SRAMs (Liberty plus the specification's estimate) | 69.18 mW | 69.18 mW |
-| signal wire | 726,059 um | 730,260 um |
-
-The rebuilt tree meets the spread and halves the hold buffers, but on this layout it costs 6.5 mW
-more than release 1.1: 4,969 tree cells (about 1,900 of them balance delay cells) and 789 clock gate
-clones sized up to `ICGx5`. One tree pin is 2 ps over the limit, setup and hold miss by a few ps
-before the ECO (-17.5 ps and -4.8 ps at SS), and the ECO stage, which buffers every clock sink over
-55 ps at SS, found 8,455 of them on the clones' nets and was stopped (`runs/route_05.rst`).
-
-The reading of release 1.1's tree that set these changes is `runs/clock_cause_01.rst`, and the
-attempts at the tree and global routing are `runs/tree_01.rst`.
+The attempts are `runs/tree_01.rst` and `runs/tree_02.rst`, the reading of release 1.1's tree is
+`runs/clock_cause_01.rst`, the ECO's clock-sink rule is `runs/eco_10.rst`, and the release run is
+`runs/release_06.rst`.
 
 ## Release 1.1
 
