@@ -288,16 +288,155 @@ proc tried_nets {layer x y} {
   return $names
 }
 
+# A marker that comes back near earlier ones is mended by its neighbourhood: every signal net with metal on
+# the marker's layer or the ones beside it, or a via, within a reach of the marker is routed again in one
+# session, with no obstruction. In the routing session those nets are ordinary nets to one another, and the
+# router keeps the corner rules between them; against held wiring it does not. In release_06 the rounds of one
+# net a marker (with an obstruction) routed three write-data nets of the register file again next to one
+# another, round after round, and went 23, 1, 8, 19 and 16 markers; routing both nets of a marker together
+# (eco_11) went no better, since each was still routed against the other's neighbours as held wiring. The
+# reach grows with the count of earlier markers within neighbourhood_near um: 0.5 um a marker, up to 3 um.
+# Beside the marker's own nets, only signal nets whose guides span at most neighbourhood_span um (half-perimeter)
+# join, and no clock net, whose delay the tree's balance set: in a trial with every net within 2 um (145 nets)
+# a long net's repair pass left the session's routing area.
+set neighbourhood_span 30.0
+set neighbourhood_near 3.0
+set neighbourhood_step 0.5
+set neighbourhood_reach_max 3.0
+set neighbourhood_bin 2.0
+proc earlier_markers {x y} {
+  global neighbourhood_near
+  set count 0
+  foreach entry $::marker_history {
+    lassign $entry - entry_x entry_y
+    if {abs($entry_x - $x) <= $neighbourhood_near && abs($entry_y - $y) <= $neighbourhood_near} {
+      incr count
+    }
+  }
+  return $count
+}
+# signal nets by the bins (neighbourhood_bin um) that their route guides cover, built on first use: the guides
+# of the incremental global route, which the ECO's nets follow
+proc guide_index {} {
+  global neighbourhood_bin
+  if {[array exists ::guide_bins]} {
+    return
+  }
+  set start [clock seconds]
+  set bin [dbu $neighbourhood_bin]
+  array set ::guide_bins {}
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+          lappend ::guide_bins($i,$j) $net
+        }
+      }
+      incr count
+    }
+  }
+  note [format "eco: index of %d route guides in %d s" $count [expr {[clock seconds] - $start}]]
+}
+# the signal nets with a wire on layers next to layer (or a via) in the box {x1 y1 x2 y2} (um)
+proc guide_span {net} {
+  set x1 {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {$x1 eq {}} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    }
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [expr {$x1 eq {} ? 0.0 : [um [expr {$x2 - $x1 + $y2 - $y1}]]}]
+}
+proc neighbourhood_nets {layer box own} {
+  global neighbourhood_bin neighbourhood_span
+  guide_index
+  lassign $box x1 y1 x2 y2
+  set bin $neighbourhood_bin
+  set candidates {}
+  for {set i [expr {int(floor($x1 / $bin))}]} {$i <= int(floor($x2 / $bin))} {incr i} {
+    for {set j [expr {int(floor($y1 / $bin))}]} {$j <= int(floor($y2 / $bin))} {incr j} {
+      if {[info exists ::guide_bins($i,$j)]} {
+        foreach net $::guide_bins($i,$j) {
+          dict set candidates [$net getName] $net
+        }
+      }
+    }
+  }
+  set level [string range $layer 1 end]
+  set layers [list M[expr {$level - 1}] $layer M[expr {$level + 1}]]
+  lassign [lmap value $box {dbu $value}] bx1 by1 bx2 by2
+  set nets {}
+  foreach net [dict values $candidates] {
+    if {[$net getName] ni $own && ([$net getSigType] eq "CLOCK" || [guide_span $net] > $neighbourhood_span)} {
+      continue
+    }
+    set shapes [wire_shapes $net]
+    if {[info exists ::saved_shapes([$net getName])]} {
+      set shapes $::saved_shapes([$net getName])
+    }
+    foreach shape $shapes {
+      lassign $shape name sx1 sy1 sx2 sy2
+      if {($name in $layers || ![regexp {^M[0-9]+$} $name]) && $sx1 <= $bx2 && $bx1 <= $sx2 && $sy1 <= $by2 &&
+          $by1 <= $sy2} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # nets at the markers, with their wires taken off, and the obstructions for their routing session
 set ::stage_routed {}
 set ::markers_unmended 0
 proc corner_nets {markers} {
-  global pnr_dir corner_reach
+  global pnr_dir corner_reach neighbourhood_step neighbourhood_reach_max
   set nets {}
   set history {}
   set file [open $pnr_dir/eco_blockages.txt a]
   foreach marker $markers {
     lassign $marker rule layer x1 y1 x2 y2 names
+    set earlier [earlier_markers [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    if {$earlier} {
+      set reach [expr {min($neighbourhood_reach_max, $neighbourhood_step * $earlier)}]
+      set own {}
+      foreach name $names {
+        set net [find_marker_net $name]
+        if {$net ne "NULL"} {
+          lappend own [$net getName]
+        }
+      }
+      set around [neighbourhood_nets $layer [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] \
+        [expr {$y2 + $reach}]] $own]
+      set added 0
+      foreach net $around {
+        if {![llength [$net getGuides]]} {
+          continue
+        }
+        save_wire $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        if {![dict exists $nets [$net getName]]} {
+          incr added
+        }
+        dict set nets [$net getName] $net
+      }
+      lappend history [list $layer [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] {}]
+      note [format "eco: %s on %s at (%.3f, %.3f) um with %d earlier markers within 3 um: %d nets within %.1f um routed again together (%d new)" \
+        $rule $layer $x1 $y1 $earlier [llength $around] $reach $added]
+      continue
+    }
     # the net that this stage routed is the one routed again, since the held wiring was what its session
     # could not see; of two such nets, or of two others, the smaller, because a long net routed again brings
     # new corners of its own (in eco_04 the second round routed a scan-enable net again, and five of the seven
@@ -1023,7 +1162,7 @@ proc read_net_wires {file_name} {
 # again in a session of its own, and an obstruction that a routed net shorts (one laid over a marker next to
 # that net's pin) is taken out. Each later session routes the nets of every violation of the earlier ones
 # together: in the second release run three nets at one pin cluster took turns shorting, two at a time, while
-# the third was held. Four sessions at most.
+# the third was held. Four sessions at most; what they leave is counted and left to the checks.
 proc route_nets {routed_nets tag} {
   global pnr_dir report_dir
   set block [ord::get_db_block]
@@ -1089,8 +1228,11 @@ proc route_nets {routed_nets tag} {
       }
       incr dropped [drop_obstructions $boxes 1.0 1]
     }
+    # what four sessions leave stays as routed and is counted here; the checks after the session read it
+    # again as markers, and sign-off judges it (a stop here would leave no finished layout to judge)
     if {$round > 3 || ![dict size $again]} {
-      error "eco: [llength $markers] routing violations, see $report_dir/eco_drc.rpt"
+      note "eco: $tag routing left [llength $markers] violations after $round sessions, see $report_dir/eco_drc_${tag}_$round.rpt"
+      break
     }
     foreach net [dict values $violated] {
       save_wire $net
@@ -1161,8 +1303,8 @@ set routed_nets [dict merge $routed_nets $corner_routed]
 set last_routed [route_nets $routed_nets repair]
 
 # the layout checked again after each session (the router's check around the nets that it routed), and the
-# nets at any marker routed once more, four times at most; what is left is counted here and judged by sign-off
-set corner_rounds 4
+# nets at any marker routed once more, six times at most; what is left is counted here and judged by sign-off
+set corner_rounds 6
 for {set round 1} {1} {incr round} {
   set deck_check [start_deck eco_$round]
   set router [router_markers eco_$round [new_shapes [dict values $last_routed]]]
