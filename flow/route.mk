@@ -26,8 +26,12 @@ $(ROUTE_ODB): $(GRT_ODB) $(call content,detail_route,flow/detail_route.tcl)
 	$(call run_stage,flow/detail_route.tcl,5_2_detail_route)
 
 # the last timing misses, mended on the routed database
-$(ECO_ODB): $(ROUTE_ODB) $(call content,eco,flow/corners.tcl flow/eco.tcl flow/eco_markers.tcl flow/eco_check.tcl flow/eco_route.tcl flow/eco_corner.drc constraints/func.sdc)
+# in three sessions: the repair, which writes the database with the nets to route unwired; the routing of
+# those nets on the whole block; the checks and timing report of the routed layout, which pass it on
+$(ECO_ODB): $(ROUTE_ODB) $(call content,eco,flow/corners.tcl flow/eco.tcl flow/eco_checks.tcl flow/eco_markers.tcl flow/eco_check.tcl flow/eco_route.tcl flow/eco_report.tcl flow/eco_corner.drc constraints/func.sdc)
 	$(call run_stage,flow/eco.tcl,5_3_eco)
+	$(call run_stage,flow/eco_route.tcl,5_3_eco_route)
+	$(call run_stage,flow/eco_report.tcl,5_3_eco_report)
 
 # the database, DEF, netlist and GDS come from one session, on the routed database or, with FLOW_ECO=1,
 # on the ECO stage's
