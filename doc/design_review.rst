@@ -235,3 +235,17 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        clock-tree-bad``; runs ``clock_cause_01``, ``tree_01``, ``tree_02`` and ``release_06``
        (spread 41.29 ps at SS, no pin over 60 ps at TT, 3,168 hold buffers). That release run
        failed sign-off on routing, so no released layout carries the fix yet.
+   * - DR-23
+     - The ECO routed its nets in a session that held every other wire as special wiring, against
+       which the detailed router keeps no corner rule, and mended the corners that this left in
+       rounds of one net under an obstruction. In the register file of the rebuilt tree's layout
+       the rounds did not converge: ``release_06`` failed sign-off's ``routing`` group on 11
+       violations, and routing both nets of a marker (``eco_11``) or every short net around it
+       (``eco_12``) together did no better.
+     - high
+     - Fixed in the flow. The ECO writes its database with the nets to route unwired, and a
+       routing session on the whole block routes them with the detailed router's incremental
+       pass and its repair passes, every other wire kept as an ordinary routed wire (Snowfinch-MCE
+       design plan, "Configuration and clocking").
+     - run ``eco_13`` on the development layout ``route_06``: 61 nets routed, no violation left by
+       the router, sign-off's ``routing`` group passed. No release run has been made with it yet.

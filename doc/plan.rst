@@ -670,10 +670,10 @@ with ``scan_en`` and ``test_mode`` free, so that the shift links are repaired wi
 
 The ECO stage (``flow/eco.tcl``) is the last step before the finish. It extracts the routed
 layout, and where setup, hold, slew or capacitance miss it repairs design rules, setup (by
-sizing and pin swaps only) and hold, legalizes only the new and resized cells, and routes only
-the nets whose pins changed or lost their wires. Those nets are routed in a second session
-(``flow/eco_route.tcl``) that keeps only the area of their guides, 1.5 um wider, and holds every
-other wire there as fixed wiring, so that the rest of the routed layout stays as it was. A
+sizing and pin swaps only) and hold, legalizes only the new and resized cells, and takes the
+wires off the nets whose pins changed or lost their wires. It writes that database and ends; a
+routing session of its own (``flow/eco_route.tcl``) then routes those nets on the whole block,
+and a check session (``flow/eco_report.tcl``) reads the result (below).A
 useful-skew step delays the clock of a flop whose setup miss sizing cannot close, one
 ``BUFx2`` at a time, while its launched paths and the hold checks at every input keep 10 ps.
 
@@ -686,42 +686,42 @@ and three nets of 68 to 71 loads again in ``release_03``.
 Each clock sink over 55 ps at SS gets a ``BUFx12`` at the centre of its net's slow sinks, one
 buffer a group, so that they gain one buffer's delay.
 
-The ECO's routing sessions hold every other wire as special wiring, and against such wiring the
-detailed router keeps neither the technology LEF's corner rule nor the deck's M2.S.6 and M3.S.6:
-``eco_05`` left 12 LEF corner-spacing violations on M2 to M4 that sign-off's ``routing`` group
-found (``signoff_03``). After each routing session the stage therefore reads the layout twice: the
-deck's corner rules on M2 and M3 over the whole layout (``flow/eco_corner.drc``, KLayout on the
-stage's DEF, in the background), and the detailed router's own rule check (``drt::check_drc``) in
-the 25 um tiles around the shapes that the session added (a shape that a net had before it was
-routed again is not new), in a session of its own on a database written for it
-(``flow/eco_check.tcl``; a check run twice in one session kept reading the first wires,
-``eco_07``). The check's regions are 8.064 um, a whole number of every layer's track pitch, so that
-their edges cut no wire on a track; a marker near a region's edge counts only if a check with other
-regions finds it again. In a trial on the finished layout of ``eco_05`` (run ``eco_07``) this check
-found the 12 violations that sign-off's ``routing`` group had listed, at the same places. At each
-marker between two nets the net that the stage routed (else the smaller) is routed again under an
-obstruction that reaches the layer's corner spacing past the marker, four rounds at most. A routing
-session that leaves violations hands the nets named in them to a further session, which routes them
-together with the nets of every earlier session's violations and drops an obstruction that a routed
-net shorts against (in ``release_02`` the nets at one pin cluster on M2 took turns shorting while
-each session held the others, and the stage stopped). Where a later check finds a marker at a
-corner that a round already tried, the other net is routed again: in ``eco_08`` one net came back
-to the same corner next to its own pins three rounds in a row. A session's repair passes end after
-two passes that mend nothing. In ``eco_09`` four rounds took the router's markers between two nets
-from 31 to 8, 1, 1 and 0 (the deck's from 24 to 0 alike), and the stage took 74 minutes. Sign-off's
-``routing`` group then found one corner-spacing violation on M3 on that layout (run
-``signoff_corner_09``), away from every shape that the ECO had added. The stage therefore also
-reads the whole routed layout with the router's check, tile by tile in the background beside the
-deck, the extraction and the repair, and the nets at its corner-spacing markers are routed again in
-the repair's session.
+Up to release_06 the ECO's routing sessions kept only the area of the nets' guides and held every
+other wire there as special wiring, and against such wiring the detailed router keeps neither the
+technology LEF's corner rule nor the deck's M2.S.6 and M3.S.6 (``eco_05`` left 12 LEF corner-spacing
+violations that sign-off's ``routing`` group found, ``signoff_03``). Checks after each session (the
+deck's corner rules on M2 and M3 over the whole layout, and the router's own rule check,
+``drt::check_drc``, in 25 um tiles, each in a session of its own) and rounds of repair then routed one
+net at each marker again under an obstruction. That converged on the layouts of release 1.0 and 1.1
+(``eco_09``, ``release_03``: 35, 9, 2, 1 and 0 router markers), but not in the register file of the
+rebuilt tree's layout: in ``release_06`` the rounds went 23, 1, 8, 19 and 16 markers and left 11
+violations that sign-off's ``routing`` group failed on, routing both nets of a marker together
+(``eco_11``) left 25, and routing every short net around a marker together (``eco_12``) went 23, 1,
+25 and 34. In ``eco_12`` every marker lay between a net that the session routed and one that it held,
+mostly the register file's write-data net ``net8192`` (113 pins), and none between two routed nets.
 
-In run ``release_03`` that check read 70 tiles of the routed layout and found 20 markers between
-two nets, 5 of them corner spacing. The five checks after routing then counted 35, 9, 2, 1 and 0
-router markers between two nets, and 25, 8, 1, 1 and 0 of the deck's. The first corner round
-needed three sessions, the later two routing the nets of the earlier violations together. The
-stage added 39 buffers and ended at +7.6 ps of setup at SS and +5.2 ps of hold at FF on its own
-extraction. On that layout sign-off's ``routing`` group found no violation, short or open, and
-its ``drc`` group no judged marker in the 80 of the die's 400 windows that the deck read.
+Since release 1.2 the ECO routes on the whole block instead. The routing session reads the ECO's
+database, in which every other net keeps its routed wire as an ordinary wire, and runs the detailed
+router's incremental pass (rip-up mode 3 of its single-step passes), which routes the nets without a
+wire and keeps the rest, and then its repair passes, which reroute any net at a marker, until two
+passes in a row mend nothing. The router thus keeps every rule between all nets, as in detailed
+routing itself. At 14 threads on the layout of ``route_06`` it routed the 61 nets in 17 minutes
+(incremental pass 161 violations, then 37 and 0; peak 38 GB), and on the finished layout the
+sign-off command passed every group but ``record`` (whose recorded endpoint counts are release 1.1's),
+``routing`` and ``drc`` among them, with +11.6 ps of setup at SS and +5.1 ps of hold at FF
+(``eco_13``).
+
+The check session (``flow/eco_report.tcl``) then reads every tile of the layout with the router's check
+and the whole layout with the deck, in the background beside the extraction and the timing report at
+both corners, and counts what they find; it changes nothing, and sign-off judges the layout. On
+``eco_13``'s layout they found no deck marker between two nets, and the router's check found 9 markers
+between two nets: one corner spacing on M4 at (134.56, 44.38) um, where the full route had one and
+the ECO's routing, given that net to route again, put it back, and eight end-of-line keep-outs, seven
+of them where the full route had them. Sign-off's ``routing`` group passed on that layout (762 s),
+with none of them. A further round that routed that net again under an obstruction over the marker
+was started and stopped unfinished, and is not part of the flow: on this layout the tile check's
+markers were not among sign-off's findings, and each routing session on the whole block costs about
+17 minutes. Where sign-off does find a corner marker, that round is the next step.
 
 Verification
 ------------

@@ -50,3 +50,6 @@ tree_02,"tree stage cts_12 with the balance's delay cells hoisted, and global ro
 eco_10,"ECO stage with its clock-sink rule at TT on route_05's routed database (scratch folder, 7 threads)",-11.3 (own extraction SS),-32.3,+5.4 (own extraction SS),0,0 markers between two nets after its corner rounds,not recorded,not recorded,153.90x246.24,58 min,eco_10.rst
 release_06,release run from an empty build folder (commit 8334bd5): make signoff SIGNOFF_FLAGS=--record; SIGNOFF FAIL on routing (11 violations left by the ECO's corner rounds),11.6 (sign-off SS),0.0,5.0 (sign-off FF),0,"11 (sign-off routing); drc pass (default draw and seed 2), seed 3: 2 M4.S.2",18009.9,129193,153.90x246.24,"184 min: synthesis 5, floorplan and placement 20, tree 10, global route 16, detailed route 28, ECO 36, finish 6, sign-off command 64",release_06.rst
 eco_11,"ECO stage variant on release_06's routed database: from the third corner round both nets of a marker routed again, six rounds (scratch folder, 6 threads; not committed)",not recorded,not recorded,not recorded,0,10 deck and 15 router markers between two nets left,not recorded,not recorded,153.90x246.24,about 70 min beside the sign-off command,release_06.rst
+route_06,"development build of commit 1637d98 (release_06's flow) from an empty build folder up to detailed routing (8 threads, detailed routing 14)",not recorded,not recorded,not recorded,0,0 violations left by the detailed router,not recorded,not recorded,153.90x246.24,"77 min: synthesis 5, floorplan and placement 6, tree 16, global route 16, detailed route 34",eco_12.rst
+eco_12,"ECO stage of commit ed9f668 (corner repair by neighbourhood) on route_06's routed database (make eco, 8 threads), stopped in its fourth corner round",not recorded,not recorded,not recorded,0,"markers between two nets at the four checks: 23, 1, 25, 34",not recorded,not recorded,153.90x246.24,36 min (stopped),eco_12.rst
+eco_13,"ECO of commit 4fa5928 on route_06's routed database: repair (8 threads), routing on the whole block (14), checks and report (8); then the finish and the sign-off command (scratch folder)",11.6 (sign-off SS),0.0,5.1 (sign-off FF),0,"routing and drc pass (sign-off); own tile check 9 markers between two nets; SIGNOFF FAIL on record only (endpoint counts of release 1.1)",18010,not recorded,153.90x246.24,"35 min: repair 9, routing 17, report 9; finish 6; sign-off command 59",eco_13.rst

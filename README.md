@@ -37,7 +37,10 @@ Since release 1.1 the main branch holds the clock tree rebuilt by location for r
 "Release 1.2, in progress" below). Its release run `release_06` (commit 8334bd5) met every clock
 target and every own check, but the sign-off command gave **SIGNOFF FAIL** on 11 routing-rule
 violations that the ECO stage's corner repair left in the register file (`runs/release_06.rst`), so
-release 1.2 is not made and not tagged. The figures of the targets table below are those of
+release 1.2 is not made and not tagged. Since then the ECO routes its nets on the whole block with the
+detailed router's incremental pass, in place of a session that held every other wire as special
+wiring; on a development layout sign-off's `routing` group passed with it (`runs/eco_13.rst`). A new
+release run of the current commit comes next. The figures of the targets table below are those of
 release 1.1.
 
 ## Open items
@@ -51,11 +54,23 @@ No limit of the specification was found to misstate the requirements.
   `routing` group, 11 violations of the technology LEF's corner-spacing and M4 end-of-line rules
   around three nets of the register file's write data near (89 to 99, 41 to 56) um; the DRC draw of
   seed 3 fails on the same M4 place. Detailed routing left none: the ECO stage's corner-repair rounds
-  routed those nets again next to each other and did not converge (23, 1, 8, 19, 16 markers), and a
-  variant that routes both nets of a marker together (`eco_11`) did no better. That repair, and then
-  a new release run, come next. Everything else of that run passed (27 sign-off groups and every own
-  check), and it meets the plan's clock targets: `clk` spread at SS 41.29 ps, no clock or tree pin
-  over 60 ps at TT, 3,168 hold buffers.
+  routed those nets again next to each other and did not converge (23, 1, 8, 19, 16 markers), nor did
+  routing both nets of a marker together (`eco_11`) or every short net around a marker (`eco_12`).
+  The cause: the ECO's routing sessions held every other wire as special wiring, against which the
+  router keeps no corner rule. The ECO now routes on the whole block (`eco_13`): on that development
+  layout the full sign-off command passed 28 groups, `routing` and `drc` among them, and failed only
+  `record`, because `runs/signoff.csv` still holds release 1.1's endpoint counts (the release run
+  renews it with `--record`); the views and own checks were not run on it. No release run has been
+  made with it yet: that run (about 3 hours), the tag `v1.2` and the renewed `runs/signoff.csv` come
+  next. Everything else of `release_06` passed (27 sign-off groups and every own check), and it meets
+  the plan's clock targets: `clk` spread at SS 41.29 ps, no clock or tree pin over 60 ps at TT, 3,168
+  hold buffers.
+- The ECO's own check in tiles (`drt::check_drc`) finds markers that sign-off's `routing` group does
+  not: on `eco_13`'s layout one corner spacing and eight end-of-line keep-outs between two nets, where
+  sign-off passed. They are reported in `eco_report.txt` and not repaired; where sign-off finds a
+  corner marker, a repair round (one net rerouted under an obstruction, in a further routing session
+  on the whole block, about 17 minutes) is the next step. That round was tried once and stopped
+  before it ended.
 - Release 1.2's power is 97.8 mW at TT on the workload against release 1.1's 96.0 mW: the 789 clock
   gate clones take 1.8 mW where release 1.1's 76 gates took 0.03 mW (`runs/release_06.rst`).
 - The integration notes' clock table gives release 1.1's figures, the released views; release_06's
@@ -84,8 +99,8 @@ No limit of the specification was found to misstate the requirements.
   overlap is not reported, so at most 240 windows have been read.
 - `make clock-tree-bad` with its new fault (the most loaded clock buffer made the weakest) was run
   on the tree database of `release_06` and failed as it must (49 tree pins over 60 ps at TT).
-- CI took 16.7 minutes on a clean clone at commit 8334bd5 (empty home folder, run at low priority
-  beside the release run), under the 20-minute aim; later commits change only documents and records.
+- CI took 16.0 minutes on a clean clone at commit 4fa5928 (empty home folder, run at low priority
+  beside the sign-off command), under the 20-minute aim; later commits change only documents and records.
 
 ## Building
 
@@ -115,7 +130,8 @@ placed database. Its time on this machine is given under Open items.
 
 `make signoff` from an empty build folder runs every stage in turn, on a machine of 15 cores
 and 47 GB: synthesis, floorplan, placement, clock tree and global route at 8 threads, detailed
-routing alone at 14, the ECO at 8 (its check of the whole routed layout beside it at 6), the
+routing alone at 14, the ECO's repair at 8 (its check of the whole routed layout beside it at 6), its
+routing on the whole block at 14 and its checks and timing report at 8, the
 finish, and then `signoff run -j 10` with the views, the own checks and the scan simulation
 beside it. In `release_04` it took 189 minutes: synthesis 5, floorplan 1, placement 6, tree 9,
 global route 10, detailed route 50, ECO 51, finish 5 and the sign-off command 52, with the
@@ -156,8 +172,9 @@ instance kind.
 | signal wire | 726,059 um | 730,260 um | 722,060 um |
 
 The attempts are `runs/tree_01.rst` and `runs/tree_02.rst`, the reading of release 1.1's tree is
-`runs/clock_cause_01.rst`, the ECO's clock-sink rule is `runs/eco_10.rst`, and the release run is
-`runs/release_06.rst`.
+`runs/clock_cause_01.rst`, the ECO's clock-sink rule is `runs/eco_10.rst`, the release run is
+`runs/release_06.rst`, and the ECO's routing on the whole block, which replaces the corner repair that
+failed there, is `runs/eco_12.rst` and `runs/eco_13.rst`.
 
 ## Release 1.1
 
