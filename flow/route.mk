@@ -54,3 +54,10 @@ clock-report:
 	mkdir -p $(FLOW_BUILD)/reports
 	REPORT_ODB=$(REPORT_ODB) REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_OUT=$(FLOW_BUILD)/reports/clock_$(REPORT_TAG).txt \
 	  $(openroad) flow/report_clock.tcl > $(FLOW_BUILD)/reports/clock_$(REPORT_TAG).log 2>&1
+
+# routed wire by layer, signal and clock nets apart (scripts/reports/wire_by_layer.py), for the run records
+.PHONY: wire-report
+wire-report: $(FINAL_ODB)
+	mkdir -p $(FLOW_BUILD)/reports
+	$${PYTHON_EXE:-python3} scripts/reports/wire_by_layer.py $(pnr_dir)/final.def > $(FLOW_BUILD)/reports/wire_$(REPORT_TAG).txt
+	cat $(FLOW_BUILD)/reports/wire_$(REPORT_TAG).txt
