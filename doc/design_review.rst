@@ -232,9 +232,11 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        balanced by delay at the tree stage and again on the global router's parasitics
        (Snowfinch-MCE design plan, "Configuration and clocking").
      - ``make clock-tree`` (the spread, and since release 1.2 every tree pin at TT), ``make
-       clock-tree-bad``; runs ``clock_cause_01``, ``tree_01``, ``tree_02`` and ``release_06``
-       (spread 41.29 ps at SS, no pin over 60 ps at TT, 3,168 hold buffers). That release run
-       failed sign-off on routing, so no released layout carries the fix yet.
+       clock-tree-bad``; runs ``clock_cause_01``, ``tree_01``, ``tree_02``, ``release_06`` and
+       the release run of release 1.2, ``release_07`` (SIGNOFF PASS; spread 40.39 ps at SS, no
+       clock or tree pin over 60 ps at TT, 3,168 hold buffers). Not fully met: power at TT on
+       the workload rose from 96.0 to 97.8 mW (the clones and the balance's delay cells), and
+       the hold buffers stay well over the aim of about 1,300.
    * - DR-23
      - The ECO routed its nets in a session that held every other wire as special wiring, against
        which the detailed router keeps no corner rule, and mended the corners that this left in
@@ -248,4 +250,7 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        pass and its repair passes, every other wire kept as an ordinary routed wire (Snowfinch-MCE
        design plan, "Configuration and clocking").
      - run ``eco_13`` on the development layout ``route_06``: 61 nets routed, no violation left by
-       the router, sign-off's ``routing`` group passed. No release run has been made with it yet.
+       the router, sign-off's ``routing`` group passed; release run ``release_07`` (the same layout
+       from an empty build folder) gave SIGNOFF PASS with ``routing`` and ``drc`` passing. The
+       ECO's own tile check still reports nine markers between two nets there that sign-off does
+       not (listed in the README).

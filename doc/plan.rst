@@ -553,7 +553,10 @@ the balance between them:
 - Clock wires on the layers they are estimated on. The tree is built and balanced with clock wires
   estimated on M5 (``set_wire_rc -clock -layer M5``), and global routing puts the clock nets on M4 to
   M7, whose resistance is near M5's; on M2 and M3 the far leaves of a long clock net came late
-  (``grt_05_clock_layers``).
+  (``grt_05_clock_layers``). Detailed routing does not keep to that: on the layout of ``release_07``
+  61% of the 35,620 um of routed clock wire lies on M2 and M3 (``make wire-report``). Why the detailed
+  router leaves the global routes' layers on the clock nets has not been read; the spread and the
+  transitions above are measured on the extracted final layout, so they include it.
 - No trunk or H-tree of the project's own and no non-default rule beyond the builder's: with the
   clones as sinks, the builder's H-tree on the port nets and the balance gave the spread, and the upper
   tree's pins were brought under the limit by the trunk repeaters and the sizing.
@@ -595,16 +598,24 @@ clock-report`` (``flow/report_clock.tcl``) gives each clock domain's sinks, box,
 centre, the levels below it, the slow tree pins by net, the hold buffers by what they feed and each
 instance's kind, from which ``scripts/reports/power_split.py`` splits the sign-off command's power.
 
-Results. On the layout of release run ``release_06`` (commit 8334bd5), ``make clock-tree`` on the
-hand-off SPEF gives a ``clk`` spread at SS of 41.29 ps (91.84 ps in release 1.1), a mean insertion of
-453.8 ps (490.2 ps), no clock pin and no tree pin over 60 ps at TT (84 tree pins before), and a
-``cfg_clk`` spread of 45.54 ps with a mean of 480.4 ps at SS (358.1 ps). Hold repair added 3,168
-buffers: 2,165 at the tree stage, 978 at global routing and 25 in the ECO (7,476 in release 1.1).
-The tree has 1,612 buffers, 1,208 of them the balance's delay cells, and the 789 clones, and power
-at TT on the workload is 97.8 mW (96.0 mW in release 1.1; the clones take 1.8 mW). That run failed
-sign-off on 11 routing-rule violations that the ECO's corner repair left in the register file, so
-release 1.2 is not made (``runs/release_06.rst``). The development run ``route_05``, with the delay cells at each branch,
-had 4,969 tree buffers and read 102.5 mW (``runs/route_05.rst``, ``runs/tree_02.rst``).
+Results. On the layout of release 1.2, release run ``release_07`` (commit 4e19975, SIGNOFF PASS),
+``make clock-tree`` on the hand-off SPEF gives a ``clk`` spread at SS of 40.39 ps (91.84 ps in release
+1.1), a mean insertion of 454.4 ps (490.2 ps), no clock pin and no tree pin over 60 ps at TT (84 tree
+pins before; the worst clock pin 55.2 ps, the worst tree pin 50.4 ps), and a ``cfg_clk`` spread of 45.58
+ps with a mean of 481.0 ps at SS (358.1 ps). Hold repair added 3,168 buffers: 2,165 at the tree stage,
+978 at global routing and 25 in the ECO (7,476 in release 1.1), under half of release 1.1's figure but
+well over the aim of about 1,300. The tree has 1,612 buffers, 1,208 of them the balance's delay cells,
+and the 789 clones. Power at TT on the workload is 97.8 mW against release 1.1's 96.0 mW, so the
+release 1.2 aim of less power is missed: the clones take 1.82 mW where release 1.1's 76 gates took
+0.03 mW, and the balance's 1,208 delay cells take 2.27 mW (``runs/release_07.rst``). Three trees were
+tried for the clock network's power: a builder's subtree below every clone (``cts_04`` to ``cts_10``,
+27.8 mW of clock network on the default-activity estimate), no subtree below the clones (``cts_11``,
+17.0 mW on that estimate; 102.5 mW on the workload with the delay cells at each branch, ``route_05``),
+and the delay cells hoisted up the tree (``tree_02``, 97.8 mW). What would lower it further is fewer
+clones (a coarser cluster bound, against the spread inside a cluster) and fewer delay cells (branches
+equal by construction rather than by padding); neither has been tried. The first release run of the
+rebuilt tree, ``release_06`` (commit 8334bd5), had about the same tree figures (spread 41.29 ps) but failed sign-off on 11
+routing-rule violations that the ECO's corner repair left in the register file (``runs/release_06.rst``).
 
 Until release 1.1 the ECO stage also buffered any clock sink over 55 ps at SS at the centre of its
 net's slow sinks (runs ``eco_04`` and ``eco_05``; 14 ``cfg_clk`` pins on one leaf in ``release_03``).
@@ -709,7 +720,9 @@ routing itself. At 14 threads on the layout of ``route_06`` it routed the 61 net
 (incremental pass 161 violations, then 37 and 0; peak 38 GB), and on the finished layout the
 sign-off command passed every group but ``record`` (whose recorded endpoint counts are release 1.1's),
 ``routing`` and ``drc`` among them, with +11.6 ps of setup at SS and +5.1 ps of hold at FF
-(``eco_13``).
+(``eco_13``). The release run ``release_07`` built the same layout from an empty build folder (its
+routed database and final DEF equal ``eco_13``'s to the byte; the ECO's routing took 21 minutes there)
+and gave SIGNOFF PASS.
 
 The check session (``flow/eco_report.tcl``) then reads every tile of the layout with the router's check
 and the whole layout with the deck, in the background beside the extraction and the timing report at
@@ -720,8 +733,8 @@ the ECO's routing, given that net to route again, put it back, and eight end-of-
 of them where the full route had them. Sign-off's ``routing`` group passed on that layout (762 s),
 with none of them. A further round that routed that net again under an obstruction over the marker
 was started and stopped unfinished, and is not part of the flow: on this layout the tile check's
-markers were not among sign-off's findings, and each routing session on the whole block costs about
-17 minutes. Where sign-off does find a corner marker, that round is the next step.
+markers were not among sign-off's findings (nor in ``release_07``, whose check session found the same
+nine), and each routing session on the whole block costs about 17 minutes. Where sign-off does find a corner marker, that round is the next step.
 
 Verification
 ------------

@@ -9,7 +9,7 @@ weights within 310 cycles of the last pilot bin. The slice is the flat hard macr
 `snowfinch_mce` in ASAP7 with eight SRAM macros, for a core clock of 1.0625 GHz (941 ps) at
 SS, 0.63 V, 100 C, and a 250 MHz configuration clock.
 
-![routed layout of run release_03, which release_04 repeated](runs/route.png)
+![routed layout of run release_07, release 1.2](runs/route.png)
 
 The design plan (the specification, with the floorplan, clocking and closure), the interface
 specification, the integration notes and the design review are in `doc/`. Runs and their
@@ -17,72 +17,87 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 
 ## Status
 
-**SIGNOFF PASS** from the `signoff` command in both modes at SS, TT and FF, in run `release_04`:
-one `make signoff` from a clean checkout of commit 2b38901 with an empty build folder, 3 hours 9 minutes
-on one machine of 15 cores and 47 GB (`runs/release_04.rst`). Every group passed (28), and six
-had nothing to judge (frozen, antenna, rebuilt, levels, faults, record). Every figure of
-`runs/signoff.csv` came out as in `release_03`, since the flow and the layout did not change,
-and the same build read again with the release bars (`signoff run --release`) also gave SIGNOFF
-PASS.
-Beside the release run, the project's own checks passed on that layout (register-file ports,
-layout figures, four-state, views, the 64-slice column with the chip's channel nets routed, and
-the scan shift simulation) with one exception: the `clk` spread at SS is 91.8 ps against the
-plan's aim of 50 ps (`make clock-tree`). That aim was missed by three different kinds of tree,
-and it stood in `signoff/pending` with its figure and cause (see Open items). The statement of work counts the
-design as signed off only when those own checks pass as well, so the slice is **released with
-that miss listed, and is not signed off in full**. Release 1.1 is the tag `v1.1` on commit
-2b38901, the commit of `release_04`.
+**SIGNOFF PASS** from the `signoff` command in both modes at SS, TT and FF, in run `release_07`:
+one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 4e19975 with an empty build
+folder, 3 hours 10 minutes on one machine of 15 cores and 47 GB (`runs/release_07.rst`). Every group
+passed (28), and six had nothing to judge (frozen, antenna, rebuilt, levels, faults, and record, which
+with `--record` renewed `runs/signoff.csv` instead of comparing). Release 1.2 is the tag `v1.2` on commit 4e19975.
 
-Since release 1.1 the main branch holds the clock tree rebuilt by location for release 1.2 (see
-"Release 1.2, in progress" below). Its release run `release_06` (commit 8334bd5) met every clock
-target and every own check, but the sign-off command gave **SIGNOFF FAIL** on 11 routing-rule
-violations that the ECO stage's corner repair left in the register file (`runs/release_06.rst`), so
-release 1.2 is not made and not tagged. Since then the ECO routes its nets on the whole block with the
-detailed router's incremental pass, in place of a session that held every other wire as special
-wiring; on a development layout sign-off's `routing` group passed with it (`runs/eco_13.rst`). A new
-release run of the current commit comes next. The figures of the targets table below are those of
-release 1.1.
+Beside the release run, every own check passed on that layout: the twelve register-file ports at
+every corner, the layout figures (SLVT 20.58%, west pin order, east edge empty), four-state, the
+views, the 64-slice column with the chip's channel nets routed, the scan shift simulation, and the
+clock tree (`clk` spread at SS 40.39 ps against the plan's 50 ps, no clock pin and no pin of the
+tree's buffers and clock gates over 60 ps at TT). Two more DRC draws on the same layout found no
+judged marker. **The slice is signed off.** Two aims of release 1.2 are missed and listed under
+Open items: power at TT on the workload is 97.8 mW against release 1.1's 96.0 mW, and the 3,168 hold
+buffers meet the bound of half of release 1.1's 7,476 but not the aim of about 1,300.
+
+## Targets and results
+
+Every figure comes from run `release_07` (commit 4e19975, tag `v1.2`), from the sign-off command's
+report or from the own checks run beside it, unless the run column names another.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput | 2 bins per cycle | 2.000 | `release_07` bench (workload) |
+| data latency | at most 392 cycles | 390 | `release_07` bench (workload) |
+| new weights live | at most 320 cycles after the last pilot bin | 310 | `release_07` bench (workload) |
+| bit-exact against the reference model | every bench run | 11 of 11 runs on the RTL; gate-level runs on the synthesized and final netlists from four start states each | `release_07` bench, gatesim |
+| mutants caught, coverage | 85% of all, 70% in control; 90% of lines and branches | 29 of 30 and 16 of 20 (survivors listed by the run); 98.2% of lines, 97.0% of branches | `release_07` mutants, coverage |
+| synthesized cells | at most 150,000 | 118,912 without buffers and ties (126,879 in all) | `release_07` size |
+| netlists equal to the RTL | proved | equiv and rtl pass (9 of 47,209 compare points of rtl rest on 20,000 random cycles) | `release_07` equiv, rtl |
+| setup, routed and extracted | met in both modes at SS, TT and FF | pass; +11.6 ps at SS, +247 ps at TT, +357 ps at FF in func | `release_07` slack |
+| hold, routed and extracted | met in both modes at SS, TT and FF | pass; +5.1 ps at FF, +5.9 ps at SS in func | `release_07` slack |
+| register-file ports, func, every corner | no negative slack | all 12 ports pass; read 3 +71.7 ps and read 7 +79.6 ps of setup at SS, read 4 +8.8 ps of hold at FF | `release_07` `regfile-ports` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | pass: worst slew 318 ps of 320 at SS (a clock gate's enable), worst load 16.5 fF of 23.0; neither Liberty nor the SDC limits fanout | `release_07` electrical |
+| clock slew at TT | at most 60 ps | pass, 55.2 ps at a clock pin, 50.4 ps at a pin of the tree's buffers and clock gates; port skew at every corner passes (19.0 ps at SS on `clk`, limit 47.1) | `release_07` clocks, `make clock-tree` |
+| clock spread, `clk` at SS | at most 50 ps (the plan) | 40.39 ps over all 14,288 register and SRAM clock pins (91.84 ps in release 1.1); mean insertion 454.4 ps (490.2) | `release_07` `make clock-tree` |
+| static IR drop per rail | at most 3% | pass: 1.91% on VSS, 2.08% on VDD at TT (estimate), which leaves the chip's grid 1.09% and 0.92% | `release_07` ir |
+| power, workload at TT | below release 1.1's 96.0 mW (release 1.2 aim) | **97.8 mW**, missed (the SRAM macros at the limits file's estimate) | `release_07` power |
+| hold buffers, all stages | at most 3,738 (half of release 1.1's 7,476), aim about 1,300 | 3,168: 2,165 at the tree, 978 at global route, 25 in the ECO | `release_07` flow logs |
+| DRC, LVS | no judged marker; LVS clean | pass: no judged marker in 80 of 400 windows, nor in the draws of seeds 2 and 3 on the same layout; LVS pass (metal traced to the pins, no device extraction in the kit) | `release_07` drc, lvs; seeds 2 and 3 |
+| routing rules of the technology LEF | no violation | pass: 0 violations, 0 shorts, 0 opens | `release_07` routing |
+| detailed routing | no violation | 0 after the detailed router's passes; 0 after the ECO's routing of 61 nets | `release_07` |
+| utilization, cells and macros over the core | 50% at the start | 51.6% at the start (the outline is fixed, the synthesized area grew slightly), 58.07% final | floorplan log, `release_07` `layout-figures` |
+| SLVT share | at most 25% of cells | 20.58% of 129,193 | `release_07` `layout-figures` |
+| outline | 153.90 x 246.24 um (die-area goal) | 153.90 x 246.24 um | `release_07` placement, goals |
+| west pin order, east edge empty | as specified | pass | `release_07` `layout-figures`; floorplan check in CI |
+| scan chains | 8, near-equal, lockup at a domain change | 1,869 and 7 x 1,868 flops; every chain flushed in the final netlist; the netlist with a chain cut fails that chain | `release_07` `scan-sim` |
+| four-state simulation, no unknown control output after reset | pass | pass on the RTL and on the elaborated form (973 samples) | `release_07` `fourstate` |
+| hand-off views | every view built and consistent | pass: 224 signal pins in the abstract, the netlist, the pin list and each Liberty view; M7 supply pins; the M4 and M5 obstructions open at all 224 edge pins, each opening free of other shapes | `release_07` `make views` |
+| 64 slices in one column | legal, pins aligned and in order, timing links, every north and south pin wired by the chip's router | pass at a pitch of 259.20 um (12.96 um channel): 5,760 nets routed, no overflow, violation or open, every pin reached; setup at SS +276.2 ps on `clk`, +1,458.0 ps on `cfg_clk` | `release_07` `make column-check` |
+| placed cells | about 50,000 (estimate) | 129,193 | `release_07` `layout-figures` |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** | `release_07` |
+
+The placed cell count is about 2.6 times the estimate; the plan ("Size and engine count")
+explains why. The refresh length of 310 cycles is the design's fixed count, under the limit
+of 320.
 
 ## Open items
 
-The list of open items is the locked `tb/pending`, which holds the one row `*`; the row for the
-clock spread that `signoff/pending` held up to release 1.1 was taken out with that file, and the
-project's own items are listed here. None is a fault of the `signoff` command (no `tool:` row).
-No limit of the specification was found to misstate the requirements.
+The list of open items is the locked `tb/pending`, which holds the one row `*`, so the project's
+own items are listed here. None is a fault of the `signoff` command (no `tool:` row). No limit of
+the specification was found to misstate the requirements.
 
-- Release 1.2 is not made: its release run `release_06` (commit 8334bd5) gave SIGNOFF FAIL on the
-  `routing` group, 11 violations of the technology LEF's corner-spacing and M4 end-of-line rules
-  around three nets of the register file's write data near (89 to 99, 41 to 56) um; the DRC draw of
-  seed 3 fails on the same M4 place. Detailed routing left none: the ECO stage's corner-repair rounds
-  routed those nets again next to each other and did not converge (23, 1, 8, 19, 16 markers), nor did
-  routing both nets of a marker together (`eco_11`) or every short net around a marker (`eco_12`).
-  The cause: the ECO's routing sessions held every other wire as special wiring, against which the
-  router keeps no corner rule. The ECO now routes on the whole block (`eco_13`): on that development
-  layout the full sign-off command passed 28 groups, `routing` and `drc` among them, and failed only
-  `record`, because `runs/signoff.csv` still holds release 1.1's endpoint counts (the release run
-  renews it with `--record`); the views and own checks were not run on it. No release run has been
-  made with it yet: that run (about 3 hours), the tag `v1.2` and the renewed `runs/signoff.csv` come
-  next. Everything else of `release_06` passed (27 sign-off groups and every own check), and it meets
-  the plan's clock targets: `clk` spread at SS 41.29 ps, no clock or tree pin over 60 ps at TT, 3,168
-  hold buffers.
+- Power at TT on the workload is 97.8 mW in release 1.2 against release 1.1's 96.0 mW, so the aim
+  of less power is missed. The SRAMs take 69.2 mW either way; the clock network costs more: the 789
+  clock-gate clones take 1.82 mW (release 1.1's 76 gates took 0.03 mW) and the balance's 1,208 delay
+  cells 2.27 mW (`runs/release_07.rst`). Three trees were tried for the clock network's power (a
+  builder's subtree below every clone, no subtree, and the delay cells hoisted up the tree; plan,
+  "Configuration and clocking"). Fewer clones (a coarser cluster bound) and fewer delay cells
+  (branches equal by construction) are the untried next steps.
+- Hold buffers: 3,168 in release 1.2 against the aim of about 1,300 (7,476 in release 1.1). By what
+  they feed and by stage they are given in `runs/release_07.rst`.
 - The ECO's own check in tiles (`drt::check_drc`) finds markers that sign-off's `routing` group does
-  not: on `eco_13`'s layout one corner spacing and eight end-of-line keep-outs between two nets, where
-  sign-off passed. They are reported in `eco_report.txt` and not repaired; where sign-off finds a
-  corner marker, a repair round (one net rerouted under an obstruction, in a further routing session
-  on the whole block, about 17 minutes) is the next step. That round was tried once and stopped
-  before it ended.
-- Release 1.2's power is 97.8 mW at TT on the workload against release 1.1's 96.0 mW: the 789 clock
-  gate clones take 1.8 mW where release 1.1's 76 gates took 0.03 mW (`runs/release_06.rst`).
-- The integration notes' clock table gives release 1.1's figures, the released views; release_06's
-  are in its run record (`clk` mean at SS 453.8 ps, `cfg_clk` 480.4 ps).
-- Clock spread of the released layout (own check `clock-tree`, the plan's 50 ps aim): 91.8 ps at SS on the layouts of
-  `signoff_03`, `release_03` and `release_04`. Three kinds of tree were tried: the stock builder
-  (`cts_01`, `cts_02`, 127 to 148 ps), the branch balance with a buffer of its own for each SRAM
-  clock pin (`cts_03`, 66.5 ps among the registers), and the clock nets routed on M4 to M7 to
-  match the resistance the tree was balanced on (`grt_05_clock_layers`, 100.0 against 100.8 ps
-  at global route). The spread lies inside engine 1's gated clock group, whose subtree has a far
-  level-5 net with leaves 60 ps apart; only a new tree and route can change that. Setup, hold,
-  clock slew and port skew pass at every corner with this spread.
+  not: on the layout of `release_07` (as on `eco_13`'s, the same layout) one corner spacing on M4 at
+  (134.56, 44.38) um and eight end-of-line keep-outs between two nets, where sign-off passed. They
+  are reported in the ECO's `eco_report.txt` and not repaired; where sign-off finds a corner marker,
+  a repair round (one net rerouted under an obstruction, in a further routing session on the whole
+  block, about 17 minutes) is the next step. That round was tried once and stopped before it ended.
+- Signal wire by layer: release 1.2's routed layout carries 686,444 um of signal wire, 43.3% of it on
+  M3 and 2.2% on M6 and M7 (`make wire-report`, `runs/release_07.rst`). Release 1.1's split by layer
+  is not on record (its layout is not on this machine and its sign-off report kept the total, 726,059
+  um); detailed routing of release 1.2 left no violation, so the layer use was not changed.
 - Integration: the column needs the chip's routing channel of 12.96 um below every slice and
   above the last (a pitch of 259.20 um), fed from the east side; an abutted column cannot be
   wired (integration notes, "Column"). The column check routes the channels in eight windows of
@@ -90,17 +105,22 @@ No limit of the specification was found to misstate the requirements.
   the machine has, and it reads the abstract, so the layout across the channel is left to the
   chip's DRC. The opened abstract relies on `DESIGNRULEWIDTH`; a router that ignores it needs
   the wide spacing (0.072 um) and finds no room in the openings.
-- IR drop: the chip's grid may drop at most 1.10% on VSS and 0.92% on VDD from its supply to the
-  block's feed points, since the block takes 1.90% and 2.08% of the specification's 3%. The
+- Integration: release 1.2's `clk` insertion is 36 ps less and its `cfg_clk` insertion 123 ps more
+  at SS than release 1.1's, so a chip tree balanced to release 1.1's timing models must be balanced
+  again (integration notes, "Clocks").
+- IR drop: the chip's grid may drop at most 1.09% on VSS and 0.92% on VDD from its supply to the
+  block's feed points, since the block takes 1.91% and 2.08% of the specification's 3%. The
   block's figures are estimates (typical-only SRAM views), and the limits file does not hold the
   split.
-- DRC coverage: the deck read 80 of the die's 400 windows in each of three draws on the released
-  layout (default, seeds 2 and 3, `drc_seeds_01`), with no judged marker; how far the draws
-  overlap is not reported, so at most 240 windows have been read.
-- `make clock-tree-bad` with its new fault (the most loaded clock buffer made the weakest) was run
-  on the tree database of `release_06` and failed as it must (49 tree pins over 60 ps at TT).
-- CI took 16.0 minutes on a clean clone at commit 4fa5928 (empty home folder, run at low priority
-  beside the sign-off command), under the 20-minute aim; later commits change only documents and records.
+- DRC coverage: the deck read 80 of the die's 400 windows in each of three draws on the release
+  layout (default, seeds 2 and 3), with no judged marker; how far the draws overlap is not
+  reported, so at most 240 windows have been read.
+- Not run on release 1.2's layout: the bad inputs of the register-file port, layout-figure and column
+  checks in `make checks-bad` (those checks are unchanged since `release_04`, where each failed on its
+  bad input). `make clock-tree-bad`, `make scan-sim-bad`, `make views-lef-notch-bad` and
+  `make views-check-dropped-port` were run on it and failed as they must.
+- CI took 16.3 minutes on a clean clone at commit 5bc81c8 (empty home folder, run at low priority
+  beside the release run), under the 20-minute aim; later commits change only documents and records.
 
 ## Building
 
@@ -133,17 +153,23 @@ and 47 GB: synthesis, floorplan, placement, clock tree and global route at 8 thr
 routing alone at 14, the ECO's repair at 8 (its check of the whole routed layout beside it at 6), its
 routing on the whole block at 14 and its checks and timing report at 8, the
 finish, and then `signoff run -j 10` with the views, the own checks and the scan simulation
-beside it. In `release_04` it took 189 minutes: synthesis 5, floorplan 1, placement 6, tree 9,
-global route 10, detailed route 50, ECO 51, finish 5 and the sign-off command 52, with the
-views and own checks done 25 minutes into it (the column check's routing 13 of them). `runs/runs.csv` holds every run's stage times.
-The flow is deterministic at these thread counts: the four release runs repeated `route_04`'s
-detailed-routing passes to the figure, and `release_04` wrote the final DEF of `release_03` byte
-for byte.
+beside it. In `release_07` it took 190 minutes: synthesis 6, floorplan and placement 8, tree 19,
+global route 17, detailed route 36, ECO 43 (repair 12, routing 21, checks and report 10), finish 4
+and the sign-off command 57, with the views and own checks done about 30 minutes into it. `runs/runs.csv` holds every run's stage times.
+The flow is deterministic at these thread counts: `release_04` wrote the final DEF of `release_03`
+byte for byte, and `release_07` wrote the placed and routed databases and the final DEF of the development runs
+`route_06` and `eco_13` byte for byte (MD5).
 
 `build/` holds every result and is not committed. It can be a link to a folder elsewhere. A
 flow stage reruns when the content of its sources and scripts changes.
 
-## Release 1.2, in progress
+## Release 1.2
+
+Release 1.2 is the tag `v1.2` on commit 4e19975. At that commit, run `release_07` built the layout
+with one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` emptied first, and
+the sign-off command gave SIGNOFF PASS with every own check passing (`runs/release_07.rst`). Later
+commits on the main branch add the wire report by layer (`make wire-report`), run records and
+documents.
 
 The clock tree is rebuilt at its cause (Snowfinch-MCE design plan, "Configuration and clocking"):
 the clock gates are cloned by location into 789 clusters of at most 24 registers within 20 um,
@@ -152,29 +178,31 @@ buffered, every clock driver is sized for the 60 ps limit (again at global routi
 parasitics, with a repeater on a top-size buffer's long branch), and the branches are balanced by
 delay cells placed as high in the tree as the branches below allow, at the tree stage and again at
 global routing. The tree stage repairs hold to the SDC's uncertainty, global routing to 8 ps over
-it and setup to 30 ps, and the ECO judges clock sinks at TT against the specification's 60 ps.
+it and setup to 30 ps, and the ECO judges clock sinks at TT against the specification's 60 ps and
+routes its nets on the whole block with the detailed router's incremental pass.
 `make clock-tree` holds the tree's own pins to 60 ps at TT, and `make clock-report` with
 `scripts/reports/power_split.py` gives the clock domains, hold buffers by kind and the power by
 instance kind.
 
-| figure | release 1.1 (`release_04`) | `route_05` (routed, no ECO) | release run `release_06` |
+| figure | release 1.1 (`release_04`) | `release_06` (failed) | release 1.2 (`release_07`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not run | **SIGNOFF FAIL** (routing: 11) |
-| `clk` spread at SS, `make clock-tree` | 91.84 ps | 42.84 ps | 41.29 ps (pass, limit 50) |
-| mean `clk` insertion at SS | 490.2 ps | 451.5 ps | 453.8 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (routing: 11) | **SIGNOFF PASS** |
+| `clk` spread at SS, `make clock-tree` | 91.84 ps (miss) | 41.29 ps | 40.39 ps (pass, limit 50) |
+| mean `clk` insertion at SS | 490.2 ps | 453.8 ps | 454.4 ps |
 | clock pins over 60 ps at TT | 0 | 0 | 0 |
-| tree buffer and clock-gate pins over 60 ps at TT | 84 | 1 | 0 |
-| hold buffers (tree, global route, ECO) | 7,476 (6,577, 886, 13) | 3,639 (2,259, 1,380, none) | 3,168 (2,165, 978, 25) |
-| clock tree cells, their power | not counted here, 6.65 mW | 4,969, 11.45 mW | 1,612, 6.69 mW |
-| power at TT on the workload | 96.0 mW | 102.5 mW | 97.8 mW |
-| setup at SS, hold at FF (sign-off) | +7.6, +5.2 ps | not run | +11.6, +5.0 ps |
-| placed cells, utilization | 133,245, 58.95% | not recorded | 129,193, 58.07% |
-| signal wire | 726,059 um | 730,260 um | 722,060 um |
+| tree buffer and clock-gate pins over 60 ps at TT | 84 | 0 | 0 |
+| hold buffers (tree, global route, ECO) | 7,476 (6,577, 886, 13) | 3,168 (2,165, 978, 25) | 3,168 (2,165, 978, 25) |
+| power at TT on the workload | 96.0 mW | 97.8 mW | 97.8 mW (miss) |
+| setup at SS, hold at FF (sign-off) | +7.6, +5.2 ps | +11.6, +5.0 ps | +11.6, +5.1 ps |
+| placed cells, cell area, utilization | 133,245, 18,334 um2, 58.95% | 129,193, 18,010 um2, 58.07% | 129,193, 18,010 um2, 58.07% |
+| routed wire (sign-off) | 726,059 um | 722,060 um | 722,063 um |
+| release run | 189 min | 184 min | 190 min |
 
 The attempts are `runs/tree_01.rst` and `runs/tree_02.rst`, the reading of release 1.1's tree is
-`runs/clock_cause_01.rst`, the ECO's clock-sink rule is `runs/eco_10.rst`, the release run is
-`runs/release_06.rst`, and the ECO's routing on the whole block, which replaces the corner repair that
-failed there, is `runs/eco_12.rst` and `runs/eco_13.rst`.
+`runs/clock_cause_01.rst`, the ECO's clock-sink rule is `runs/eco_10.rst`, the failed release run
+is `runs/release_06.rst`, the ECO's routing on the whole block, which replaced the corner repair that
+failed there, is `runs/eco_12.rst` and `runs/eco_13.rst`, and the release run is
+`runs/release_07.rst`, with the power by instance kind and the hold buffers by kind for both releases.
 
 ## Release 1.1
 
@@ -190,8 +218,8 @@ pins of the 64 slices to the chip's ports in the channels with OpenROAD's global
 routers, with no overflow, violation or open. The integration notes give the pitch, the
 channel's derivation, the west pins in the column's frame, the chip's M8 pattern and the split
 of the IR drop per rail. The clock-spread aim stays missed and listed (Open items), so as with
-release 1.0 the slice is released with that miss and is not signed off in full. Later commits on
-the main branch add only run records and documents.
+release 1.0 the slice is released with that miss and is not signed off in full. The commits from
+release 1.1 to release 1.2 rebuilt the clock tree and the ECO's routing.
 
 ## Release 1.0
 
