@@ -74,7 +74,8 @@
       "+test=stream_errors",
       "+test=arith_limits",
       "+test=short_reset",
-      "+test=early_pilot"
+      "+test=early_pilot",
+      "+test=reset_clear"
     ]
   },
   "spec": "doc/plan.rst",

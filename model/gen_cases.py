@@ -978,8 +978,38 @@ def early_pilot():
     return case
 
 
+def reset_clear():
+    case = Case('reset_clear', 111)
+    case.start()
+    case.program(20, 3, 20, 6, case.random_pattern(), case.random_pattern())
+    channel = Channel(case.rng)
+    case.data(channel, 6)
+    case.idle(600)
+    case.read(case.now - 100, STATUS, expect=(CORE_CONFIGURED, 0xFFFFFFFF))
+
+    # clear_status written while the core is held in reset, then a break at the first sampling edge
+    case.rst_n = 0
+    hold_start = case.now
+    case.idle(60)
+    case.command(hold_start + 20, clear=1)
+    case.rst_n = 1
+    release = case.now
+    case.idle(2)
+    case.line(1, 0, 0, case.rng.getrandbits(64))
+    if case.now != release + 3:
+        raise ValueError('reset_clear: release alignment')
+    case.idle(600)
+    case.read(release + 300, STATUS, expect=(VALID_OUTSIDE_BLOCK | CORE_CONFIGURED, 0xFFFFFFFF))
+    case.read(release + 400, STATUS, expect=(VALID_OUTSIDE_BLOCK | CORE_CONFIGURED, 0xFFFFFFFF))
+    case.finish()
+    received = [event[0] for event in case.events('receive') if event[0] > release]
+    if not received or received[0] < release + 3:
+        raise ValueError('reset_clear: the configuration was not sent again after the release')
+    return case
+
+
 RUNS = [workload, reset_core, reset_cfg, cfg_packets, restart_k, cfg_timing, stream_errors, arith_limits,
-        short_reset, early_pilot]
+        short_reset, early_pilot, reset_clear]
 
 
 def main(names):

@@ -144,6 +144,10 @@ class ConfigSide:
                 self.dirty = True
             running_seen = seen
 
+            # a clear_status held while the core is in reset is dropped, since the reset clears the core bits
+            if not seen:
+                self.commands &= ~2
+
             # crossing to the core
             if self.dirty and running_seen and time >= self.busy_until:
                 arrival = math.ceil(time) + timing.arrival

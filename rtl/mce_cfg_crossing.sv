@@ -60,6 +60,8 @@ module mce_cfg_crossing (
   // send when idle, dirty and the core runs
   assign send = dirty & running_sync & settle_count[3] & (config_request == acknowledge_sync);
 
+  // a clear_status is dropped while the core is not seen running, because the core reset has
+  // cleared the core bits and a clear sent after the release would erase breaks recorded since
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       dirty <= 1'b1;
@@ -69,7 +71,7 @@ module mce_cfg_crossing (
     end else begin
       dirty <= write_commit | ~running_sync | (dirty & ~send);
       restart_pending <= restart_command | (restart_pending & ~send);
-      clear_pending <= clear_command | (clear_pending & ~send);
+      clear_pending <= (clear_command | (clear_pending & ~send)) & running_sync;
       config_request <= config_request ^ send;
     end
   end
