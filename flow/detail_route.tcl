@@ -6,7 +6,7 @@ set_thread_count 14
 read_db $pnr_dir/5_1_grt.odb
 set block [ord::get_db_block]
 
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 file delete -force $report_dir/route_drc.rpt
 # passes after the twentieth move few markers at this size: the stage ends there and lists what is left,
 # so that a database is written within the session's time

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 file delete -force $pnr_dir/5_3_eco.odb $pnr_dir/5_3_eco_repaired.odb $pnr_dir/eco_nets.txt
 load_corner_stage $pnr_dir/5_2_route.odb
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set summary [open $report_dir/eco_summary.txt w]
 proc note {text} {

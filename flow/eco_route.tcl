@@ -14,7 +14,7 @@ set start [clock seconds]
 file delete -force $pnr_dir/5_3_eco_routed.odb
 read_db $pnr_dir/5_3_eco_repaired.odb
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set routed {}
 set list [open $pnr_dir/eco_nets.txt]

@@ -15,7 +15,7 @@ if {[file exists $spef]} {
     read_spef -corner $corner $spef
   }
 } else {
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_routing_layers -signal M2-M7 -clock M4-M7
   global_route -allow_congestion
   estimate_parasitics -global_routing
 }
@@ -35,7 +35,7 @@ report_checks -path_delay min -group_path_count 3 -format end -digits 1 >> $repo
 report_checks -path_delay max -digits 1 -fields {fanout} >> $report_dir/route_paths.txt
 
 # congestion map from a global route of this session, and the layout
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
   global_route -allow_congestion
 }
