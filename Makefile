@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 10
 # --record renews runs/signoff.csv after a run whose figures are meant to move
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases model-test bench mutants ci signoff
+.PHONY: all cases model-test bench mutants ci own-checks signoff
 
 all: final views
 
@@ -26,14 +26,21 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan_sim.mk
 
+# the project's own checks of the finished layout: the hand-off views, every check of make checks, and the
+# scan shift simulation with its cut chain; every part runs even when another fails, and a miss or a check
+# that cannot run fails the target
+own-checks:
+	own=0; $(MAKE) --no-print-directory -j2 views || own=1; \
+	$(MAKE) --no-print-directory -k -j2 checks || own=1; \
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad || own=1; \
+	exit $$own
+
 # the whole sign-off: the finished layout, then the sign-off command, which reads the layout alone, with the
-# hand-off views and the project's own checks beside it (they take about a fifth of the machine); every part
-# runs even when another fails, and the target fails if any did; the views' and own checks' log follows
+# own checks beside it (they take about a fifth of the machine); the target fails if the command does not
+# pass or if any own check misses or cannot run, and the own checks' log follows
 signoff: final
 	mkdir -p build/checks; status=0; \
-	( own=0; $(MAKE) --no-print-directory -j2 views || own=1; \
-	  $(MAKE) --no-print-directory -k -j2 checks CHECKS_REPORT_ONLY=1 || own=1; \
-	  $(MAKE) --no-print-directory scan-sim scan-sim-bad || own=1; exit $$own ) > build/checks/own_checks.log 2>&1 & \
+	$(MAKE) --no-print-directory own-checks > build/checks/own_checks.log 2>&1 & \
 	own_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$own_pid || status=1; \

@@ -2,28 +2,27 @@
 
 CHECKS_ODB ?= build/pnr/final.odb
 CHECKS_PLACED_ODB ?= build/pnr/3_3_place.odb
-CHECKS_REPORT_ONLY ?=
 
-checks_flags := $(if $(filter 1,$(CHECKS_REPORT_ONLY)),--report-only)
-checks_openroad := scripts/checks/openroad_check.sh $(checks_flags)
+checks_openroad := scripts/checks/openroad_check.sh
 
 # a fault run must end in a verdict with the given exit code: 1 for a miss, 2 for a check that cannot run
 expect_exit = status=0; $(2) || status=$$?; \
   if [ $$status -ne $(1) ]; then echo "FAIL   expected exit $(1), got $$status"; exit 1; fi
 
 .PHONY: checks fourstate fourstate-elaborated layout-figures clock-tree regfile-ports
-.PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad
+.PHONY: checks-bad fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad own-checks-bad
 
 checks: fourstate fourstate-elaborated layout-figures clock-tree regfile-ports column-check
+own_check_results := fourstate fourstate_elaborated layout_figures clock_tree regfile_ports column_check column_route
 
 checks-bad: fourstate-bad layout-figures-bad clock-tree-bad regfile-ports-bad column-check-bad
 
 # four-state simulation
 fourstate:
-	tclsh scripts/checks/fourstate.tcl $(checks_flags)
+	tclsh scripts/checks/fourstate.tcl
 
 fourstate-elaborated:
-	tclsh scripts/checks/fourstate.tcl --source elaborated $(checks_flags)
+	tclsh scripts/checks/fourstate.tcl --source elaborated
 
 fourstate-bad:
 	$(call expect_exit,1,tclsh scripts/checks/fourstate.tcl --source elaborated --fault no_core_reset)
@@ -44,6 +43,17 @@ layout-figures-bad:
 	$(call expect_exit,1,CHECK_RESULT_NAME=layout_figures_bad scripts/checks/openroad_check.sh \
 	  scripts/checks/layout_figures.tcl build/checks/swapped_west_pins.odb)
 	grep -q '^west_pin_order .* MISS$$' build/checks/layout_figures_bad.txt
+
+# the first two west pins trade places on the finished layout: that one miss fails the whole own-check run of
+# make signoff, and no other check misses
+own-checks-bad:
+	mkdir -p build/checks
+	CHECK_ODB=$(CHECKS_ODB) CHECK_BAD_ODB=build/checks/final_swapped_west_pins.odb \
+	  openroad -no_init -exit -threads 4 scripts/swap_west_pins.tcl > build/checks/final_swapped_west_pins.log 2>&1
+	$(call expect_exit,2,$(MAKE) --no-print-directory own-checks CHECKS_ODB=build/checks/final_swapped_west_pins.odb \
+	  > build/checks/own_checks_bad.log 2>&1)
+	grep -q '^west_pin_order .* MISS$$' build/checks/layout_figures.txt
+	[ $$(cat $(addprefix build/checks/,$(addsuffix .txt,$(own_check_results))) | grep -c ' MISS$$') -eq 1 ]
 
 # parasitics that cannot be read, then a tree whose most loaded clock buffer is the weakest one
 CHECKS_CTS_ODB ?= build/pnr/4_1_cts.odb
@@ -95,15 +105,15 @@ column_check = ( mkdir -p build/checks; rm -f build/checks/$(1).txt; status=0; \
   exit $$status )
 
 # the chip's nets of every north and south pin, routed in the channels
-column_route = CHECK_VIEWS_DIR=$(VIEWS_DIR) scripts/checks/column_route.sh $(3) $(1) $(2)
+column_route = CHECK_VIEWS_DIR=$(VIEWS_DIR) scripts/checks/column_route.sh $(1) $(2)
 
 .PHONY: column-check column-check-bad column-check-abutted column-route-open
 
 column-check:
 	status=0; \
-	$(call column_check,column_check,COLUMN_PITCH=$(COLUMN_PITCH) CHECK_REPORT_ONLY=$(if $(filter 1,$(CHECKS_REPORT_ONLY)),1,0)) \
+	$(call column_check,column_check,COLUMN_PITCH=$(COLUMN_PITCH)) \
 	  || status=$$?; \
-	$(call column_route,column_route,$(COLUMN_PITCH),$(checks_flags)) || status=$$(( $$? > status ? $$? : status )); \
+	$(call column_route,column_route,$(COLUMN_PITCH)) || status=$$(( $$? > status ? $$? : status )); \
 	exit $$status
 
 # fft_valid moved 2.736 um north, between ifft_valid and fft_block_start

@@ -1,7 +1,6 @@
 source scripts/checks/results.tcl
 
-set report_only [expr {[info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY) eq "1"}]
-results_open clock_tree $report_only
+results_open clock_tree
 if {![info exists ::env(CHECK_ODB)]} {
   check_fail clock_tree "CHECK_ODB names no database"
 }

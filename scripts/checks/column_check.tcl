@@ -1,7 +1,6 @@
 source scripts/checks/results.tcl
 
-set report_only [expr {[info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY) eq "1"}]
-results_open column_check $report_only
+results_open column_check
 set views_dir build/pnr/views
 if {[info exists ::env(CHECK_VIEWS_DIR)] && $::env(CHECK_VIEWS_DIR) ne ""} {
   set views_dir $::env(CHECK_VIEWS_DIR)

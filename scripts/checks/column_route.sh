@@ -1,14 +1,9 @@
 #!/bin/bash
-# usage: column_route.sh [--report-only] NAME PITCH
+# usage: column_route.sh NAME PITCH
 set -u
 
-report_only=0
-if [ "${1:-}" = "--report-only" ]; then
-  report_only=1
-  shift
-fi
 if [ $# -ne 2 ]; then
-  echo "FAIL   usage: $0 [--report-only] NAME PITCH"
+  echo "FAIL   usage: $0 NAME PITCH"
   exit 2
 fi
 name=$1
@@ -74,8 +69,5 @@ fi
 if [ ! -f "$result" ] || grep -q ' FAIL$' "$result" || [ $status -gt 1 ]; then
   echo "FAIL   $name: ended with $status, see build/checks/$name.log"
   exit 2
-fi
-if [ $status -eq 1 ] && [ $report_only -eq 1 ]; then
-  exit 0
 fi
 exit $status

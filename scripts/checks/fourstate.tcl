@@ -1,13 +1,11 @@
 package require json
 source [file join [file dirname [info script]] results.tcl]
 
-set report_only 0
 set fault none
 set source rtl
 set time_limit 1200
 foreach {option value} [concat $argv [list {}]] {
   switch -- $option {
-    --report-only { set report_only 1 }
     --fault { set fault $value }
     --source { set source $value }
     --timeout { set time_limit $value }
@@ -20,7 +18,7 @@ if {$source eq "elaborated"} {
 if {$fault ne "none"} {
   append name _$fault
 }
-results_open $name $report_only
+results_open $name
 set key ${name}_control_unknown
 set work build/checks/$name
 file delete -force $work

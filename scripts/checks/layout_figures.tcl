@@ -1,7 +1,6 @@
 source scripts/checks/results.tcl
 
-set report_only [expr {[info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY) eq "1"}]
-results_open layout_figures $report_only
+results_open layout_figures
 if {![info exists ::env(CHECK_ODB)]} {
   check_fail layout "CHECK_ODB names no database"
 }

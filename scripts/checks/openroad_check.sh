@@ -1,14 +1,9 @@
 #!/bin/bash
-# usage: openroad_check.sh [--report-only] SCRIPT ODB
+# usage: openroad_check.sh SCRIPT ODB
 set -u
 
-report_only=0
-if [ "${1:-}" = "--report-only" ]; then
-  report_only=1
-  shift
-fi
 if [ $# -ne 2 ]; then
-  echo "FAIL   usage: $0 [--report-only] SCRIPT ODB"
+  echo "FAIL   usage: $0 SCRIPT ODB"
   exit 2
 fi
 script=$1
@@ -30,7 +25,7 @@ fi
 # first and a missing one afterwards means the run broke off.
 mkdir -p build/checks
 rm -f "$result"
-CHECK_ODB=$odb CHECK_REPORT_ONLY=$report_only CHECK_RESULT_NAME=$name timeout "$time_limit" \
+CHECK_ODB=$odb CHECK_RESULT_NAME=$name timeout "$time_limit" \
   openroad -no_init -exit -threads 4 "$script" > "build/checks/$name.log" 2>&1
 status=$?
 grep -E '^(PASS|MISS|REPORT|FAIL|note|result) ' "build/checks/$name.log"

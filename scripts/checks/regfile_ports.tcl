@@ -17,8 +17,7 @@ set ports {read0 read1 read2 read3 read4 read5 read6 read7 write0 write1 write2 
 # REGFILE_SESSION set, because a second SDC can't replace the first and several corners in one
 # session mix their clock latencies. The driver below only reads what each session writes.
 if {![info exists ::env(REGFILE_SESSION)]} {
-  set report_only [expr {[info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY) eq "1"}]
-  results_open regfile_ports $report_only
+  results_open regfile_ports
   if {![info exists ::env(CHECK_ODB)]} {
     check_fail regfile_ports "CHECK_ODB names no database"
   }

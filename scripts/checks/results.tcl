@@ -2,17 +2,15 @@
 set result_lines {}
 set result_misses 0
 set result_file ""
-set result_report_only 0
 
-proc results_open {name report_only} {
-  global result_file result_report_only
+proc results_open {name} {
+  global result_file
   file mkdir build/checks
   if {[info exists ::env(CHECK_RESULT_NAME)] && $::env(CHECK_RESULT_NAME) ne ""} {
     set name $::env(CHECK_RESULT_NAME)
   }
   set result_file build/checks/$name.txt
   file delete -force $result_file
-  set result_report_only $report_only
 }
 
 proc number {value} {
@@ -68,10 +66,10 @@ proc check_fail {key message} {
 }
 
 proc results_close {} {
-  global result_misses result_report_only result_file
+  global result_misses result_file
   results_write
   puts "result file $result_file: $result_misses missed"
-  if {$result_misses > 0 && !$result_report_only} {
+  if {$result_misses > 0} {
     exit 1
   }
   exit 0
