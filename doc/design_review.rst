@@ -150,7 +150,8 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
      - A two-cycle core reset between two ``cfg_clk`` edges is never seen by the
        configuration side, so the core runs on reset values while reads return the user's.
      - medium
-     - The core holds its running flag low for at least 16 ``clk`` cycles after each reset.
+     - The core holds its running flag low after each reset for the time that the
+       Snowfinch-MCE interface specification gives ("Configuration crossing").
      - bench ``short_reset``
    * - DR-15
      - An X pilot block that starts a few cycles after a core reset is estimated with the

@@ -425,8 +425,8 @@ Reset and configuration
 
 Every slice has a configuration port of its own, and each is loaded with the pilot symbols of
 the 64 bins that its slice holds. Apart from the two reset synchronizers, every register with
-a reset resets synchronously, so both clocks must run whenever a reset is released. The chip
-brings a slice up in this order.
+a reset resets synchronously, so both clocks must run whenever a reset is released. A clock
+may stop only while its own domain is held in reset. The chip brings a slice up in this order.
 
 #. With ``test_mode`` and ``scan_en`` low and both clocks running, ``rst_n`` and ``cfg_rst_n``
    are asserted (low). Assertion is asynchronous.
@@ -437,9 +437,9 @@ brings a slice up in this order.
    core runs, so the first word that crosses holds all of them.
 #. ``rst_n`` is released. ``fft_*`` is sampled from the third rising ``clk`` edge, so data
    blocks may flow at once, and the combined lanes stay zero until the first bank swap.
-#. The core holds its running flag low for 32 ``clk`` cycles after its reset ends. The
-   configuration then crosses, and ``core_configured`` (``STATUS`` bit 16, read with the header
-   0x02000010) goes high.
+#. The core holds its running flag low for a short time after its reset ends (Snowfinch-MCE
+   interface specification, "Configuration crossing"). The configuration then crosses, and
+   ``core_configured`` (``STATUS`` bit 16, read with the header 0x02000010) goes high.
 #. Only pilot pairs that open after the word has arrived are captured. Earlier pilot windows
    pass as data without a status bit, so the first refresh follows the first pilot pair that
    opens after the word, whose arrival ``core_configured`` reports.

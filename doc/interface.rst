@@ -83,7 +83,9 @@ Ports
      - 1 each
      -
      - south
-     - core clock (941 ps) and configuration clock (4 ns), asynchronous to each other
+     - core clock (941 ps) and configuration clock (4 ns), asynchronous to each other. The
+       crossings' cycle counts need a ``clk`` period of at most 1.25 ``cfg_clk`` periods and a
+       ``cfg_clk`` period of at most seven ``clk`` periods.
    * - ``rst_n``, ``cfg_rst_n``
      - in
      - 1 each
@@ -160,8 +162,9 @@ Pilot pairs and weights
 
 Capture states. After a core reset, capture is disabled until the core has received its
 first configuration word (see "Configuration crossing"), and pilot windows pass as data
-until then, with no status bit. Once enabled, a pilot window that opens while capture is
-unlocked is an X window. It locks capture and its 32 words are written to the pilot SRAM.
+until then, with no status bit. The pair that the first word enables uses that word's stream
+values. Once enabled, a pilot window that opens while capture is unlocked is an X window. It
+locks capture and its 32 words are written to the pilot SRAM.
 If the next window is a pilot window it is the Y window, and its words are written too. The
 refresh then starts at the edge after the last Y sampling edge t0. If the next window is not
 a pilot window, the X capture is discarded as above. The lock is released at the bank swap of
@@ -256,7 +259,7 @@ Registers
      - [15:0] stream group, [31:16] output group
      - 0
      - read only, the window number at which the last received word took effect for each
-       group
+       group. Until then it keeps its previous value.
 
 Unused bits read as zero and are ignored on write.
 
@@ -291,9 +294,18 @@ Unused bits read as zero and are ignored on write.
      - ``core_configured``: the core has received a word since its last reset
      - core
 
-Core bits reach ``STATUS`` through the status crossing within 16 ``cfg_clk`` cycles of being
-set. Sticky bits are cleared by ``clear_status`` (configuration bits at the write, core bits
-when the word reaches the core) or by the reset of the domain that sets them.
+Core bits, ``REFRESH_COUNT`` and ``APPLIED`` reach their registers through the status crossing
+within 16 ``cfg_clk`` cycles of the ``clk`` edge that changes them (for a break, the edge that
+samples it). From one ``clk`` cycle and four ``cfg_clk`` cycles after ``rst_n`` falls until the
+core reports again, the core's fields read zero. An earlier read may return the values from
+before the reset.
+
+Sticky bits are cleared by ``clear_status`` (configuration bits at the write, core bits when the
+word reaches the core) or by the reset of the domain that sets them. A break sampled between the
+write and the word's arrival may be cleared with it. One sampled in the cycle of the arrival
+stays set. A ``clear_status`` written before the configuration side sees the core running after
+a core reset, or not yet sent when it sees the core stop, does not act on core bits, which the
+reset has cleared.
 
 Configuration crossing
 ----------------------
@@ -302,10 +314,17 @@ A write lands in the configuration registers at the edge that accepts its data w
 marks the word dirty. Whenever the crossing is idle, the word is dirty and the core is
 running (its release from reset has been seen), the configuration side sends every register,
 with the command bits of all writes since the last send, as one held word, and clears dirty.
-A write that lands during a transfer is sent with the next one. The core's release from reset
-marks the word dirty, so a core reset alone gets every register back. A configuration reset
-alone returns the registers to their reset values and marks them dirty, so the defaults are
-sent.
+A write that lands during a transfer is sent with the next one. While the core runs, a write
+reaches the core within four ``cfg_clk`` cycles of the edge that accepts its data word (at the
+nominal periods). The core's release from reset marks the word dirty, so a core reset alone gets
+every register back. The core holds its running flag low for 32 ``clk`` cycles after each core
+reset ends, so the configuration side always sees the reset, and the word reaches the core
+within 37 ``clk`` cycles and three ``cfg_clk`` cycles of the first ``clk`` edge that sees
+``rst_n`` high. A configuration reset alone returns the registers to their reset values and
+marks them dirty, so the defaults are sent. The first send after a configuration reset waits
+eight ``cfg_clk`` cycles for the core's acknowledge to settle, so it comes at the eleventh edge,
+counting the first edge that sees ``cfg_rst_n`` high as the first, and reaches the core within
+three ``clk`` cycles of it.
 
 The core keeps the received word in shadow registers, and each field takes effect at a defined
 point:
@@ -330,10 +349,10 @@ point:
 A received ``restart`` sets a pending bit in the core that later words do not clear. At the
 next X window the pending bit is cleared, the pair count returns to zero, and that pair is
 the first after restart (design plan, "Update path"). Two restarts
-before one X window act as one. A configuration word that reaches the core less than four
-cycles before an X window opening, or before a window opening at the ring output, may take
-effect there or at the next one. The core holds its running flag low for at least 16 ``clk``
-cycles after each core reset ends, so the configuration side always sees the reset.
+before one X window act as one. A ``restart`` written during a core reset is sent with the word
+after the release and acts at the first X window, where the pair count is already zero. A
+configuration word that reaches the core less than four cycles before an X window opening, or
+before a window opening at the ring output, may take effect there or at the next one.
 
 Resets
 ------
@@ -348,10 +367,13 @@ Resets
      - every core register: windows, ring pointers and side queue (ring contents stay), the live
        bank (outputs return to zero lanes until the next swap), capture state and pair count,
        shadow registers, sticky core status, refresh count and window numbers
-     - ``fft_*`` ignored, every ``ifft_*`` output low
+     - ``fft_*`` ignored, every ``ifft_*`` output low from the first ``clk`` edge after ``rst_n``
+       falls
    * - ``cfg_rst_n`` low
      - configuration registers to their reset values, packet state, a waiting response,
-       configuration status bits, and the configuration side of both crossings
+       configuration status bits, and the configuration side of both crossings. The status
+       word is kept, so the core's fields of ``STATUS``, ``REFRESH_COUNT`` and ``APPLIED`` read
+       correctly from the first read.
      - ``cfg_ready`` and ``cfg_rsp_valid`` low
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer.
@@ -398,3 +420,9 @@ Where requests meet
    * - ``restart`` and a later write
      - both received before the next X window
      - the restart still acts at that window
+   * - sticky core status bit
+     - a break in the cycle that ``clear_status`` reaches the core
+     - the bit stays set
+   * - ``clear_status`` and a core reset
+     - the clear written during the reset, or not yet sent when it begins
+     - dropped, the reset has cleared the core bits

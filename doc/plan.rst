@@ -553,10 +553,10 @@ the balance between them:
 - Clock wires on the layers they are estimated on. The tree is built and balanced with clock wires
   estimated on M5 (``set_wire_rc -clock -layer M5``), and global routing puts the clock nets on M4 to
   M7, whose resistance is near M5's; on M2 and M3 the far leaves of a long clock net came late
-  (``grt_05_clock_layers``). Detailed routing does not keep to that: on the layout of ``release_07``
-  61% of the 35,620 um of routed clock wire lies on M2 and M3 (``make wire-report``). Why the detailed
-  router leaves the global routes' layers on the clock nets has not been read; the spread and the
-  transitions above are measured on the extracted final layout, so they include it.
+  (``grt_05_clock_layers``). Every stage that routes clock nets sets the same layers: detailed
+  routing, the ECO's incremental global route and its routing session, and the route report. The
+  column check routes the chip's stubs to the slices' clock pins as plain signal nets, since they
+  belong to the chip's own tree.
 - No trunk or H-tree of the project's own and no non-default rule beyond the builder's: with the
   clones as sinks, the builder's H-tree on the port nets and the balance gave the spread, and the upper
   tree's pins were brought under the limit by the trunk repeaters and the sizing.
@@ -813,6 +813,9 @@ point where it takes effect. Read bits that differ between the timing sets are m
    * - ``early_pilot``
      - an X pilot block 5 cycles after a core reset, before any configuration word, which
        passes as data
+   * - ``reset_clear``
+     - ``clear_status`` written while the core is held in reset, then valid outside a block at
+       the first sampling edge after the release, which ``STATUS`` must keep
 
 The workload run prints three figures. ``bins_per_cycle`` is twice the number of output
 cycles ahead of the first probe pair, divided by the cycles from the first to the last of
@@ -882,9 +885,11 @@ selects than the RTL. Both pass with no unknown control output in 973 samples (r
 
 Layout checks. Beside the sign-off command, ``make signoff`` writes the hand-off views and runs
 the project's own checks on the finished layout and its views. Their results are written to
-``build/checks/``. Under ``make signoff`` the checks of ``make checks`` run in report-only mode,
-so a miss is written as ``MISS`` and does not fail the target, while a check that cannot run
-fails it. The views check and ``scan-sim`` fail the target on any fault.
+``build/checks/``. ``make signoff`` runs them as ``make own-checks`` beside the sign-off command,
+and every part runs even when another fails. A ``MISS`` of any check, a check that cannot run, and
+any fault of the views check or ``scan-sim`` fail the target. ``make own-checks-bad`` swaps two
+west pins on the finished layout and expects that one miss to fail ``make own-checks``. A miss
+accepted for a release would be named by key in the Makefile and listed in the README. None is.
 
 .. list-table::
    :header-rows: 1
