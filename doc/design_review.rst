@@ -255,3 +255,15 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        from an empty build folder) gave SIGNOFF PASS with ``routing`` and ``drc`` passing. The
        ECO's own tile check still reports nine markers between two nets there that sign-off does
        not (listed in the README).
+   * - DR-24
+     - ``clear_status`` is written while ``rst_n`` is low, and ``fft_valid`` is high outside a block at
+       the first sampling edge after the release. The configuration side kept the clear across the
+       core reset and sent it with the word that the release triggers, about 45 cycles later, so
+       ``STATUS`` read 0x00010000 and the break was lost.
+     - medium
+     - The configuration side drops a pending ``clear_status`` while it does not see the core
+       running, since the core reset has cleared the core bits (Snowfinch-MCE interface
+       specification, "Registers"). A ``restart`` is still carried and acts at the first X window,
+       where it has no effect.
+     - bench ``reset_clear`` (fails on release 1.2's RTL with ``STATUS`` 0x00010000); ``bench`` and
+       ``gatesim`` of ``release_08``

@@ -556,7 +556,10 @@ the balance between them:
   (``grt_05_clock_layers``). Every stage that routes clock nets sets the same layers: detailed
   routing, the ECO's incremental global route and its routing session, and the route report. The
   column check routes the chip's stubs to the slices' clock pins as plain signal nets, since they
-  belong to the chip's own tree.
+  belong to the chip's own tree. The detailed router does not take its clock layers from that setting:
+  62.0% of the routed clock wire lies on M2 and M3 in ``release_08`` (61.0% in ``release_07``). Why has
+  not been read; the spread and the transitions are measured on the extracted final layout, so they
+  include it.
 - No trunk or H-tree of the project's own and no non-default rule beyond the builder's: with the
   clones as sinks, the builder's H-tree on the port nets and the balance gave the spread, and the upper
   tree's pins were brought under the limit by the trunk repeaters and the sizing.
@@ -694,8 +697,10 @@ Each net with a slew miss has its loads halved by location, along the longer sid
 holds at most 12 loads within 30 um of half-perimeter, and each group gets a ``BUFx6f`` at its
 centre; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``,
 and three nets of 68 to 71 loads again in ``release_03``.
-Each clock sink over 55 ps at SS gets a ``BUFx12`` at the centre of its net's slow sinks, one
-buffer a group, so that they gain one buffer's delay.
+Each clock sink over 60 ps at TT gets a ``BUFx12`` at the centre of its net's slow sinks, one
+buffer a group, so that they gain one buffer's delay. Behind a clock-gate clone that delay counts in the
+spread: in ``release_08`` two clones' nets got one, 18 sinks came up to 30 ps late, and the ``clk``
+spread at SS read 68.47 ps (``runs/release_08.rst``).
 
 Up to release_06 the ECO's routing sessions kept only the area of the nets' guides and held every
 other wire there as special wiring, and against such wiring the detailed router keeps neither the

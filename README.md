@@ -17,6 +17,14 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 
 ## Status
 
+Release 1.2 (tag `v1.2`) is the signed-off release, and the figures below are its own. The main branch
+carries the changes of release 1.3: a `clear_status` written while the core is in reset no longer acts
+(interface specification, "Registers"; bench case `reset_clear`), every routing stage keeps clock nets
+on M4 to M7, and a miss of any own check fails `make signoff`. Their release run `release_08` (commit
+928b00d, `runs/release_08.rst`) gave SIGNOFF PASS from the sign-off command, but the own clock-tree check
+read a `clk` spread at SS of **68.47 ps against the plan's 50 ps**, so `make signoff` failed and
+release 1.3 is not made. The cause is two clock-sink buffers of the ECO (see Open items).
+
 **SIGNOFF PASS** from the `signoff` command in both modes at SS, TT and FF, in run `release_07`:
 one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 4e19975 with an empty build
 folder, 3 hours 10 minutes on one machine of 15 cores and 47 GB (`runs/release_07.rst`). Every group
@@ -79,6 +87,15 @@ The list of open items is the locked `tb/pending`, which holds the one row `*`, 
 own items are listed here. None is a fault of the `signoff` command (no `tool:` row). No limit of
 the specification was found to misstate the requirements.
 
+- Release 1.3 is not made: in `release_08` the `clk` spread at SS is 68.47 ps against 50 (best value
+  on the current main branch; 40.39 ps in release 1.2). The ECO put a `BUFx12` behind two clock-gate
+  clones whose sinks read 61.4 and 68.0 ps at TT on the routed layout, and the buffer's delay made 18
+  sinks up to 30 ps late (514.3 ps against 484.4 ps elsewhere). Both gates are at the top of the
+  gate ladder (`ICGx5`). The next step is a copy of the gate in place of the buffer, which adds no
+  stage; only the ECO's repair session has been run with it, so it is not on the main branch. Then the
+  release run is repeated.
+- `make own-checks-bad` (two west pins swapped on the finished layout) has not been run yet. The
+  release run itself showed a miss failing `make signoff` (the clock-tree miss above).
 - Power at TT on the workload is 97.8 mW in release 1.2 against release 1.1's 96.0 mW, so the aim
   of less power is missed. The SRAMs take 69.2 mW either way; the clock network costs more: the 789
   clock-gate clones take 1.82 mW (release 1.1's 76 gates took 0.03 mW) and the balance's 1,208 delay
@@ -94,6 +111,10 @@ the specification was found to misstate the requirements.
   are reported in the ECO's `eco_report.txt` and not repaired; where sign-off finds a corner marker,
   a repair round (one net rerouted under an obstruction, in a further routing session on the whole
   block, about 17 minutes) is the next step. That round was tried once and stopped before it ended.
+- Clock wire by layer: global routing puts the clock nets on M4 to M7, and every later routing stage
+  now sets the same layers, but 62.0% of the routed clock wire lies on M2 and M3 in `release_08`
+  (61.0% in `release_07`), so the detailed router does not take its clock layers from that setting.
+  Why it routes the clock wire there has not been read.
 - Signal wire by layer: release 1.2's routed layout carries 686,444 um of signal wire, 43.3% of it on
   M3 and 2.2% on M6 and M7 (`make wire-report`, `runs/release_07.rst`). Release 1.1's split by layer
   is not on record (its layout is not on this machine and its sign-off report kept the total, 726,059
@@ -119,8 +140,9 @@ the specification was found to misstate the requirements.
   checks in `make checks-bad` (those checks are unchanged since `release_04`, where each failed on its
   bad input). `make clock-tree-bad`, `make scan-sim-bad`, `make views-lef-notch-bad` and
   `make views-check-dropped-port` were run on it and failed as they must.
-- CI took 16.3 minutes on a clean clone at commit 5bc81c8 (empty home folder, run at low priority
-  beside the release run), under the 20-minute aim; later commits change only documents and records.
+- CI took 28.1 minutes on a clean clone at commit 44cc8c3 (empty home folder, run at low priority
+  beside the release run's synthesis, placement and tree stages), over the 20-minute aim; it took 16.3
+  minutes at commit 5bc81c8 beside release 1.2's run. Later commits change only documents and records.
 
 ## Building
 
@@ -137,8 +159,9 @@ sign-off; only its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flo
 | `make place` | synthesis, floorplan, grid, scan, placement, reports and the floorplan check |
 | `make final` | clock trees, global and detailed routing, the ECO stage (`make eco`; `FLOW_ECO=0` leaves it out), fill, the final database and GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, pin list) and their check |
-| `make signoff` | the finished layout, then the full `signoff run` (`SIGNOFF_JOBS`, 10 by default, and `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) with the views, the project's own checks (`make checks`) and the scan shift simulation beside it |
-| `make checks-bad`, `make views-check-dropped-port`, `make views-lef-notch-bad`, `make scan-sim-bad` | each own check on a bad input, where it must fail |
+| `make own-checks` | the views, every own check of `make checks` and the scan shift simulation; a miss of any check fails it |
+| `make signoff` | the finished layout, then the full `signoff run` (`SIGNOFF_JOBS`, 10 by default, and `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) with `make own-checks` beside it; it fails if the command does not pass or any own check misses |
+| `make checks-bad`, `make own-checks-bad`, `make views-check-dropped-port`, `make views-lef-notch-bad`, `make scan-sim-bad` | each own check on a bad input, where it must fail |
 | `make ci` | what continuous integration runs |
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`: the model
