@@ -191,8 +191,8 @@ flow stage reruns when the content of its sources and scripts changes.
 Release 1.2 is the tag `v1.2` on commit 4e19975. At that commit, run `release_07` built the layout
 with one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` emptied first, and
 the sign-off command gave SIGNOFF PASS with every own check passing (`runs/release_07.rst`). Later
-commits on the main branch add the wire report by layer (`make wire-report`), run records and
-documents.
+commits on the main branch add the wire report by layer (`make wire-report`), the changes of release
+1.3 (see Status), run records and documents.
 
 The clock tree is rebuilt at its cause (Snowfinch-MCE design plan, "Configuration and clocking"):
 the clock gates are cloned by location into 789 clusters of at most 24 registers within 20 um,
