@@ -141,8 +141,8 @@ the specification was found to misstate the requirements.
   bad input). `make clock-tree-bad`, `make scan-sim-bad`, `make views-lef-notch-bad` and
   `make views-check-dropped-port` were run on it and failed as they must.
 - CI took 28.1 minutes on a clean clone at commit 44cc8c3 (empty home folder, run at low priority
-  beside the release run's synthesis, placement and tree stages), over the 20-minute aim; it took 16.3
-  minutes at commit 5bc81c8 beside release 1.2's run. Later commits change only documents and records.
+  beside the release run's synthesis, placement and tree stages), and 23.3 minutes at commit a57882f
+  at low priority with no other run, both over the 20-minute aim (16.3 minutes at commit 5bc81c8).
 
 ## Building
 
