@@ -161,8 +161,9 @@ global_route -start_incremental
 # over 68 flops, 376 ps at SS in signoff_02) as it was. Each net with a slew miss is split: its loads are
 # halved by location, along the longer side, until a group has at most split_loads loads within
 # split_span um, and each group gets a buffer at its centre. A clock sink over split_clock_slew has the far
-# sinks of its net buffered the same way, one buffer a group and no repeater, so that the sinks gain one
-# buffer's delay and the hold repair has little to add (a repeater as well left a cfg_clk input path at
+# sinks of its net grouped the same way. Behind a clock gate each group gets a copy of the gate (below);
+# elsewhere it gets a buffer and no repeater, so that the sinks gain one buffer's delay and the hold repair
+# has little to add (a repeater as well left a cfg_clk input path at
 # -0.7 ps of hold at FF in eco_04): the cfg_clk leaf behind max_length11441 ran 95 um to 14 sinks at 108 ps against 60 ps at TT in signoff_02. Slews on
 # those wires are set by the wire, within 3 ps at SS, TT and FF, so the slow corner's figure stands for TT.
 set split_loads 12
@@ -229,6 +230,33 @@ proc split_insert {cell iterms location} {
   incr split_count
   # the buffer is the new driver of the loads (insert_buffer may add a number to the names it is given)
   return [[net_driver_iterm [[lindex $iterms 0] getNet]] getInst]
+}
+
+# a clock gate's far sinks get a copy of the gate at their centre, driven as the gate is, so that they keep
+# the gate's own insertion delay: a buffer behind the gate delayed them by about 30 ps and took the clk
+# spread at SS to 68.5 ps in release_08
+proc clone_clock_gate {gate iterms location} {
+  global split_count
+  set block [ord::get_db_block]
+  while {[$block findInst eco_gate_$split_count] ne "NULL" || [$block findNet eco_gate_net_$split_count] ne "NULL"} {
+    incr split_count
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] eco_gate_$split_count]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block eco_gate_net_$split_count]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign $location x y
+  $copy setLocation [dbu $x] [dbu $y]
+  $copy setPlacementStatus PLACED
+  incr split_count
+  return $copy
 }
 
 proc slew_violator_pins {} {
@@ -304,20 +332,27 @@ dict for {net_name iterms} $slow_sinks {
     error "eco: clock net $net_name has no driving cell"
   }
   set worst [tcl::mathfunc::max {*}[lmap iterm $iterms {typical_slew [sta::find_pin [$iterm getName]]}]]
+  set gate [$driver getInst]
   foreach group [group_loads $iterms $split_loads $split_span] {
     lassign [centre $group] cx cy
-    split_insert $split_clock_buffer $group [list $cx $cy]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      clone_clock_gate $gate $group [list $cx $cy]
+      set kind "a copy of its gate"
+    } else {
+      split_insert $split_clock_buffer $group [list $cx $cy]
+      set kind "buffered"
+    }
     foreach iterm $group {
       lappend buffered_clock_pins [sta::find_pin [$iterm getName]]
     }
     lassign [iterm_xy $driver] dx dy
-    note [format "eco: clock net %s, %d sinks up to %.1f ps, buffered at (%.1f, %.1f) %.1f um from its driver" \
-      $net_name [llength $group] $worst $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+    note [format "eco: clock net %s, %d sinks up to %.1f ps, %s at (%.1f, %.1f) %.1f um from its driver" \
+      $net_name [llength $group] $worst $kind $cx $cy [expr {abs($cx - $dx) + abs($cy - $dy)}]]
   }
 }
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-note "eco: $split_count buffers placed by location"
+note "eco: $split_count cells placed by location"
 
 # slew and capacitance on the extracted parasitics first, which the timing repair then sees; with the
 # scan controls free, because repair_design skips the nets that case analysis holds constant, and those
