@@ -55,6 +55,13 @@ clock-report:
 	REPORT_ODB=$(REPORT_ODB) REPORT_PARASITICS=$(REPORT_PARASITICS) REPORT_OUT=$(FLOW_BUILD)/reports/clock_$(REPORT_TAG).txt \
 	  $(openroad) flow/report_clock.tcl > $(FLOW_BUILD)/reports/clock_$(REPORT_TAG).log 2>&1
 
+# global-routing guides of the clock nets by layer, register and tree nets apart (scripts/reports/clock_guides.tcl)
+.PHONY: clock-guides
+clock-guides: $(GRT_ODB)
+	mkdir -p $(FLOW_BUILD)/reports
+	GUIDES_ODB=$(GRT_ODB) $(openroad) scripts/reports/clock_guides.tcl > $(FLOW_BUILD)/reports/clock_guides.log 2>&1
+	grep -A12 '^clock guides by layer' $(FLOW_BUILD)/reports/clock_guides.log
+
 # routed wire by layer, signal and clock nets apart (scripts/reports/wire_by_layer.py), for the run records
 .PHONY: wire-report
 wire-report: $(FINAL_ODB)
