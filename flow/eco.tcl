@@ -168,6 +168,8 @@ global_route -start_incremental
 # those wires are set by the wire, within 3 ps at SS, TT and FF, so the slow corner's figure stands for TT.
 set split_loads 12
 set split_span 30.0
+# a group whose centre lies further than this from its net's driver (um, Manhattan) gets its buffer half-way
+set split_far 60.0
 set split_buffer BUFx6f_ASAP7_75t_$primary_vt
 set eco_hold_margin 5.0
 # the SDC's hold uncertainty of both clocks
@@ -313,8 +315,16 @@ foreach net [dict values $split_nets] {
     note [format "eco: %s, %d loads, repeater half-way" [$net getName] [llength $loads]]
     continue
   }
+  # a group far from the driver gets its buffer half-way, as one far group does: at its centre the buffer
+  # left the wire up to it on the driver, and a scan flop's QN drove 104 um to it at 325 ps at SS
+  lassign [iterm_xy [net_driver_iterm $net]] dx dy
   foreach group $groups {
-    split_insert $split_buffer $group [centre $group]
+    lassign [centre $group] cx cy
+    if {abs($cx - $dx) + abs($cy - $dy) > $split_far} {
+      split_insert $split_buffer $group [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]]
+    } else {
+      split_insert $split_buffer $group [list $cx $cy]
+    }
   }
   note [format "eco: %s split, %d loads in %d groups of %s" [$net getName] [llength $loads] [llength $groups] $split_buffer]
 }
