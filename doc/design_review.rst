@@ -266,4 +266,23 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        specification, "Registers"). A ``restart`` is still carried and acts at the first X window,
        where it has no effect.
      - bench ``reset_clear`` (fails on release 1.2's RTL with ``STATUS`` 0x00010000); ``bench`` and
-       ``gatesim`` of ``release_08``
+       ``gatesim`` of ``release_08`` and ``release_09``
+   * - DR-25
+     - The ECO buffered the far sinks of a clock net whose sinks read over 60 ps at TT. Behind a
+       clock-gate clone the buffer added its delay to those sinks: 18 sinks came up to 30 ps late,
+       and the ``clk`` spread at SS read 68.47 ps against the plan's 50 (``release_08``).
+     - medium
+     - Fixed in the flow. Behind a clock gate each far group gets a copy of the gate, driven by
+       the gate's clock, enable and test enable, and gains no stage (Snowfinch-MCE design plan,
+       "Configuration and clocking").
+     - ``make clock-tree`` in ``release_09``: spread at SS 42.38 ps, two gate copies placed
+   * - DR-26
+     - The ECO split a net with a slew miss into groups and put each group's buffer at its centre.
+       A group far from the driver left the long wire on the driver: a scan flop's ``QN`` drove
+       104 um to such a buffer, whose input read 325.1 ps at SS against 320, and sign-off's
+       ``electrical`` group failed (``release_09``).
+     - high
+     - In the flow, not yet through a release run: a group whose centre lies over 60 um from the
+       driver gets its buffer half-way (Snowfinch-MCE design plan, "Configuration and clocking").
+     - open: the ECO's repair session on ``release_09``'s routed database placed the buffer 52 um
+       from the flop; its routing and sign-off ``electrical`` have not been run

@@ -556,10 +556,16 @@ the balance between them:
   (``grt_05_clock_layers``). Every stage that routes clock nets sets the same layers: detailed
   routing, the ECO's incremental global route and its routing session, and the route report. The
   column check routes the chip's stubs to the slices' clock pins as plain signal nets, since they
-  belong to the chip's own tree. The detailed router does not take its clock layers from that setting:
-  62.0% of the routed clock wire lies on M2 and M3 in ``release_08`` (61.0% in ``release_07``). Why has
-  not been read; the spread and the transitions are measured on the extracted final layout, so they
-  include it.
+  belong to the chip's own tree. The global router applies the clock layers only to the tree's own
+  nets, those that drive no flop, latch, clock gate or SRAM clock pin. The nets that do (1,503 register
+  nets against 925 tree nets) are routed on M2 to M7 like signal nets, and 73% of their guide length
+  lies on M2 and M3, against 16% for the tree nets, whose guides there are only the via stacks up from
+  their pins (``make clock-guides``, ``runs/release_09.rst``). The detailed router follows the guides,
+  so 62.0% of the routed clock wire lies on M2 and M3 (``release_08``; 61.0% in ``release_07``). The
+  register nets are the tree's last and shortest wires; the global-routing stage balances the branches
+  again on the global router's parasitics of those wires, and the spread and the transitions are
+  measured on the extracted final layout, so both include them. Holding the register nets to M4 and
+  above as well has not been tried.
 - No trunk or H-tree of the project's own and no non-default rule beyond the builder's: with the
   clones as sinks, the builder's H-tree on the port nets and the balance gave the spread, and the upper
   tree's pins were brought under the limit by the trunk repeaters and the sizing.
@@ -695,12 +701,17 @@ Two repairs of the ECO stage work on the extracted wires themselves, because its
 ``repair_design`` sees wire-load models only (EST-0027) once the parasitics come from a SPEF.
 Each net with a slew miss has its loads halved by location, along the longer side, until a group
 holds at most 12 loads within 30 um of half-perimeter, and each group gets a ``BUFx6f`` at its
-centre; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``,
+centre, or half-way to the driver where that centre lies over 60 um from it: at the centre, the
+buffer left the long wire on the driver, and in ``release_09`` a scan flop's ``QN`` drove 104 um to
+such a buffer, whose input read 325.1 ps at SS against 320 (``runs/release_09.rst``); the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``,
 and three nets of 68 to 71 loads again in ``release_03``.
-Each clock sink over 60 ps at TT gets a ``BUFx12`` at the centre of its net's slow sinks, one
-buffer a group, so that they gain one buffer's delay. Behind a clock-gate clone that delay counts in the
-spread: in ``release_08`` two clones' nets got one, 18 sinks came up to 30 ps late, and the ``clk``
-spread at SS read 68.47 ps (``runs/release_08.rst``).
+Each clock sink over 60 ps at TT has its net's slow sinks grouped the same way. Behind a clock gate
+each group gets a copy of the gate at its centre, driven by the gate's own clock, enable and test
+enable, so that the group keeps the gate's insertion delay and gains no stage; a ``BUFx12`` there,
+which release 1.2's ECO placed, made 18 sinks up to 30 ps late in ``release_08`` and the ``clk``
+spread at SS 68.47 ps (``runs/release_08.rst``). Elsewhere each group gets a ``BUFx12``, one buffer a
+group, so that it gains one buffer's delay. In ``release_09`` the same two clock-gate nets got a copy
+of their gate each (6 and 12 sinks, 61.4 and 68.0 ps at TT), and the ``clk`` spread at SS read 42.38 ps.
 
 Up to release_06 the ECO's routing sessions kept only the area of the nets' guides and held every
 other wire there as special wiring, and against such wiring the detailed router keeps neither the
@@ -893,7 +904,8 @@ the project's own checks on the finished layout and its views. Their results are
 ``build/checks/``. ``make signoff`` runs them as ``make own-checks`` beside the sign-off command,
 and every part runs even when another fails. A ``MISS`` of any check, a check that cannot run, and
 any fault of the views check or ``scan-sim`` fail the target. ``make own-checks-bad`` swaps two
-west pins on the finished layout and expects that one miss to fail ``make own-checks``. A miss
+west pins on the finished layout and expects that one miss to fail ``make own-checks``; on the
+layout of ``release_09`` it did, with ``west_pin_order`` the only miss of every own check. A miss
 accepted for a release would be named by key in the Makefile and listed in the README. None is.
 
 .. list-table::
