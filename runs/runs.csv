@@ -55,3 +55,4 @@ eco_12,"ECO stage of commit ed9f668 (corner repair by neighbourhood) on route_06
 eco_13,"ECO of commit 4fa5928 on route_06's routed database: repair (8 threads), routing on the whole block (14), checks and report (8); then the finish and the sign-off command (scratch folder)",11.6 (sign-off SS),0.0,5.1 (sign-off FF),0,"routing and drc pass (sign-off); own tile check 9 markers between two nets; SIGNOFF FAIL on record only (endpoint counts of release 1.1)",18010,not recorded,153.90x246.24,"35 min: repair 9, routing 17, report 9; finish 6; sign-off command 59",eco_13.rst
 release_07,release run from an empty build folder (commit 4e19975): make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS (release 1.2),11.6 (sign-off SS),0.0,5.1 (sign-off FF),0,"0 (sign-off routing); drc pass in the default draw and seeds 2 and 3; own tile check 9 markers between two nets",18009.9,129193,153.90x246.24,"190 min: synthesis 6, floorplan and placement 8, tree 19, global route 17, detailed route 36, ECO 43, finish 4, sign-off command 57",release_07.rst
 release_08,"release run from an empty build folder (commit 928b00d): make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS from the sign-off command, make signoff failed on the own clock-tree check (clk spread at SS 68.47 ps, limit 50)",26.5 (sign-off SS),0.0,5.1 (sign-off FF),0,"0 (sign-off routing); drc pass in the default draw; own tile check 17 markers between two nets",17907.3,128281,153.90x246.24,"300 min: synthesis 10, floorplan and placement 11, tree 30, global route 23, detailed route 63, ECO 66, finish 3, sign-off command 93 (a CI run beside the first three stages, an ECO repair session on a copy beside the sign-off command)",release_08.rst
+release_09,"release run from an empty build folder (commit 1f50c9a): make signoff SIGNOFF_FLAGS=--record; every own check passed (clk spread at SS 42.38 ps), SIGNOFF FAIL on electrical (eco_split_914784/A 325.1 ps of slew at SS, limit 320)",26.5 (sign-off SS),0.0,5.1 (sign-off FF),0,"0 (sign-off routing); drc pass in the default draw; own tile check 17 markers between two nets",17907.1,128276,153.90x246.24,"306 min: synthesis 10, floorplan and placement 8, tree 30, global route 23, detailed route 59, ECO 73, finish 10, sign-off command 93 (a CI run, reports, own-checks-bad and an ECO repair session on a copy beside the sign-off command)",release_09.rst

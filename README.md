@@ -19,11 +19,14 @@ records are in `runs/`, with the table of runs and stage times in `runs/runs.csv
 
 Release 1.2 (tag `v1.2`) is the signed-off release, and the figures below are its own. The main branch
 carries the changes of release 1.3: a `clear_status` written while the core is in reset no longer acts
-(interface specification, "Registers"; bench case `reset_clear`), every routing stage keeps clock nets
-on M4 to M7, and a miss of any own check fails `make signoff`. Their release run `release_08` (commit
-928b00d, `runs/release_08.rst`) gave SIGNOFF PASS from the sign-off command, but the own clock-tree check
-read a `clk` spread at SS of **68.47 ps against the plan's 50 ps**, so `make signoff` failed and
-release 1.3 is not made. The cause is two clock-sink buffers of the ECO (see Open items).
+(interface specification, "Registers"; bench case `reset_clear`), every routing stage sets clock layers
+M4 to M7, a miss of any own check fails `make signoff`, and the ECO gives the far sinks of a clock gate
+a copy of the gate. Release 1.3 is not made. Its release run `release_09` (commit 1f50c9a,
+`runs/release_09.rst`) passed every own check, the `clk` spread at SS among them (42.38 ps against the
+plan's 50 ps; 68.47 ps in `release_08`), but the sign-off command gave **SIGNOFF FAIL** on one pin in
+its `electrical` group: the input of an ECO split buffer read **325.1 ps of slew at SS against 320**
+(see Open items). On that layout `make own-checks-bad` swapped two west pins, and `make own-checks`
+failed with `west_pin_order` as the only miss of every own check, as it must.
 
 **SIGNOFF PASS** from the `signoff` command in both modes at SS, TT and FF, in run `release_07`:
 one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 4e19975 with an empty build
@@ -87,15 +90,16 @@ The list of open items is the locked `tb/pending`, which holds the one row `*`, 
 own items are listed here. None is a fault of the `signoff` command (no `tool:` row). No limit of
 the specification was found to misstate the requirements.
 
-- Release 1.3 is not made: in `release_08` the `clk` spread at SS is 68.47 ps against 50 (best value
-  on the current main branch; 40.39 ps in release 1.2). The ECO put a `BUFx12` behind two clock-gate
-  clones whose sinks read 61.4 and 68.0 ps at TT on the routed layout, and the buffer's delay made 18
-  sinks up to 30 ps late (514.3 ps against 484.4 ps elsewhere). Both gates are at the top of the
-  gate ladder (`ICGx5`). The next step is a copy of the gate in place of the buffer, which adds no
-  stage; only the ECO's repair session has been run with it, so it is not on the main branch. Then the
-  release run is repeated.
-- `make own-checks-bad` (two west pins swapped on the finished layout) has not been run yet. The
-  release run itself showed a miss failing `make signoff` (the clock-tree miss above).
+- Release 1.3 is not made: in `release_09` the sign-off command failed `electrical` on one pin,
+  `eco_split_914784/A` at 325.1 ps of slew at SS against Liberty's 320 ps, in both modes (best value on
+  the current main branch; `release_08`, with the same split, read 319 ps and passed). The ECO split the
+  net `_004830_` of a scan flop's `QN` (`SDFHx1`) into two groups and put each group's `BUFx6f` at its
+  centre, one of them 104 um from the flop, so the flop still drove the long wire. The ECO's own report
+  of the final layout (`final_electrical.txt`) listed the miss, and no stage stops on it. The next step
+  is on the main branch (commit ced13c1): a group whose centre lies over 60 um from the driver gets its
+  buffer half-way. On a copy of `release_09`'s routed database the ECO's repair session with it put that
+  buffer 52 um from the flop; the ECO's routing, the finish and the sign-off command have not been run
+  with it, and the release run must be repeated.
 - Power at TT on the workload is 97.8 mW in release 1.2 against release 1.1's 96.0 mW, so the aim
   of less power is missed. The SRAMs take 69.2 mW either way; the clock network costs more: the 789
   clock-gate clones take 1.82 mW (release 1.1's 76 gates took 0.03 mW) and the balance's 1,208 delay
@@ -107,14 +111,18 @@ the specification was found to misstate the requirements.
   they feed and by stage they are given in `runs/release_07.rst`.
 - The ECO's own check in tiles (`drt::check_drc`) finds markers that sign-off's `routing` group does
   not: on the layout of `release_07` (as on `eco_13`'s, the same layout) one corner spacing on M4 at
-  (134.56, 44.38) um and eight end-of-line keep-outs between two nets, where sign-off passed. They
+  (134.56, 44.38) um and eight end-of-line keep-outs between two nets, and on those of `release_08`
+  and `release_09` 17 markers (2 corner spacings on M4, 15 end-of-line keep-outs), where sign-off
+  passed. They
   are reported in the ECO's `eco_report.txt` and not repaired; where sign-off finds a corner marker,
   a repair round (one net rerouted under an obstruction, in a further routing session on the whole
   block, about 17 minutes) is the next step. That round was tried once and stopped before it ended.
-- Clock wire by layer: global routing puts the clock nets on M4 to M7, and every later routing stage
-  now sets the same layers, but 62.0% of the routed clock wire lies on M2 and M3 in `release_08`
-  (61.0% in `release_07`), so the detailed router does not take its clock layers from that setting.
-  Why it routes the clock wire there has not been read.
+- Clock wire by layer: every routing stage sets clock layers M4 to M7, but the global router applies
+  them only to the tree's own nets (925 nets that drive no flop, latch, clock gate or SRAM clock pin).
+  The 1,503 register nets are routed on M2 to M7 like signal nets, with 73.4% of their guide length on
+  M2 and M3 (`make clock-guides`, `release_09`), so 62.1% of the routed clock wire lies on M2 and M3.
+  The spread and transitions are measured on the extracted final layout and include it; holding the
+  register nets to M4 and above has not been tried.
 - Signal wire by layer: release 1.2's routed layout carries 686,444 um of signal wire, 43.3% of it on
   M3 and 2.2% on M6 and M7 (`make wire-report`, `runs/release_07.rst`). Release 1.1's split by layer
   is not on record (its layout is not on this machine and its sign-off report kept the total, 726,059
@@ -140,9 +148,10 @@ the specification was found to misstate the requirements.
   checks in `make checks-bad` (those checks are unchanged since `release_04`, where each failed on its
   bad input). `make clock-tree-bad`, `make scan-sim-bad`, `make views-lef-notch-bad` and
   `make views-check-dropped-port` were run on it and failed as they must.
-- CI took 28.1 minutes on a clean clone at commit 44cc8c3 (empty home folder, run at low priority
-  beside the release run's synthesis, placement and tree stages), and 23.3 minutes at commit a57882f
-  at low priority with no other run, both over the 20-minute aim (16.3 minutes at commit 5bc81c8).
+- CI took 29.1 minutes on a clean clone at commit 20e3441 (empty home folder, at low priority beside
+  the sign-off command of `release_09`), 28.1 minutes at commit 44cc8c3 beside a release run's first
+  stages, and 23.3 minutes at commit a57882f with no other run, all over the 20-minute aim (16.3
+  minutes at commit 5bc81c8).
 
 ## Building
 
@@ -162,6 +171,7 @@ sign-off; only its SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flo
 | `make own-checks` | the views, every own check of `make checks` and the scan shift simulation; a miss of any check fails it |
 | `make signoff` | the finished layout, then the full `signoff run` (`SIGNOFF_JOBS`, 10 by default, and `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) with `make own-checks` beside it; it fails if the command does not pass or any own check misses |
 | `make checks-bad`, `make own-checks-bad`, `make views-check-dropped-port`, `make views-lef-notch-bad`, `make scan-sim-bad` | each own check on a bad input, where it must fail |
+| `make wire-report`, `make clock-guides`, `make clock-report` | for the run records: routed wire by layer, the clock nets' global-routing guides by layer (register and tree nets apart), the clock tree and hold buffers |
 | `make ci` | what continuous integration runs |
 
 The test command is `.ci/run`, which installs what it needs and runs `make ci`: the model
