@@ -693,7 +693,7 @@ layout, and where setup, hold, slew or capacitance miss it repairs design rules,
 sizing and pin swaps only) and hold, legalizes only the new and resized cells, and takes the
 wires off the nets whose pins changed or lost their wires. It writes that database and ends; a
 routing session of its own (``flow/eco_route.tcl``) then routes those nets on the whole block,
-and a check session (``flow/eco_report.tcl``) reads the result (below).A
+and a check session (``flow/eco_report.tcl``) reads the result (below). A
 useful-skew step delays the clock of a flop whose setup miss sizing cannot close, one
 ``BUFx2`` at a time, while its launched paths and the hold checks at every input keep 10 ps.
 
