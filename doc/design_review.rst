@@ -282,7 +282,7 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        104 um to such a buffer, whose input read 325.1 ps at SS against 320, and sign-off's
        ``electrical`` group failed (``release_09``).
      - high
-     - In the flow, not yet through a release run: a group whose centre lies over 60 um from the
-       driver gets its buffer half-way (Snowfinch-MCE design plan, "Configuration and clocking").
-     - open: the ECO's repair session on ``release_09``'s routed database placed the buffer 52 um
-       from the flop; its routing and sign-off ``electrical`` have not been run
+     - Fixed in the flow. A group whose centre lies over 60 um from the driver gets its buffer
+       half-way (Snowfinch-MCE design plan, "Configuration and clocking").
+     - ``release_10``: the same split put the far buffer 52 um from the flop and 52 um from its
+       load; sign-off ``electrical`` passed, worst slew at SS 314.2 ps at a clock gate's enable

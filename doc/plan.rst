@@ -703,7 +703,8 @@ Each net with a slew miss has its loads halved by location, along the longer sid
 holds at most 12 loads within 30 um of half-perimeter, and each group gets a ``BUFx6f`` at its
 centre, or half-way to the driver where that centre lies over 60 um from it: at the centre, the
 buffer left the long wire on the driver, and in ``release_09`` a scan flop's ``QN`` drove 104 um to
-such a buffer, whose input read 325.1 ps at SS against 320 (``runs/release_09.rst``); the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``,
+such a buffer, whose input read 325.1 ps at SS against 320 (``runs/release_09.rst``), and in
+``release_10`` the same split put it half-way, 52 um from the flop, with no slew miss left at SS; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``,
 and three nets of 68 to 71 loads again in ``release_03``.
 Each clock sink over 60 ps at TT has its net's slow sinks grouped the same way. Behind a clock gate
 each group gets a copy of the gate at its centre, driven by the gate's own clock, enable and test
