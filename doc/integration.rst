@@ -11,11 +11,11 @@ Views
 
 ``make views`` writes the hand-off views into the flow's build folder (``pnr/views``) from the
 routed database. Every view comes from the committed scripts, and none is committed. The
-figures in these notes come from the layout of release 1.2, run ``release_07`` (commit 4e19975,
-tag ``v1.2``), which gave SIGNOFF PASS, and from the views written from it, unless a run is named.
-Release 1.2 has the same outline, pins and abstract rules as release 1.1 (run ``release_04``,
-commit 2b38901), but a new clock tree, placement and routing inside, so its timing models,
-netlists and parasitics replace release 1.1's (see Clocks).
+figures in these notes come from the layout of release 1.3, run ``release_10`` (commit 85c5538,
+tag ``v1.3``), which gave SIGNOFF PASS, and from the views written from it, unless a run is named.
+Release 1.3 has the same outline, pins and abstract rules as releases 1.1 and 1.2 (runs
+``release_04`` and ``release_07``), but its own placement, clock tree and routing inside, so its
+timing models, netlists and parasitics replace release 1.2's (see Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +238,9 @@ channel's east end to its pin, so the windows together route the same nets as th
 On the views of the layout of run ``release_03`` with the notched abstract, every item passes:
 5,760 nets and pins, no overflow, no violation and no open, in 812 s with another routing run
 sharing the machine (``runs/column_01.rst``), again in run ``release_04`` in 798 s beside the
-sign-off command, and on the views of release 1.2 in run ``release_07``. The worst setup slack at SS
-is 276.2 ps on ``clk`` and 1,458.0 ps on ``cfg_clk`` in ``release_07`` (332.8 and 1,406.6 ps in
-``release_04``). The check reads abstracts only, so the
+sign-off command, on the views of release 1.2 in run ``release_07`` and on those of release 1.3 in
+run ``release_10``. The worst setup slack at SS is 243.3 ps on ``clk`` and 1,412.6 ps on ``cfg_clk``
+in ``release_10`` (276.2 and 1,458.0 ps in ``release_07``, 332.8 and 1,406.6 ps in ``release_04``). The check reads abstracts only, so the
 layout across the channel is left to the chip's own DRC.
 
 Three targets show that the check fails where it must. ``make column-check-bad`` moves
@@ -298,16 +298,16 @@ cuts against the 45 nm of the kit's layout rules. The block's own M6 to M7 array
 explicit cut pitch of 0.34 by 0.08 um, because the grid generator's default packs V6 cuts 34 nm
 apart. The LEF limits an M8 wire to 2.0 um in width.
 
-Fed at these points, the block's own static drop at the workload's power at TT (97.8 mW per
-instance, run ``release_07``) is 1.91% on VSS (13.4 mV) and 2.08% on VDD (14.6 mV), under the
-specification's 3% per rail. The worst points lie on the weight macros (VDD on ``bank_macro[2]``,
+Fed at these points, the block's own static drop at the workload's power at TT (97.42 mW per
+instance, run ``release_10``) is 1.90% on VSS (13.3 mV) and 2.09% on VDD (14.6 mV), under the
+specification's 3% per rail (1.91% and 2.08% at 97.8 mW in release 1.2, run ``release_07``). The worst points lie on the weight macros (VDD on ``bank_macro[2]``,
 VSS on ``bank_macro[1]``), which draw their current through their own M4 rails and the M5 straps
 over them. The first routed layout, before the M5 and M6 straps over and beside the SRAM columns
 were made denser, dropped 3.08% on VSS and 3.01% on VDD (run ``signoff_01``). The SRAM macros'
 power is an estimate, made of what their typical Liberty view states and the power that the
 limits file assumes for each instance (``power.macro_mw``, 25 mW over the eight macros), as the
-Snowfinch-MCE design plan gives under "Floorplan". On that basis the SRAMs account for 69.2 of
-the 97.8 mW, and the block's power and these drops are estimates too.
+Snowfinch-MCE design plan gives under "Floorplan". On that basis the SRAMs account for 69.1 of
+the 97.42 mW, and the block's power and these drops are estimates too.
 
 Sign-off takes the feed points as ideal sources, so the block's figure covers the M7 straps and
 everything below them. The drop of the chip's grid from its own supply down to the feed points
@@ -318,39 +318,43 @@ sum. The block takes what its layout needs, and the chip's grid gets the rest on
    :header-rows: 1
 
    * - rail
-     - block, supply to cells (run ``release_07``, TT)
+     - block, supply to cells (run ``release_10``, TT)
      - chip, supply to feed points
      - sum
    * - VSS
-     - 1.91% (13.4 mV)
+     - 1.90% (13.3 mV)
      - at most 1.09% (7.6 mV)
      - 3%
    * - VDD
-     - 2.08% (14.6 mV)
-     - at most 0.92% (6.4 mV)
+     - 2.09% (14.6 mV)
+     - at most 0.91% (6.3 mV)
      - 3%
 
 The chip's share holds at the workload's power at TT with every slice of the column drawing
-97.8 mW, measured at the crossings of the table, which the chip's grid must keep. The block's
+97.42 mW, measured at the crossings of the table, which the chip's grid must keep. The block's
 figures are estimates, because the SRAM views are typical only, so the chip should keep margin
 below its share. The block is judged against the whole 3% (``ir_drop_pct`` in its limits), so the
 limits file does not hold this split, and the block's figure must not grow in a later release
 without the chip's share being set again. Release 1.2 did: its VSS drop grew from 1.90% to 1.91%
-with the power from 96.0 to 97.8 mW, so the chip's share on VSS is now 1.09% (1.10% for release 1.1).
+with the power from 96.0 to 97.8 mW, so the chip's share on VSS became 1.09% (1.10% for release 1.1).
+Release 1.3 did too: its VDD drop reads 2.09% (2.0861%, run ``release_10``) against release 1.2's
+2.08%, although its power fell to 97.42 mW, so the chip's share on VDD is now 0.91% (0.92% for
+release 1.2), while VSS stays at 1.09%.
 
 Clocks
 ------
 
 ``clk`` (941 ps) and ``cfg_clk`` (4.0 ns) enter on the south edge, and each has its own tree.
 
-The insertion delays of the finished layout of release 1.2 (run ``release_07``) are given below in
+The insertion delays of the finished layout of release 1.3 (run ``release_10``) are given below in
 ps. The mean, latest arrival and spread over every register and macro clock pin (14,288 on ``clk``,
 677 on ``cfg_clk``) come from ``make clock-tree`` on the hand-off SPEF. The port figures come from the
 sign-off command's ``clocks`` group: the mean arrival to which the constraints refer the port
 delays, and the largest offset of a port register's clock from that mean (134 ``clk`` and 326
 ``cfg_clk`` port registers in ``func``). The SRAM clock pins are among the ``clk`` pins, and their
 load comes from the macros' typical view, so the ``clk`` figures are estimates. The last column
-gives release 1.1's mean (run ``release_04``), from which the chip's tree was balanced until now.
+gives release 1.2's mean and sign-off mean (run ``release_07``), from which the chip's tree was
+balanced until now.
 
 .. list-table::
    :header-rows: 1
@@ -361,60 +365,62 @@ gives release 1.1's mean (run ``release_04``), from which the chip's tree was ba
      - spread
      - sign-off mean
      - port register offset (limit)
-     - release 1.1 mean, sign-off mean
+     - release 1.2 mean, sign-off mean
    * - ``clk``, SS
-     - 454.4
-     - 472.3
-     - 40.39
-     - 444.4
-     - 19.0 (47.05)
-     - 490.2, 480.9
+     - 467.2
+     - 487.3
+     - 41.52
+     - 457.1
+     - 8.1 (47.05)
+     - 454.4, 444.4
    * - ``clk``, TT
-     - 336.2
-     - 350.1
-     - 27.16
-     - 329.5
-     - 13.0 (47.05)
-     - 365.5, 359.1
+     - 345.3
+     - 358.1
+     - 24.88
+     - 338.6
+     - 13.8 (47.05)
+     - 336.2, 329.5
    * - ``clk``, FF
-     - 269.0
-     - 287.6
-     - 30.25
-     - 264.1
-     - 17.5 (47.05)
-     - 295.1, 290.3
+     - 275.8
+     - 294.1
+     - 29.45
+     - 270.9
+     - 17.9 (47.05)
+     - 269.0, 264.1
    * - ``cfg_clk``, SS
-     - 481.0
-     - 491.1
-     - 45.58
-     - 470.9
-     - 31.7 (200)
-     - 358.1, 350.3
+     - 410.2
+     - 428.8
+     - 30.37
+     - 401.0
+     - 11.2 (200)
+     - 481.0, 470.9
    * - ``cfg_clk``, TT
-     - 356.3
-     - 362.8
-     - 20.37
-     - 349.4
-     - 12.0 (200)
-     - 277.0, 271.6
+     - 305.1
+     - 330.0
+     - 34.75
+     - 298.9
+     - 10.6 (200)
+     - 356.3, 349.4
    * - ``cfg_clk``, FF
-     - 285.6
-     - 298.2
-     - 20.68
-     - 280.6
-     - 12.8 (200)
-     - 232.0, 227.9
+     - 246.2
+     - 274.7
+     - 37.43
+     - 241.6
+     - 13.4 (200)
+     - 285.6, 280.6
 
 The port registers are timed against the sign-off mean of their clock, so the port budgets of
 the interface specification count from the clock pin plus that mean. The ``clk`` spread at SS is
 within the design plan's 50 ps since release 1.2. Every port register lies within the sign-off
 command's port-skew limit.
 
-What moved for the chip in release 1.2: the ``clk`` insertion fell by 36 ps at SS (29 ps at TT, 26 ps
-at FF), and the ``cfg_clk`` insertion rose by 123 ps at SS (79 ps at TT, 54 ps at FF) with the rebuilt
-tree (Snowfinch-MCE design plan, "Configuration and clocking"); the cause of the ``cfg_clk`` rise has
-not been read out of the tree. A chip tree balanced to release 1.1's models must be balanced again to the
-release 1.2 models. The outline, the pins, the abstract and the scan chain lengths did not change.
+What moved for the chip in release 1.3: the mean ``clk`` insertion rose by 12.8 ps at SS (9.1 ps at
+TT, 6.8 ps at FF), and the mean ``cfg_clk`` insertion fell by 70.8 ps at SS (51.2 ps at TT, 39.4 ps at
+FF); the sign-off means moved alike. The cause of the ``cfg_clk`` fall has not been read out of the
+tree. A chip tree balanced to release 1.2's models must be balanced again to the release 1.3 models.
+In release 1.2 the ``clk`` insertion had fallen by 36 ps at SS and the ``cfg_clk`` insertion risen by
+123 ps against release 1.1 (Snowfinch-MCE design plan, "Configuration and clocking"). The outline,
+the pins, the abstract and the scan chain lengths did not change in either release.
 
 The timing models carry this insertion delay, so the chip's own tree takes the ``clk`` and
 ``cfg_clk`` pins of every slice as sinks with the latency of the model and balances them against
@@ -480,8 +486,9 @@ inverted.
      - 674, a lockup latch, then 1,194
      - ``cfg_clk``, then ``clk``
 
-These lengths are those of the layouts of runs ``release_03`` and ``release_07`` (release 1.2, whose
-chains are stitched cluster by cluster), whose final netlists ``scan-sim`` flushed in those runs. They follow the netlist of each build, and the stitching stage writes the
+These lengths are those of the layouts of runs ``release_03``, ``release_07`` and ``release_10``
+(releases 1.2 and 1.3, whose chains are stitched cluster by cluster), whose final netlists
+``scan-sim`` flushed in those runs. They follow the netlist of each build, and the stitching stage writes the
 flops of every chain in order to ``scan_chains.txt`` in the flow's build folder (``build/pnr``),
 which is not one of the hand-off views.
 
