@@ -262,11 +262,11 @@ their name in the sign-off command, and flow runs by their record in ``runs/``.
        ``STATUS`` read 0x00010000 and the break was lost.
      - medium
      - The configuration side drops a pending ``clear_status`` while it does not see the core
-       running, since the core reset has cleared the core bits (Snowfinch-MCE interface
-       specification, "Registers"). A ``restart`` is still carried and acts at the first X window,
-       where it has no effect.
+       running, so that a clear written during a core reset never erases a later break; a break
+       sampled after the release stays set (Snowfinch-MCE interface specification, "Registers"). A
+       ``restart`` is still carried and acts at the first X window, where it has no effect.
      - bench ``reset_clear`` (fails on release 1.2's RTL with ``STATUS`` 0x00010000); ``bench`` and
-       ``gatesim`` of ``release_08`` and ``release_09``
+       ``gatesim`` of ``release_08``, ``release_09`` and ``release_10``
    * - DR-25
      - The ECO buffered the far sinks of a clock net whose sinks read over 60 ps at TT. Behind a
        clock-gate clone the buffer added its delay to those sinks: 18 sinks came up to 30 ps late,

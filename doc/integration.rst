@@ -445,7 +445,8 @@ may stop only while its own domain is held in reset. The chip brings a slice up 
    blocks may flow at once, and the combined lanes stay zero until the first bank swap.
 #. The core holds its running flag low for a short time after its reset ends (Snowfinch-MCE
    interface specification, "Configuration crossing"). The configuration then crosses, and
-   ``core_configured`` (``STATUS`` bit 16, read with the header 0x02000010) goes high.
+   ``core_configured`` (``STATUS`` bit 16, read with the header 0x02000010) goes high. A
+   ``clear_status`` written before then may be dropped (interface specification, "Registers").
 #. Only pilot pairs that open after the word has arrived are captured. Earlier pilot windows
    pass as data without a status bit, so the first refresh follows the first pilot pair that
    opens after the word, whose arrival ``core_configured`` reports.

@@ -296,16 +296,19 @@ Unused bits read as zero and are ignored on write.
 
 Core bits, ``REFRESH_COUNT`` and ``APPLIED`` reach their registers through the status crossing
 within 16 ``cfg_clk`` cycles of the ``clk`` edge that changes them (for a break, the edge that
-samples it). From one ``clk`` cycle and four ``cfg_clk`` cycles after ``rst_n`` falls until the
+samples it). A change made while the core holds its running flag low after a core reset counts from
+the first edge after the hold, 34 ``clk`` cycles after the first ``clk`` edge that sees ``rst_n``
+high. From one ``clk`` cycle and four ``cfg_clk`` cycles after ``rst_n`` falls until the
 core reports again, the core's fields read zero. An earlier read may return the values from
 before the reset.
 
 Sticky bits are cleared by ``clear_status`` (configuration bits at the write, core bits when the
 word reaches the core) or by the reset of the domain that sets them. A break sampled between the
 write and the word's arrival may be cleared with it. One sampled in the cycle of the arrival
-stays set. A ``clear_status`` written before the configuration side sees the core running after
-a core reset, or not yet sent when it sees the core stop, does not act on core bits, which the
-reset has cleared.
+stays set. A ``clear_status`` is dropped if it is written during a core reset or before the
+configuration side sees the core running again (up to 34 ``clk`` cycles and three ``cfg_clk``
+cycles after the first ``clk`` edge that sees ``rst_n`` high), or if it is not yet sent when that
+side sees the core stop. A break sampled after the release then stays set.
 
 Configuration crossing
 ----------------------
@@ -424,5 +427,6 @@ Where requests meet
      - a break in the cycle that ``clear_status`` reaches the core
      - the bit stays set
    * - ``clear_status`` and a core reset
-     - the clear written during the reset, or not yet sent when it begins
-     - dropped, the reset has cleared the core bits
+     - the clear written during the reset or before the configuration side sees the core running
+       again, or not yet sent when it begins
+     - dropped; a break sampled after the release stays set
