@@ -144,7 +144,7 @@ class ConfigSide:
                 self.dirty = True
             running_seen = seen
 
-            # a clear_status held while the core is in reset is dropped, since the reset clears the core bits
+            # a clear_status is dropped while the core is not seen running, so a break sampled after the release stays set
             if not seen:
                 self.commands &= ~2
 

@@ -60,8 +60,8 @@ module mce_cfg_crossing (
   // send when idle, dirty and the core runs
   assign send = dirty & running_sync & settle_count[3] & (config_request == acknowledge_sync);
 
-  // a clear_status is dropped while the core is not seen running, because the core reset has
-  // cleared the core bits and a clear sent after the release would erase breaks recorded since
+  // a clear_status is dropped while the core is not seen running, so that one written during a core
+  // reset never erases later breaks. a break sampled before the flag is seen then stays set too.
   always_ff @(posedge cfg_clk) begin
     if (cfg_reset) begin
       dirty <= 1'b1;

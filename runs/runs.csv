@@ -57,3 +57,4 @@ release_07,release run from an empty build folder (commit 4e19975): make signoff
 release_08,"release run from an empty build folder (commit 928b00d): make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS from the sign-off command, make signoff failed on the own clock-tree check (clk spread at SS 68.47 ps, limit 50)",26.5 (sign-off SS),0.0,5.1 (sign-off FF),0,"0 (sign-off routing); drc pass in the default draw; own tile check 17 markers between two nets",17907.3,128281,153.90x246.24,"300 min: synthesis 10, floorplan and placement 11, tree 30, global route 23, detailed route 63, ECO 66, finish 3, sign-off command 93 (a CI run beside the first three stages, an ECO repair session on a copy beside the sign-off command)",release_08.rst
 release_09,"release run from an empty build folder (commit 1f50c9a): make signoff SIGNOFF_FLAGS=--record; every own check passed (clk spread at SS 42.38 ps), SIGNOFF FAIL on electrical (eco_split_914784/A 325.1 ps of slew at SS, limit 320)",26.5 (sign-off SS),0.0,5.1 (sign-off FF),0,"0 (sign-off routing); drc pass in the default draw; own tile check 17 markers between two nets",17907.1,128276,153.90x246.24,"306 min: synthesis 10, floorplan and placement 8, tree 30, global route 23, detailed route 59, ECO 73, finish 10, sign-off command 93 (a CI run, reports, own-checks-bad and an ECO repair session on a copy beside the sign-off command)",release_09.rst
 release_10,"release run from an empty build folder (commit 85c5538): make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS and every own check passed (release 1.3; clk spread at SS 41.52 ps, worst slew at SS 314.2 ps)",26.6 (sign-off SS),0.0,5.1 (sign-off FF),0,0 (sign-off routing); drc pass in the default draw; own tile check 19 markers between two nets,17906.9,128273,153.90x246.24,"297 min: synthesis 11, floorplan and placement 11, tree 32, global route 24, detailed route 62, ECO 60, finish 8, sign-off command 89 (a CI run beside the first stages, make clock-report beside the sign-off command)",release_10.rst
+synth_compare_01,"synthesis only, with the configuration crossing's comment reworded",,,,,not routed,,126175,,9 min at 8 threads; 1_2_yosys.v and 1_synth_flat.v equal release_10's to the byte,synth_compare_01.rst
