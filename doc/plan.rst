@@ -391,8 +391,8 @@ address bits pushed into it during synthesis, which took the register file from 
 cells and the placed count to 128,777, about 2.6 times the statement of work's figure of about
 50,000 cells, which was an estimate. The specification's ceiling of 100,000 cells bounds the
 synthesized logic (150,000 with the size check's allowance for buffers and ties). In run
-``release_03`` synthesis gave 126,879 cells, of which the size check counts 118,912 without
-buffers and ties, and the finished layout holds 133,245 placed cells.
+``release_10`` synthesis gives 126,175 cells, of which the size check counts 118,258 without
+buffers and ties, and the finished layout holds 128,273 placed cells.
 
 Floorplan
 ---------
@@ -409,7 +409,7 @@ more than 55% of the core at the start. The RTL changes of the wide adds and of 
 (see RTL freeze) give 15,585 and 16,431 um2 of synthesized cells (runs ``place_10_fast_add`` and
 ``place_11_fast_mul``), and no run record gives their utilization at the start. Scan, the clock
 trees and repair then raise the utilization, which the run records give for each stage. On the
-finished layout of run ``release_03`` cells and macros fill 58.95% of the core
+finished layout of run ``release_10`` cells and macros fill 57.79% of the core
 (``make layout-figures``).
 
 The floorplan follows the data flow from the west edge, where the FFT and IFFT column abuts.
@@ -464,8 +464,8 @@ own M5 pairs (0.12 um wide) at a quarter of the core pitch, 1.35 um, which repla
 over each macro and tie down to every M4 rail and up to the core's M6. On a delay-ring macro that
 gives six pairs and 246 cuts a net instead of one or two pairs, which divides the share of the drop
 in the rail-to-M5 path by about five. The aim is 2.7% or less on each rail. On the finished layout
-of run ``release_03`` the drop is 1.90% on VSS (at ``bank_macro[1]``) and 2.08% on VDD (at
-``bank_macro[2]``), with the SRAMs at an estimated 69.2 of 96.0 mW at TT on the workload. The macro
+of run ``release_10`` the drop is 1.90% on VSS (at ``bank_macro[1]``) and 2.09% on VDD (at
+``bank_macro[2]``), with the SRAMs at an estimated 69.11 of 97.42 mW at TT on the workload. The macro
 grid has no halo above and below the macros, because the macros of a column abut and overlapping
 macro grids cut each other's M5 short of the end rails. The power-grid stage counts the M4 to M5
 cuts on every M4 rail of every macro and stops if a rail has fewer than three (six on every
@@ -500,13 +500,13 @@ them by location and sizes the clones up to ``ICGx5_ASAP7_75t_R`` (below). Their
 gated registers. Each synchronized reset lasts at least two cycles of its clock. In
 ``test_mode`` the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through.
 
-Clock tree (release 1.2). The tree of releases 1.0 and 1.1 left a ``clk`` spread at SS of 91.84 ps
-over every register and SRAM clock pin, 84 of its own pins over 60 ps at TT and 7,476 hold buffers.
-Read group by group on that layout (run ``clock_cause_01``), the spread was set by two SRAM clock pins
-46 ps either side of the groups' centres, and among the registers by engine 1's clock gate alone, whose
-2,927 registers hung on a six-level subtree with level-5 nets of up to 20 leaf buffers over 44 x 89 um
-(72.9 ps inside that one group). The rebuild therefore changes the structure below the clock gates, not
-the balance between them:
+Clock tree. The stock builder's tree below the netlist's 76 clock gates (release 1.1) left a ``clk``
+spread at SS of 91.84 ps over every register and SRAM clock pin, 84 of its own pins over 60 ps at TT
+and 7,476 hold buffers. Read group by group on that layout (run ``clock_cause_01``), the spread was
+set by two SRAM clock pins 46 ps either side of the groups' centres, and among the registers by
+engine 1's clock gate alone, whose 2,927 registers hung on a six-level subtree with level-5 nets of
+up to 20 leaf buffers over 44 x 89 um (72.9 ps inside that one group). The tree therefore changes
+the structure below the clock gates, not the balance between them:
 
 - Clock gates by location (``flow/clock_gate_clones.tcl``, at global placement, before scan stitching).
   The registers of each clock gate are split at the median of the longer side of their box until each
@@ -544,8 +544,9 @@ the balance between them:
   exceeds the tolerance. Put at each branch instead, as in ``route_05``, they came to 4,567 cells in
   chains of four to six under each leaf buffer, mostly equal under one net, and took 7.1 of that
   layout's 13.3 mW of clock network; hoisted, the tree stage made 891 in place of 4,001 for the same
-  spread (``cts_12``, ``runs/tree_02.rst``). The SRAM branches are aimed 10 ps ahead of the target (20 ps until release 1.1): the lead eases the
-  SRAM inputs' 50 ps of hold and gives the read paths time, and it counts in the spread.
+  spread (``cts_12``, ``runs/tree_02.rst``). The SRAM branches are aimed 10 ps ahead of the target:
+  the lead eases the SRAM inputs' 50 ps of hold and gives the read paths time, and it counts in the
+  spread.
 - Balance again at global routing. On the global router's parasitics the registers came 13 ps further
   apart than on placement estimates (``cts_08`` to ``grt_08``: 37.3 to 50.8 ps), so the global-routing
   stage balances the branches again with delay cells, routing the new nets between rounds (``grt_10``:
@@ -561,7 +562,7 @@ the balance between them:
   nets against 925 tree nets) are routed on M2 to M7 like signal nets, and 73% of their guide length
   lies on M2 and M3, against 16% for the tree nets, whose guides there are only the via stacks up from
   their pins (``make clock-guides``, ``runs/release_09.rst``). The detailed router follows the guides,
-  so 62.0% of the routed clock wire lies on M2 and M3 (``release_08``; 61.0% in ``release_07``). The
+  so 62.0% of the routed clock wire lies on M2 and M3 (``release_10``). The
   register nets are the tree's last and shortest wires; the global-routing stage balances the branches
   again on the global router's parasitics of those wires, and the spread and the transitions are
   measured on the extracted final layout, so both include them. Holding the register nets to M4 and
@@ -571,12 +572,12 @@ the balance between them:
   tree's pins were brought under the limit by the trunk repeaters and the sizing.
 
 Hold at its cause. The tree stage repairs hold to the SDC's 8 ps of uncertainty alone, and global
-routing to 8 ps over it: 6 ps for the chip's flat timing and 2 ps for detailed routing (in ``grt_03``
-detailed routing moved the worst hold at FF by -1.0 ps). Until release 1.1 the tree stage added 12 ps
-on placement estimates and global routing 12 ps again; in ``grt_06`` and ``grt_07`` that second margin
-alone took back the saving of the clones (3,887 and 3,891 buffers in the two stages), 685 of them on
-shift links. The ECO's useful skew keeps a delayed flop's clock within 42 ps of the earliest ``clk``
-pin, 8 ps inside the plan's 50 ps for the new nets' missing parasitics and the derate.
+routing to 8 ps over it: 6 ps for the chip's flat timing and 2 ps for detailed routing (in
+``grt_03`` detailed routing moved the worst hold at FF by -1.0 ps). Margins of 12 ps at both stages
+cost buffers: in ``grt_06`` and ``grt_07`` the second alone took back the saving of the clones
+(3,887 and 3,891 buffers in the two stages, 685 of them on shift links). The ECO's useful skew keeps
+a delayed flop's clock within 42 ps of the earliest ``clk`` pin, 8 ps inside the plan's 50 ps for
+the new nets' missing parasitics and the derate.
 
 .. list-table::
    :header-rows: 1
@@ -600,38 +601,28 @@ pin, 8 ps inside the plan's 50 ps for the new nets' missing parasitics and the d
      - a buffer costs area and power and is repaired on estimates
 
 ``make clock-tree`` reports the spread and insertion of both clocks at every corner, judges the
-``clk`` spread at SS, and counts the clock pins and, since release 1.2, the tree's own buffer and
+``clk`` spread at SS, and counts the clock pins and the tree's own buffer and
 clock-gate pins over 60 ps at TT, reading each pin's slew at the typical corner alone. ``make
 clock-tree-bad`` must fail on a tree whose most loaded clock buffer is the weakest one. ``make
 clock-report`` (``flow/report_clock.tcl``) gives each clock domain's sinks, box, own spread and
 centre, the levels below it, the slow tree pins by net, the hold buffers by what they feed and each
 instance's kind, from which ``scripts/reports/power_split.py`` splits the sign-off command's power.
 
-Results. On the layout of release 1.2, release run ``release_07`` (commit 4e19975, SIGNOFF PASS),
-``make clock-tree`` on the hand-off SPEF gives a ``clk`` spread at SS of 40.39 ps (91.84 ps in release
-1.1), a mean insertion of 454.4 ps (490.2 ps), no clock pin and no tree pin over 60 ps at TT (84 tree
-pins before; the worst clock pin 55.2 ps, the worst tree pin 50.4 ps), and a ``cfg_clk`` spread of 45.58
-ps with a mean of 481.0 ps at SS (358.1 ps). Hold repair added 3,168 buffers: 2,165 at the tree stage,
-978 at global routing and 25 in the ECO (7,476 in release 1.1), under half of release 1.1's figure but
-well over the aim of about 1,300. The tree has 1,612 buffers, 1,208 of them the balance's delay cells,
-and the 789 clones. Power at TT on the workload is 97.8 mW against release 1.1's 96.0 mW, so the
-release 1.2 aim of less power is missed: the clones take 1.82 mW where release 1.1's 76 gates took
-0.03 mW, and the balance's 1,208 delay cells take 2.27 mW (``runs/release_07.rst``). Three trees were
+Results. On the layout of release 1.3, release run ``release_10`` (commit 85c5538, SIGNOFF PASS),
+``make clock-tree`` on the hand-off SPEF gives a ``clk`` spread at SS of 41.52 ps, a mean insertion
+of 467.2 ps, no clock pin and no tree pin over 60 ps at TT (the worst clock pin 59.1 ps, the worst
+tree pin 53.1 ps), and a ``cfg_clk`` spread of 30.37 ps with a mean of 410.2 ps at SS. Hold repair
+added 2,941 buffers: 1,955 at the tree stage, 949 at global routing and 37 in the ECO, within the
+target but well over the aim of about 1,300. Power at TT on the workload is 97.42 mW against
+release 1.1's 96.0 mW, so the aim of less power is missed (``runs/release_10.rst``). On the layout of
+``release_07`` the clones took 1.82 mW where release 1.1's 76 gates took 0.03 mW, and the balance's
+1,208 delay cells took 2.27 mW (``runs/release_07.rst``). Three trees were
 tried for the clock network's power: a builder's subtree below every clone (``cts_04`` to ``cts_10``,
 27.8 mW of clock network on the default-activity estimate), no subtree below the clones (``cts_11``,
 17.0 mW on that estimate; 102.5 mW on the workload with the delay cells at each branch, ``route_05``),
 and the delay cells hoisted up the tree (``tree_02``, 97.8 mW). What would lower it further is fewer
 clones (a coarser cluster bound, against the spread inside a cluster) and fewer delay cells (branches
-equal by construction rather than by padding); neither has been tried. The first release run of the
-rebuilt tree, ``release_06`` (commit 8334bd5), had about the same tree figures (spread 41.29 ps) but failed sign-off on 11
-routing-rule violations that the ECO's corner repair left in the register file (``runs/release_06.rst``).
-
-Until release 1.1 the ECO stage also buffered any clock sink over 55 ps at SS at the centre of its
-net's slow sinks (runs ``eco_04`` and ``eco_05``; 14 ``cfg_clk`` pins on one leaf in ``release_03``).
-That step stays, judged at TT since release 1.2, where the specification gives the limit: the ECO
-stage loads the typical corner beside the slow and fast ones. The SS reading held for a leaf whose
-transition the wire sets, but a clone's transition is set by the clone, and on ``route_05`` the rule
-at SS found 8,455 sinks to buffer where the rule at TT found 7, on one net (``eco_10``).
+equal by construction rather than by padding); neither has been tried.
 
 The block is one flat level with no hardened partition inside it, so the flat timing that a
 hierarchy would need is the sign-off command's own timing of the whole block: both modes at
@@ -645,7 +636,7 @@ Scan is full scan in eight chains. Before placement every ``DFFHQN`` flop become
 reset synchronizers have an asynchronous set and no scan twin, and stay out of the chains.
 After global placement, and after the clock gates are cloned by location, ``flow/scan_stitch.tcl``
 orders the ``clk`` flops group by group, and each group by location in a serpentine through 4 um
-strips. Since release 1.2 a group is one clone's cluster (at most 24 flops within 20 um a side),
+strips. A group is one clone's cluster (at most 24 flops within 20 um a side),
 and the 834 ungated flops are split into clusters of the same bounds (94 of them), so that a group
 is what one driver clocks. The groups follow a serpentine over their centres through 30 um strips,
 and each chain is a consecutive piece of that order. Consecutive flops then share one small clock
@@ -679,14 +670,14 @@ mode both clocks run at 10 ns, ``test_mode`` opens every clock gate and bypasses
 synchronizers, and ``scan_en`` selects the scan input of every flop. ``scan_en`` reaches the
 flops through a buffer tree that placement repair builds.
 
-Timing closure. Each stage repairs on its own parasitics. Placement repairs slew and setup with
-the scan controls free, the tree stage repairs hold to the SDC's uncertainty, and global routing
-repairs setup to 10 ps and hold to 8 ps on the global router's parasitics (12 ps at both stages
-until release 1.1; see "Hold at its cause" above). Those margins come from the step to
-the routed layout: in ``route_03`` detailed routing took 5.7 ps of setup at SS and 5.9 ps of hold
-at FF from the figures of global routing (``grt_03``), and hold inside a block reads some
-picoseconds worse in the chip's flat timing than in the block alone. Hold is always repaired
-with ``scan_en`` and ``test_mode`` free, so that the shift links are repaired with the rest.
+Timing closure. Each stage repairs on its own parasitics. Placement repairs slew and setup with the
+scan controls free, the tree stage repairs hold to the SDC's uncertainty, and global routing repairs
+setup to 10 ps and hold to 8 ps on the global router's parasitics (see "Hold at its cause" above).
+Those margins come from the step to the routed layout: in ``route_03`` detailed routing took 5.7 ps
+of setup at SS and 5.9 ps of hold at FF from the figures of global routing (``grt_03``), and hold
+inside a block reads some picoseconds worse in the chip's flat timing than in the block alone. Hold
+is always repaired with ``scan_en`` and ``test_mode`` free, so that the shift links are repaired
+with the rest.
 
 The ECO stage (``flow/eco.tcl``) is the last step before the finish. It extracts the routed
 layout, and where setup, hold, slew or capacitance miss it repairs design rules, setup (by
@@ -701,57 +692,35 @@ Two repairs of the ECO stage work on the extracted wires themselves, because its
 ``repair_design`` sees wire-load models only (EST-0027) once the parasitics come from a SPEF.
 Each net with a slew miss has its loads halved by location, along the longer side, until a group
 holds at most 12 loads within 30 um of half-perimeter, and each group gets a ``BUFx6f`` at its
-centre, or half-way to the driver where that centre lies over 60 um from it: at the centre, the
-buffer left the long wire on the driver, and in ``release_09`` a scan flop's ``QN`` drove 104 um to
-such a buffer, whose input read 325.1 ps at SS against 320 (``runs/release_09.rst``), and in
-``release_10`` the same split put it half-way, 52 um from the flop, with no slew miss left at SS; the scan-enable nets of both engines (68 to 71 loads each) were split so in ``eco_04``,
-and three nets of 68 to 71 loads again in ``release_03``.
-Each clock sink over 60 ps at TT has its net's slow sinks grouped the same way. Behind a clock gate
-each group gets a copy of the gate at its centre, driven by the gate's own clock, enable and test
-enable, so that the group keeps the gate's insertion delay and gains no stage; a ``BUFx12`` there,
-which release 1.2's ECO placed, made 18 sinks up to 30 ps late in ``release_08`` and the ``clk``
-spread at SS 68.47 ps (``runs/release_08.rst``). Elsewhere each group gets a ``BUFx12``, one buffer a
-group, so that it gains one buffer's delay. In ``release_09`` the same two clock-gate nets got a copy
-of their gate each (6 and 12 sinks, 61.4 and 68.0 ps at TT), and the ``clk`` spread at SS read 42.38 ps.
+centre, or half-way to the driver where that centre lies over 60 um from it, because a buffer at a
+far centre leaves the long wire on the driver (``runs/release_09.rst``). Each clock sink over 60 ps
+at TT, where the specification gives the limit, has its net's slow sinks grouped the same way. The
+stage loads the typical corner beside the slow and fast ones for this, because a clone's transition
+is set by the clone rather than by the wire, so a rule read at SS finds far more sinks (8,455 on
+``route_05``'s layout against 7 at TT, ``eco_10``). Behind a clock gate each group gets a copy of
+the gate at its centre, driven by the gate's own clock, enable and test enable, so that the group
+keeps the gate's insertion delay and gains no stage; a buffer there made its sinks up to 30 ps late
+(``runs/release_08.rst``). Elsewhere each group gets a ``BUFx12``, so that it gains one buffer's
+delay.
 
-Up to release_06 the ECO's routing sessions kept only the area of the nets' guides and held every
-other wire there as special wiring, and against such wiring the detailed router keeps neither the
-technology LEF's corner rule nor the deck's M2.S.6 and M3.S.6 (``eco_05`` left 12 LEF corner-spacing
-violations that sign-off's ``routing`` group found, ``signoff_03``). Checks after each session (the
-deck's corner rules on M2 and M3 over the whole layout, and the router's own rule check,
-``drt::check_drc``, in 25 um tiles, each in a session of its own) and rounds of repair then routed one
-net at each marker again under an obstruction. That converged on the layouts of release 1.0 and 1.1
-(``eco_09``, ``release_03``: 35, 9, 2, 1 and 0 router markers), but not in the register file of the
-rebuilt tree's layout: in ``release_06`` the rounds went 23, 1, 8, 19 and 16 markers and left 11
-violations that sign-off's ``routing`` group failed on, routing both nets of a marker together
-(``eco_11``) left 25, and routing every short net around a marker together (``eco_12``) went 23, 1,
-25 and 34. In ``eco_12`` every marker lay between a net that the session routed and one that it held,
-mostly the register file's write-data net ``net8192`` (113 pins), and none between two routed nets.
+The routing session reads the ECO's database, in which every other net keeps its routed wire as an
+ordinary wire, and runs the detailed router's incremental pass (rip-up mode 3 of its single-step
+passes), which routes the nets without a wire and keeps the rest, and then its repair passes, which
+reroute any net at a marker, until two passes in a row mend nothing. The router thus keeps every
+rule between all nets, as in detailed routing itself. A session that opens only the area of the
+nets' guides must hold every other wire there as special wiring, against which the detailed router
+keeps neither the technology LEF's corner rule nor the deck's M2.S.6 and M3.S.6, and rounds of
+repair after such sessions did not converge in the register file (``runs/eco_12.rst``). In
+``release_10`` the session routed 114 nets in 1,879 s and left no violation (``runs/release_10.rst``).
 
-Since release 1.2 the ECO routes on the whole block instead. The routing session reads the ECO's
-database, in which every other net keeps its routed wire as an ordinary wire, and runs the detailed
-router's incremental pass (rip-up mode 3 of its single-step passes), which routes the nets without a
-wire and keeps the rest, and then its repair passes, which reroute any net at a marker, until two
-passes in a row mend nothing. The router thus keeps every rule between all nets, as in detailed
-routing itself. At 14 threads on the layout of ``route_06`` it routed the 61 nets in 17 minutes
-(incremental pass 161 violations, then 37 and 0; peak 38 GB), and on the finished layout the
-sign-off command passed every group but ``record`` (whose recorded endpoint counts are release 1.1's),
-``routing`` and ``drc`` among them, with +11.6 ps of setup at SS and +5.1 ps of hold at FF
-(``eco_13``). The release run ``release_07`` built the same layout from an empty build folder (its
-routed database and final DEF equal ``eco_13``'s to the byte; the ECO's routing took 21 minutes there)
-and gave SIGNOFF PASS.
-
-The check session (``flow/eco_report.tcl``) then reads every tile of the layout with the router's check
-and the whole layout with the deck, in the background beside the extraction and the timing report at
-both corners, and counts what they find; it changes nothing, and sign-off judges the layout. On
-``eco_13``'s layout they found no deck marker between two nets, and the router's check found 9 markers
-between two nets: one corner spacing on M4 at (134.56, 44.38) um, where the full route had one and
-the ECO's routing, given that net to route again, put it back, and eight end-of-line keep-outs, seven
-of them where the full route had them. Sign-off's ``routing`` group passed on that layout (762 s),
-with none of them. A further round that routed that net again under an obstruction over the marker
-was started and stopped unfinished, and is not part of the flow: on this layout the tile check's
-markers were not among sign-off's findings (nor in ``release_07``, whose check session found the same
-nine), and each routing session on the whole block costs about 17 minutes. Where sign-off does find a corner marker, that round is the next step.
+The check session then reads every tile of the layout with the router's own rule check
+(``drt::check_drc``, in 25 um tiles) and the whole layout with the deck's corner rules on M2 and
+M3, in the background beside the extraction and the timing report at both corners, and counts what
+they find; it changes nothing, and sign-off judges the layout. On the layout of ``release_10`` the
+tile check found 19 markers between two nets, which sign-off's ``routing`` group did not find and
+which are not repaired (the README lists them), and the deck's corner rules found none between two
+nets. For a marker that sign-off finds, the repair is to route that marker's net again under an
+obstruction over it; the flow has no such step.
 
 Verification
 ------------
@@ -848,10 +817,8 @@ control logic. Every survivor of earlier runs was examined, and those that a bet
 kill were killed by new stimulus (the output scale sweep with exact ties in ``arith_limits``,
 k = 15 in ``restart_k``, status reads during a core reset, more than 2^11 windows in
 ``cfg_packets``, and a bin in ``arith_limits`` whose q is not positive and whose Im r12 is
-negative). The last run on the frozen RTL (``signoff run --only mutants``, default draw)
-caught 29 of 30 and 16 of 20, counts that no run record holds. Run ``release_03``, on the RTL of
-commit 0fcfea5, caught the same 29 of 30 and 16 of 20 and left the same five survivors, none of
-which can change an output:
+negative). Run ``release_10``, on the RTL of commit 85c5538, caught 29 of 30 and 16 of 20 with
+the default draw and left these five survivors, none of which can change an output:
 
 .. list-table::
    :header-rows: 1
@@ -884,7 +851,7 @@ which can change an output:
        block, whose 64 words rewrite every row.
 
 Coverage over all runs is 98.2% of lines (882 of 898) and 96.96% of branches (319 of 329) in
-run ``release_03``, and CI runs the same check. No code is excluded, and the tool leaves out only
+run ``release_10``, and CI runs the same check. No code is excluded, and the tool leaves out only
 the 9 points in constant functions or in code that constants switch off. The branches not reached
 are the saturation of a + f at 65535 in the engine, an eD of exactly 1, the low and high clamps
 of the weight shift, two arms of the pilot capture's state decode, the saturation of the smoothed
@@ -897,8 +864,8 @@ control output (``ifft_valid``, ``ifft_block_start``, ``ifft_pilot``, ``scan_out
 ``cfg_ready``, ``cfg_rsp_valid``) is unknown after reset. It runs on the RTL (``make
 fourstate``) and on the processes Yosys reads from the RTL (``make fourstate-elaborated``). The
 second form turns every ``if`` into a multiplexer, which is more pessimistic about unknown
-selects than the RTL. Both pass with no unknown control output in 973 samples (runs
-``signoff_02``, ``signoff_03`` and ``release_03``).
+selects than the RTL. Both pass with no unknown control output in 973 samples (run
+``release_10``).
 
 Layout checks. Beside the sign-off command, ``make signoff`` writes the hand-off views and runs
 the project's own checks on the finished layout and its views. Their results are written to
