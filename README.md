@@ -100,14 +100,11 @@ the specification was found to misstate the requirements.
   release 1.1). By what they feed and by stage they are given in `runs/release_10.rst` and
   `runs/release_07.rst`.
 - The ECO's own check in tiles (`drt::check_drc`) finds markers that sign-off's `routing` group does
-  not: on the layout of `release_07` (as on `eco_13`'s, the same layout) one corner spacing on M4 at
-  (134.56, 44.38) um and eight end-of-line keep-outs between two nets, and on those of `release_08`
-  and `release_09` 17 markers (2 corner spacings on M4, 15 end-of-line keep-outs), and on that of
-  `release_10` 19 (corner spacings on M4 twice and on M5 once, 16 end-of-line keep-outs), where
-  sign-off passed. They
-  are reported in the ECO's `eco_report.txt` and not repaired; where sign-off finds a corner marker,
-  a repair round (one net rerouted under an obstruction, in a further routing session on the whole
-  block, about 17 minutes) is the next step. That round was tried once and stopped before it ended.
+  not: 19 between two nets on release 1.3's layout (`release_10`: corner spacings on M4 twice and on
+  M5 once, 16 end-of-line keep-outs), where sign-off passed. They are reported in the ECO's
+  `eco_report.txt` and not repaired. Where sign-off finds a corner marker, the repair is one net
+  rerouted under an obstruction in a further routing session on the whole block (about 17 minutes);
+  the flow has no such step.
 - Clock wire by layer: every routing stage sets clock layers M4 to M7, but the global router applies
   them only to the tree's own nets (925 nets that drive no flop, latch, clock gate or SRAM clock pin).
   The 1,503 register nets are routed on M2 to M7 like signal nets, with 73.4% of their guide length on
@@ -203,7 +200,14 @@ flow stage reruns when the content of its sources and scripts changes.
 Release 1.3 is the tag `v1.3` on commit 85c5538. At that commit, run `release_10` built the layout
 with one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` linked to an empty
 folder, and the sign-off command gave SIGNOFF PASS with every own check passing and `make signoff`
-exiting 0 (`runs/release_10.rst`). Later commits on the main branch add run records and documents only.
+exiting 0 (`runs/release_10.rst`). Later commits on the main branch change run records, documents
+and comments only. The one change to the RTL rewords a two-line comment in the configuration
+crossing; synthesis of it gives `release_10`'s netlist to the byte (`runs/synth_compare_01.rst`), so
+the layout of release 1.3 stands for it. The interface specification ("Registers", "Where requests
+meet") now states what the design does after a core reset: a status change made while the core holds
+its running flag low counts from 34 `clk` cycles after the first `clk` edge that sees `rst_n` high,
+and a `clear_status` written up to 34 `clk` and three `cfg_clk` cycles after that edge is dropped, so
+a break sampled after the release stays set.
 
 Release 1.3 mends three faults of release 1.2:
 
