@@ -38,12 +38,13 @@ SAMPLE_DELAY = 2
 
 @dataclass
 class Timing:
-    """Assumed delays of the clock-domain crossings, varied to find phase-dependent results."""
+    """Assumed delays of the clock-domain crossings, varied to find phase-dependent results. The
+    running-flag hold is the interface specification's 32 clk cycles, give or take one."""
     cfg_period: float = 4.0 / 0.941
     cfg_phase: float = 0.0
     arrival: int = 4
     acknowledge: int = 12
-    running_hold: int = 16
+    running_hold: int = 32
     running_sync: int = 2
     status_lag: int = 100
     read_slack: int = 12
@@ -51,10 +52,10 @@ class Timing:
 
 TIMINGS = [
     Timing(),
-    Timing(cfg_phase=0.45, arrival=3, acknowledge=8, running_hold=16, running_sync=2),
-    Timing(cfg_phase=0.9, arrival=7, acknowledge=16, running_hold=20, running_sync=3),
-    Timing(cfg_period=4.0 / 1.0, cfg_phase=0.2, arrival=5, acknowledge=12, running_hold=18),
-    Timing(cfg_phase=0.7, arrival=10, acknowledge=24, running_hold=24, running_sync=3),
+    Timing(cfg_phase=0.45, arrival=3, acknowledge=8, running_hold=31, running_sync=2),
+    Timing(cfg_phase=0.9, arrival=7, acknowledge=16, running_hold=33, running_sync=3),
+    Timing(cfg_period=4.0 / 1.0, cfg_phase=0.2, arrival=5, acknowledge=12, running_hold=32),
+    Timing(cfg_phase=0.7, arrival=10, acknowledge=24, running_hold=33, running_sync=3),
 ]
 
 
