@@ -200,9 +200,10 @@ flow stage reruns when the content of its sources and scripts changes.
 Release 1.3 is the tag `v1.3` on commit 85c5538. At that commit, run `release_10` built the layout
 with one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with `build/` linked to an empty
 folder, and the sign-off command gave SIGNOFF PASS with every own check passing and `make signoff`
-exiting 0 (`runs/release_10.rst`). Later commits on the main branch change run records, documents
-and comments only. The one change to the RTL rewords a two-line comment in the configuration
-crossing; synthesis of it gives `release_10`'s netlist to the byte (`runs/synth_compare_01.rst`), so
+exiting 0 (`runs/release_10.rst`). Later commits on the main branch change run records, documents,
+comments and the reference model's assumed running-flag hold (now the specification's 32 cycles; the
+case generator writes every committed case unchanged). The one change to the RTL rewords a two-line
+comment in the configuration crossing; synthesis of it gives `release_10`'s netlist to the byte (`runs/synth_compare_01.rst`), so
 the layout of release 1.3 stands for it. The interface specification ("Registers", "Where requests
 meet") now states what the design does after a core reset: a status change made while the core holds
 its running flag low counts from 34 `clk` cycles after the first `clk` edge that sees `rst_n` high,
