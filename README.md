@@ -144,11 +144,8 @@ the specification was found to misstate the requirements.
   `make views-check-dropped-port` on release 1.2's; the check scripts have not changed since
   `release_09`. The bad inputs of the register-file port, layout-figure and column checks in
   `make checks-bad` were last run in `release_04`, where each failed.
-- CI took 22.6 minutes on a clean clone at commit c01704b (empty home folder, at low priority, with no
-  other run), 30.0 minutes at commit c7c86a7 beside the first stages of `release_10`, 29.1 minutes at commit 20e3441 beside the sign-off command of
-  `release_09`, 28.1 minutes at commit 44cc8c3 beside a release run's first
-  stages, and 23.3 minutes at commit a57882f with no other run, all over the 20-minute aim (16.3
-  minutes at commit 5bc81c8).
+- CI took 24.2 minutes on a clean clone at commit a728ec4 (empty home folder, at low priority, with no
+  other run; 22.6 minutes at commit c01704b, up to 30.0 beside a release run), over the 20-minute aim.
 
 ## Building
 
