@@ -204,8 +204,9 @@ comment in the configuration crossing; synthesis of it gives `release_10`'s netl
 the layout of release 1.3 stands for it. The interface specification ("Registers", "Where requests
 meet") now states what the design does after a core reset: a status change made while the core holds
 its running flag low counts from 34 `clk` cycles after the first `clk` edge that sees `rst_n` high,
-and a `clear_status` written up to 34 `clk` and three `cfg_clk` cycles after that edge is dropped, so
-a break sampled after the release stays set.
+and a `clear_status` written before the configuration side sees the core running again (at the latest
+34 `clk` and three `cfg_clk` cycles after that edge) is dropped, so a break sampled after the release
+stays set.
 
 Release 1.3 mends three faults of release 1.2:
 
